@@ -1,0 +1,175 @@
+========================
+Scoria-QRD design review
+========================
+
+Before any design work the plan of Scoria-QRD was reviewed against the
+requirements by reviewers who had no part in it. They worked concrete cases
+through it, in ordinary operation, at the limits with errors and mode
+changes, and in the budgets, and reported only faults that they could show.
+The plan was corrected for every finding except R12, which keeps its setting
+for the reason given.
+
+The test or run named for a finding is the one that covers it, and its
+current status is recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - An output-bank word was to hold two 32-bit results of different
+       tiles, but ``fakeram7_128x64`` has no write mask. At D = 8 tile
+       (0,1) writes the low halves of eight words, and diagonal (1,1) later
+       writes the high halves of the same words and erases them. A
+       read-modify-write needs two accesses a result, which a chain that
+       never waits cannot get.
+     - serious
+     - One unrounded 40-bit result a word, four words a matrix and 32
+       matrices a bank. Results are rounded on the way out.
+     - ``qr``, ``cholesky``, ``mixed_modes``
+   * - R2
+     - A group started only when full, so the last group of a batch whose
+       count is not a multiple of D (1, or 20 at D = 8) never started and the
+       core waited for its factors forever. Filling the group from the next
+       batch would mix modes and bases.
+     - serious
+     - A group also starts once its batch's last matrix is in. Missing
+       contexts run as idle rows, a group never spans two batches, and it
+       carries its own mode, base and configuration.
+     - ``short_groups``, ``largest``, ``mixed_modes``
+   * - R3
+     - R of 2^e G has exponent e/2. With e = 1 and no shift, a pivot
+       mantissa of 2^14 stands for 2^15, so r_kk should be 181, but the array
+       returns 128 and the output cannot state half an exponent.
+     - serious
+     - In Cholesky mode the block shift makes the exponent minus the shift
+       even.
+     - ``cholesky``, ``special``
+   * - R4
+     - Sigma was appended without the matrix's scale. With H2 = 4 H1 (the
+       same mantissas, exponent two higher) the array returned R2 = 4 R1,
+       the factor of [H2; 4 sigma I] instead of [H2; sigma I].
+     - moderate
+     - Sigma is given in input units and shifted by each matrix's exponent
+       and block shift, saturating at 20 bits.
+     - ``special``
+   * - R5
+     - Clock gates blocked the synchronous reset. A configuration register
+       behind a gate that started at all ones kept that value through
+       ``axi_rst_n``, because no write opened its gate, and tile registers
+       behind gates kept stale state through a core reset.
+     - serious
+     - The domain's reset is ORed into every gate enable.
+     - ``reset_min`` (from a random start state), and the four-state Icarus
+       reset simulation (next milestone)
+   * - R6
+     - A port could complete a handshake on the edge at which its logic
+       resets. With ``mvi_valid`` and ``mvi_ready`` high at the edge that
+       clears the writer's pointer, the beat was taken and then lost.
+     - serious
+     - The reset asserts on a clock edge, and every ready output falls one
+       edge before the logic behind it resets.
+     - ``reset_core``, ``reset_axi``, ``reset_min``
+   * - R7
+     - Zero updated energy gave c = s = 0, which erases every row that
+       passes. A permutation matrix with h00 = 0 returned
+       r11 = r22 = r33 = sigma instead of 16,416.
+     - serious
+     - At zero energy the diagonal sends the identity rotation, in the model
+       too.
+     - ``special``
+   * - R8
+     - Output-bank priority ran the wrong way. At D = 8 bank 0 gets 8 result
+       writes and 16 port reads within about 8 cycles, and with reads first
+       the writes would wait 16 cycles while the chain cannot wait.
+     - moderate
+     - The array's writes have priority in the output banks, and port reads
+       take the free cycles.
+     - ``workload``, ``backpressure``
+   * - R9
+     - Tile-to-tile hold assumed only the 30 ps port-register window and
+       left out the mismatch between tile clock pins and the derate on the
+       unshared tree. At FF the need is 93 to 133 ps against 68 ps, which
+       would show only after hardening.
+     - serious
+     - Tile clock pins within 15 ps of each other at every corner, and the
+       tile's constraints take neighbours 60 ps early and late.
+     - flat timing over all 16 tiles and the tile clock-pin arrival
+       measurement (next milestone)
+   * - R10
+     - If the first synthesis came out above 26,000 cells at D = 8, D could
+       be set below the diagonal loop's depth (seven or eight stages at this
+       clock), and the loop would no longer close.
+     - moderate
+     - D is never below the loop depth that the specification counts.
+     - the stage count in the specification and the bench at the chosen D
+   * - R11
+     - Static IR drop was not tied to 4 mW per SRAM. Liberty alone gives
+       about 3 mW.
+     - moderate
+     - The top's locked limits count each SRAM instance at 4 mW.
+     - the top's sign-off ir check
+   * - R12
+     - The locked cell counts of 52,000 and 28,000 pass a synthesis of
+       78,000 and 42,000 cells, three times the planned sizes.
+     - moderate
+     - None. The locked figure is a ceiling that leaves room for synthesis
+       settings, which alone move the count by half. The planned size is
+       held by the interleave depth, set at the first synthesis, and by the
+       tile's 58% utilization, which our own script measures.
+     - cell count at the first synthesis in runs/
+
+Later review
+============
+
+The plan was reviewed again in the same way after it changed, and each of
+the following cases held for it. The plan was corrected for every one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - Results carried only their context and level. A Cholesky group ends
+       eight rows earlier than a QR group, so its results climb the chains
+       among those of the QR group before it, and a result could be written
+       into the other group's output slot.
+     - serious
+     - The output slot travels with every row and every result.
+     - ``mixed_modes``
+   * - R14
+     - The block shift was taken from the largest entry alone. For a weak
+       matrix (largest entry 16) with sigma 2048 in the same units the shift
+       is 11, and sigma saturates at an eighth of its value without any
+       flag.
+     - moderate
+     - The block shift is chosen from the larger of the largest entry and
+       the aligned sigma, which gives a shift of 4 here.
+     - ``special``
+   * - R15
+     - A quantized Gram matrix can have a pivot that rounds to zero or
+       below. The reciprocal square root has no value there, so model and
+       RTL would differ.
+     - serious
+     - A pivot of zero or less gives a zero rotation, a zero row of R and
+       of the inverse, and m = 0 for the later rows at that diagonal.
+     - ``special``
+   * - R16
+     - R's exponent wrapped at both ends of the 6-bit field. At e = -32 with
+       a largest entry of 255 the shift of 7 gives X_R = -35, read as +29,
+       and at e = 31 at full scale X_R = 35, read as -29.
+     - serious
+     - The left shift is limited so that X_R >= -32 at the low end. At the
+       high end the exponent is held at 31 and the mantissas are realigned
+       and saturated.
+     - ``special``

@@ -1,0 +1,776 @@
+=========================
+Scoria-QRD specification
+=========================
+
+Scoria-QRD is the QR and Cholesky factorization slot of a baseband DSP core,
+built on ASAP7 for a 983.04 MHz core clock. In QR mode it factors an 8x4
+complex channel matrix H with a regularization sigma and returns R and
+sigma R^-H of [H; sigma I]. In Cholesky mode it factors a 4x4 Gram matrix
+G = R^H R that the core has formed and returns R and R^-H. A 4x4 array of
+identical tiles takes one matrix row per cycle, which is one matrix every 12
+cycles or 81.92 million matrices per second. A control strip along the north
+edge holds the bus interfaces, the sequencer, the normalizer and eight SRAM
+banks.
+
+The design has two levels. The tile ``qrd_tile`` is hardened once and placed
+16 times, and the top ``qrd_top`` holds the strip and the array. We plan
+about 26,000 cells per tile and 14,000 of the top's own, about 430,000
+placed cells in all. The ports and registers are specified in *Scoria-QRD
+interface*. The reference model implements the arithmetic below bit for bit,
+and its reciprocal square root table is authoritative.
+
+
+Data flow
+=========
+
+The core issues a batch (mode, count, base) and then streams the batch's
+matrices into the matrix-view input port, two matrix rows a beat. Lane j of
+a beat carries column j of both rows and is written as one 64-bit word into
+input bank j. While a matrix is written, the normalizer finds its largest
+entry and keeps the block shift beside the matrix's exponent.
+
+The sequencer starts a group of D matrices (D is the interleave depth,
+parameter ``INTERLEAVE``) once the whole group is in the input banks, or
+once the batch's last matrix is, and an output slot is free for its factors.
+A group never holds matrices of two batches, and it carries its own mode,
+base, output slot and copy of the configuration. Column j's reader reads each
+word once, holds the odd row, shifts both rows into the 20-bit internal
+format, appends the regularization rows and delays column j by j cycles (the
+input skew) before it enters tile (0, j).
+
+Results climb north through the tiles into the strip. Column j's results go
+to output bank j, one unrounded result a word, at an address taken from the
+result's tags, so the bank also removes the skew. When all four banks hold a
+matrix's factors, the strip rounds them to 16 bits and sends them as two
+beats on the matrix-view output port.
+
+The array never stalls. Back-pressure on the output port fills the output
+banks, the sequencer then starts no new group, the input banks fill, and
+``mvi_ready`` falls.
+
+
+Number formats
+==============
+
+Rounding and saturation
+-----------------------
+
+Every rounding in the design is to nearest with ties away from zero, and
+every product is an exact integer before it is rounded. We write:
+
+::
+
+    rnd(v, sh) = sign(v) * floor((|v| + 2^(sh-1)) / 2^sh)     for sh >= 1
+    rnd(v, 0)  = v
+    satN(v)    = min(max(v, -2^(N-1)), 2^(N-1) - 1)
+
+For example rnd(5, 1) = 3, rnd(-5, 1) = -3 and rnd(-6, 2) = -2.
+
+Words
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Word
+     - Format
+     - Meaning
+   * - Input entry
+     - 16-bit two's complement I and Q
+     - value m * 2^e, with e the matrix's 6-bit two's complement exponent
+       (-32 to 31)
+   * - Internal entry
+     - 20-bit two's complement I and Q
+     - value x * 2^E, with E the matrix's internal exponent
+   * - Tile result
+     - 40 bits, {Q[19:0], I[19:0]}
+     - the tile's stored entry after the matrix's last row
+   * - Rotation
+     - valid, c, s_re, s_im (18-bit signed, 1.0 = 65536), k (4-bit
+       unsigned), hold
+     - sent by a diagonal for every row that it receives
+   * - Output entry
+     - 16-bit two's complement I and Q
+     - value out16 * 2^X, with X_R for R and X_U for the inverse
+
+Block shift
+-----------
+
+The normalizer gives every matrix a signed block shift b so that its largest
+entry, or its aligned sigma if that is larger, fills the internal word with
+four bits of headroom. Sigma is the SIGMA register's mantissa sm and exponent
+se, in the units of the input entries.
+
+::
+
+    M     = largest |m| over all I and Q parts of the matrix   (0 to 32768)
+    A     = max(M, sm * 2^(se - e))      QR, compared exactly
+    A     = M                            Cholesky
+    b_max = min(15, e + 36)
+    b_min = -16
+    b     = the largest integer in [b_min, b_max] with A * 2^b <= 2^15
+            (b_max if A = 0, b_min if no integer qualifies)
+    Cholesky only: if e - b is odd, b = b - 1  (b + 1 if that is below b_min)
+    E     = e - b
+
+    x     = m * 2^b                      b >= 0, cannot overflow
+    x     = sat20(rnd(m, -b))            b < 0
+
+In QR mode the shift is taken from the larger of M and the aligned sigma, so
+that a weak matrix under a strong sigma does not push sigma out of the
+internal word. With M = 16 and sigma = 2048 in the same units, for example,
+b = 4 and the internal sigma is 32768, whereas a shift from M alone would be
+11 and sigma would saturate at an eighth of its value.
+
+In Cholesky mode R carries half the exponent of G, so E must be even. With
+e = 1 and no shift, a pivot mantissa of 2^14 stands for 2^15, so r_kk should
+be 181, but the array returns 128 and would need an exponent of one half. The
+parity rule lowers the shift by one instead, which costs one bit of the
+largest entry. The Cholesky shift is at least -1, because M alone always allows
+b >= 0.
+
+The upper bound b_max keeps R's exponent at or above -32 (see Output
+exponents). For e = -32 and a largest entry of 255, b = 4 instead of 7, and
+the entries use 12 of the 16 bits.
+
+Sigma
+-----
+
+The internal sigma of a QR matrix is sigma in the matrix's internal units, so
+the regularization is the same for every matrix whatever its scale. A
+matrix and a copy of it with a higher exponent are both factored as
+[H; sigma I] with the same sigma.
+
+::
+
+    a         = se - e + b
+    sigma_int = sat20(sm * 2^a)          a >= 0
+    sigma_int = sat20(rnd(sm, -a))       a < 0
+
+Because A * 2^b <= 2^15, sigma_int saturates only when b is at b_min. Sigma is
+ignored in Cholesky mode.
+
+
+Array and tiles
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 28 38
+
+   * - Tile
+     - Position
+     - Holds for each context
+     - Operation
+   * - Diagonal
+     - (i, i), ``diagonal`` tied high
+     - energy, r_ii, inverse diagonal u_ii, Cholesky pivot gain
+     - forms each row's rotation and sends it east and west, and starts
+       column i of the inverse stream
+   * - Upper
+     - (i, j), j > i
+     - r_ij
+     - rotates its entry with the row entry and passes the row south
+   * - Lower
+     - (i, j), j < i
+     - entry (i, j) of the inverse (sigma R^-H in QR mode, R^-H in Cholesky
+       mode)
+     - the same rotation, on the inverse stream
+
+Rows enter each tile on the north and leave on the south. Rotations cross
+east and west in both directions, and results climb north through every tile
+above them to the strip. A tile knows only whether it is a diagonal. It
+rotates with whichever incoming rotation is valid for the row, and passes the
+eastbound rotation east and the westbound one west.
+
+Rows
+----
+
+Every matrix is sent as 12 rows, so that both modes share one schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Row k
+     - QR
+     - Cholesky
+   * - 0 to 3
+     - row k of H
+     - row k of G, with the unit flag on column k
+   * - 4 to 7
+     - row k of H
+     - idle (valid low)
+   * - 8 to 11
+     - sigma_int (I part, Q = 0) in column k - 8, zero elsewhere, with the
+       unit flag on column k - 8
+     - idle (valid low)
+
+The first flag is set on row 0 and the last flag on row 11 (QR) or row 3
+(Cholesky). Every flag travels with its row and column through the array.
+When a tile sees the first flag it takes its stored entries as zero before
+the update, and a diagonal also clears its energy and pivot state, so no
+context needs a reset between matrices.
+
+Rotating datapath
+-----------------
+
+Every tile has one datapath, applied to its stored entry r and the row entry
+x of the same context. With c real and s complex it computes
+r' = c r + conj(s) x and x' = c x - s r:
+
+::
+
+    Pr_re = c*r_re + s_re*x_re + s_im*x_im
+    Pr_im = c*r_im + s_re*x_im - s_im*x_re
+    Px_re = c*x_re - s_re*r_re + s_im*r_im
+    Px_im = c*x_im - s_re*r_im - s_im*r_re
+    r' = hold ? r : sat20(rnd(Pr, 16 - k))      each part
+    x' = sat20(rnd(Px, 16 - k))                 each part
+
+Upper tiles rotate their R entry with the row entry. Lower tiles rotate their
+inverse entry u with the inverse stream b. The diagonal runs the same
+datapath on its own u_kk and the injected entry b_in, which is U (real) on a
+row whose unit flag is set on its column and 0 otherwise, and its x' leaves
+south as column k's inverse stream. U is 2^18 in QR mode and 2^12 in
+Cholesky mode.
+
+QR mode
+-------
+
+The array triangularizes the 12x4 matrix [H; sigma I] by Givens rotations.
+The diagonal (k, k) keeps the energy e of its column, which equals r_kk^2,
+and turns each arriving entry x into the rotation that moves it into r_kk,
+with c = r_old / r_new and s = x / r_new, where
+r_new = sqrt(r_old^2 + x_re^2 + x_im^2). The upper tiles of its tile row
+apply that rotation to the rest of the row, and the rotated row, now zero in
+column k, goes south. The diagonal computes:
+
+::
+
+    e' = e + x_re^2 + x_im^2                    43-bit unsigned
+    if x = 0:  c = 65536, s = 0, k = 0, hold = 0, r' = r
+    else:      (gm, n, vm) = rsqrt(e')
+               r' = sat20(rnd(vm * gm, 37 - n))
+               c  = min(max(rnd(r * gm, 1 + n), 0), 131071)
+               s  = sat18(rnd(x * gm, 1 + n))   each part
+               k = 0, hold = 0
+
+Here r is the value stored after the previous row, and e' and r' are stored
+for the next one. Since gm approximates 2^(17+n) / sqrt(e') and vm is e'
+scaled by 2^(20-2n), r' approximates sqrt(e'), and c and s carry 16
+fractional bits. The tile result of a diagonal is I = r_kk and Q = the real
+part of u_kk.
+
+The inverse stream
+------------------
+
+The rotations form a unitary Theta with Theta [H; sigma I] = [R; 0]. Write
+the thin factorization as [H; sigma I] = Q R with Q = [Q1; Q2], where Q2 is
+the 4x4 block under the regularization rows. Then sigma I = Q2 R, so
+Q2 = sigma R^-1. The array applies the same rotations to a second block B,
+which is zero except for U I in rows 8 to 11. The first four rows of
+Theta B, which the lower and diagonal tiles keep, are
+
+    Q^H B = U Q2^H = U sigma R^-H.
+
+R^-H is lower triangular, so it fits the diagonal and the lower tiles,
+and entry (i, j) with i >= j ends in tile (i, j). The diagonal's
+share telescopes to U sigma / r_kk, since u_kk is set to U sigma / r_new on
+row 8 + k and every later row multiplies it by r_old / r_new.
+
+Column q of B is zero until row 8 + q. On that row the entries of columns
+0 to q - 1 are zero, so every tile row above q sees x = 0 at its diagonal
+and passes the row on unchanged by the identity rotation. The unit entry can
+therefore be injected at diagonal q instead of at the top of the array, and
+the lower tiles (i, q) below it see the same values as in the full
+product.
+
+U = 2^18 keeps the inverse inside the 20-bit word with one bit to spare,
+because every entry of sigma R^-H lies within the unit circle (Q2 is part of
+a matrix with orthonormal columns).
+
+Cholesky mode
+-------------
+
+In Cholesky mode the same tiles eliminate G row by row. Tile row q stores row
+q of R, and the diagonal q recognises its pivot row by the unit flag on its
+column. When the pivot row arrives, it has already been reduced by tile rows
+0 to q - 1, so its entry at the diagonal is the pivot p = G_qq minus the
+contributions of earlier rows. The diagonal sends c = 0 and s = g with
+g = 1 / sqrt(p), so the upper tiles store g x, which is row q of R. Every
+later row is reduced as x - m r with the multiplier m = x_q g from the
+diagonal, sent as c = 1 and s = m, and the hold flag keeps the stored entry.
+
+::
+
+    pivot row (unit flag on this column), p = x_re:
+      p <= 0:  g = none, r' = 0
+               c = 0, s = 0, k = 0, hold = 0
+      p > 0:   (gm, n, vm) = rsqrt(p), g = (gm, n)
+               r' = sat20(rnd(p * gm, 8 + n))
+               c = 0, s_re = rnd(gm, 1), s_im = 0, k = 9 - n, hold = 0
+    other valid rows:
+      g = none or x = 0:  c = 65536, s = 0, k = 0, hold = 1
+      otherwise:          c = 65536, s = sat18(rnd(x * gm, 10 + n)) each part,
+                          k = 0, hold = 1
+
+The shift k = 9 - n cancels the scale of gm, so R is stored as 2^9 R in
+internal units for any pivot, and the multiplier carries 2^7. The reduction
+x - s r / 2^16 is then x - x_q G_qj / p, one step of Gaussian elimination
+on G.
+
+These row operations form a lower triangular matrix L with L G = R, so
+L = R^-H. The unit entries augment G with the identity, and the same
+operations turn it into L I = R^-H, which collects in the diagonal and lower
+tiles. As in QR mode, column q of the identity is zero above row q and the
+stored entries above it are zero, so the unit entry can be injected at
+diagonal q. The stored inverse is 2^21 R^-H in internal units (U = 2^12 times
+the scale 2^9 of the pivot row).
+
+The design uses every entry of G as sent and does not check that G is
+Hermitian. The pivot uses only the real part of the entry.
+
+Zero energy and pivots
+----------------------
+
+A zero entry at a QR diagonal gives the identity rotation, and r stays as it
+was. An all-zero matrix, a zero column or a permutation matrix therefore
+passes through unchanged instead of being erased. A Cholesky pivot of zero or
+less gives a zero row of R, r_kk = 0 and a zero inverse row, and every later
+row of that matrix sees m = 0 at that diagonal. The model does the same in
+every case.
+
+Reciprocal square root
+----------------------
+
+Both modes take gm from one 18-bit table with linear interpolation.
+
+::
+
+    v  >= 1, below 2^43
+    L  = bit length of v
+    n  = (L - 1) >> 1                          so 4^n <= v < 4^(n+1)
+    vm = v << (20 - 2n)   if 2n <= 20
+    vm = v >> (2n - 20)   otherwise            2^20 <= vm < 2^22
+    i  = vm >> 14                              64 to 255
+    f  = (vm >> 4) & 1023
+    gm = T[i] - ((S[i] * f + 512) >> 10)       2^16 <= gm <= 2^17
+    T[j] = round(2^17 / sqrt(j / 64)) = round(2^20 / sqrt(j)),  j = 64 to 256
+    S[i] = T[i] - T[i+1]
+
+T runs from T[64] = 131072 to T[256] = 65536. No entry is an exact half, so
+the rounding of the table needs no tie rule. gm approximates
+2^(17+n) / sqrt(v). For v = 5,000,000, for example, n = 11, vm = 1,250,000,
+i = 76, f = 301, T[76] = 120280, S[76] = 784 and gm = 120050, against
+the exact 120047.99.
+
+Worked examples
+---------------
+
+We take a QR matrix with e = 0 whose columns 0 and 1 start with (6144, 8192)
+and (2048, 6144) and are zero below, with SIGMA = 24576 * 2^0. Then A = 24576,
+b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
+0's values shown here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - x at (0,0)
+     - e'
+     - n, i, f
+     - gm
+     - r'
+     - c
+     - s
+     - (0,1) r', x'
+     - u', b_out
+   * - 0
+     - 6144
+     - 37,748,736
+     - 12, 144, 0
+     - 87,381
+     - 6144
+     - 0
+     - 65,536
+     - 2048, 0
+     - 0, 0
+   * - 1
+     - 8192
+     - 104,857,600
+     - 13, 100, 0
+     - 104,858
+     - 10,240
+     - 39,322
+     - 52,429
+     - 6144, 2048
+     - 0, 0
+   * - 2 to 7
+     - 0
+     - unchanged
+     -
+     -
+     - 10,240
+     - 65,536
+     - 0
+     - 6144, 0
+     - 0, 0
+   * - 8 (unit)
+     - 24,576
+     - 708,837,376
+     - 14, 169, 0
+     - 80,660
+     - 26,624
+     - 25,206
+     - 60,495
+     - 2363, -5671
+     - 241,980, 100,824
+   * - 9 to 11
+     - 0
+     - unchanged
+     -
+     -
+     - 26,624
+     - 65,536
+     - 0
+     - 2363, as sent
+     - 241,980, 0
+
+In exact terms r_00 = sqrt(6144^2 + 8192^2 + 24576^2) = 26624, c and s on
+row 1 are 0.6 and 0.8, and r_01 = 6144 * 5/13 = 2363.08. The diagonal's
+inverse entry is 2^18 * 12/13 = 241,979.1. With X_R = 4 and X_U = -14 the
+outputs are r_00 = 1664 * 2^4, r_01 = 148 * 2^4 and u_00 = 15124 * 2^-14 =
+0.923096, against sigma / r_00 = 0.923077.
+
+For Cholesky we take G with G_00 = 16384, G_01 = G_10 = 8192,
+G_11 = 20480, G_22 = G_33 = 16384 and zeros elsewhere, with e = 0. Then
+M = 20480, b = 0 and E = 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Values
+   * - Row 0 at diagonal 0 (pivot)
+     - p = 16384, n = 7, gm = 131072, rotation c = 0, s = 65536, k = 2,
+       r_00 = 65536 (2^9 * 128)
+   * - Row 0 at (0,1)
+     - r_01 = rnd(65536 * 8192, 14) = 32768 (2^9 * 64), x' = 0
+   * - Row 0, inverse at (0,0)
+     - u_00 = rnd(65536 * 4096, 14) = 16384 (2^21 / 128), b_out = 0
+   * - Row 1 at diagonal 0
+     - x = 8192, rotation c = 65536, s = rnd(8192 * 131072, 17) = 8192, hold
+   * - Row 1 at (0,1)
+     - x' = rnd(65536 * 20480 - 8192 * 32768, 16) = 16384, which is
+       20480 - 8192^2 / 16384
+   * - Row 1, inverse at (0,0)
+     - b_out = rnd(-8192 * 16384, 16) = -2048, that is -0.5 * U
+   * - Row 1 at diagonal 1 (pivot)
+     - p = 16384, r_11 = 65536, u_11 = 16384
+   * - Row 1 at (1,0)
+     - u_10 = rnd(65536 * -2048, 14) = -8192
+
+So R = [[128, 64], [0, 128]] in the leading block and R^-H has 1/128 on the
+diagonal and -1/256 at (1, 0), which the stored values give after division by
+2^9 and 2^21. With X_R = -5 and X_U = -17 the outputs are r_00 = 4096 * 2^-5,
+r_01 = 2048 * 2^-5, u_00 = 1024 * 2^-17 and u_10 = -512 * 2^-17.
+
+Output exponents
+----------------
+
+Every matrix leaves with one exponent for R and one for the inverse.
+
+::
+
+    QR:        X_R = E + 4        X_U = -14
+    Cholesky:  X_R = E/2 - 5      X_U = -E/2 - 17
+
+    for each exponent X:   t = 4
+      X > 31:    t = 4 - (X - 31),   X = 31
+      X < -32:   t = 4 + (-32 - X),  X = -32
+    out16 = sat16(rnd(v, t))         t >= 0
+    out16 = sat16(v * 2^-t)          t < 0
+
+Upper entries and the I half of a diagonal use X_R and t_R. Lower entries and
+the Q half of a diagonal use X_U and t_U. Each X is the exponent of the stored
+word plus the 4 bits dropped from 20 to 16 bits. In QR mode R is stored in
+internal units (E) and the dimensionless inverse at 2^18 (-18). In Cholesky
+mode R is stored at 2^9 and the inverse at 2^21 (E/2 - 9 and -E/2 - 21).
+
+The 6-bit exponent field does not wrap. At the low end b_max keeps
+E >= -36, so X_R >= -32 in QR mode. At the high end (for example e = 31 at
+full scale, where E + 4 = 35) the exponent is held at 31 and the mantissas are
+shifted left by the excess and saturated. A Cholesky X_U of -33 (E = 32) is
+realigned the same way at the low end.
+
+
+Systolic timing
+===============
+
+The tiles know no position, so the array's timing must line up by
+construction. We count every time as the cycle in which a quantity is in a
+tile's input register, and use these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Symbol
+     - Meaning
+   * - H
+     - one east or west hop. A tile's rotation input register drives its
+       pass-through output directly, so H = 1.
+   * - P
+     - the diagonal's latency from a row in its input register to that row's
+       rotation in its rotation output registers
+   * - V
+     - a row's latency through an upper tile, from its row input register to
+       the row input register of the tile below
+   * - L_r
+     - a rotating tile's loop, from reading a context's stored entry to
+       writing back the updated one
+   * - L_d
+     - the diagonal's loop, from reading a context's energy, r, u and pivot
+       state through the energy update, reciprocal square root, rotation and
+       datapath to writing them back
+
+Let a row enter tile (0, 0) at t0. Column j enters j H later. The diagonal
+(i, i) receives the row at a_i and its rotation reaches a tile d hops away at
+a_i + P + d H. An upper tile (i, j) receives the row (j - i) H after the
+diagonal does, so its rotation arrives P cycles after its row, in
+every upper tile. A rotating tile therefore holds every arriving row for P
+cycles. Since the diagonal (i + 1, i + 1) takes its row from the upper tile
+(i, i + 1), diagonals lie H + V apart:
+
+::
+
+    upper and diagonal (j >= i):   t(i, j) = t0 + j H + i V
+
+A lower tile (i, j) gets its rotation from the diagonal (i, i), which is
+i - j hops to its east, at a_i + P + (i - j) H. For the P-cycle hold to meet
+that rotation too, its stream must arrive at
+
+::
+
+    lower (j < i):                 t(i, j) = t0 + i V + (2i - j) H
+
+Both forms agree on the diagonal. Stepping one tile row down in a lower
+column adds V + 2H instead of V, so a tile whose rotation arrived on the
+westbound bus delays its south output by 2H more than an upper tile does. At
+the top of a lower column, t(j + 1, j) - t(j, j) = V + 2H, so the diagonal
+starts its inverse stream V + 2H after its row arrives. The tile takes the
+direction from the rotation that arrives. A misaligned tile shows as a wrong
+result of that tile, which the testbench compares bit for bit.
+
+Each tile updates a context once every D cycles, so every stored value must
+be written back within D cycles of being read, and D >= max(L_r, L_d). The
+contexts are kept as a circulating ring of D entries, of which L stages are
+the pipeline of the loop. The stage counts are fixed by the tile RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Figure
+     - Rule
+     - Value
+   * - H
+     - one register per hop
+     - 1
+   * - P
+     - diagonal row to rotation
+     -
+   * - V
+     - upper tile row latency, at least P plus the datapath
+     -
+   * - V + 2H
+     - lower tile row latency and diagonal stream start
+     -
+   * - L_r
+     - rotating loop, at most D
+     -
+   * - L_d
+     - diagonal loop, at most D (seven or eight stages expected)
+     -
+   * - D
+     - interleave depth, 6 to 12
+     -
+
+Results
+-------
+
+After the row with the last flag has passed, a tile moves its entry into a
+result buffer of D entries, so no later matrix is needed to flush it. The
+result chain of a column forwards results from below first, with their
+level raised by one, and inserts the tile's own results (level 0) in free
+cycles. At the strip the level is the tile row. Every result carries its
+context, its group's output slot and its level.
+
+A column carries 4D results in 12D cycles, so the chain is at most a third
+busy. A tile forwards at most 3D results from below in any group period, so
+it has at least 9D free cycles for its own D results, and its buffer does
+not overflow.
+
+
+Group schedule
+==============
+
+Row k of context s enters tile (0, 0) at cycle k D + s of its group, so a
+group takes 12D cycles and the array takes a row every cycle. Groups follow
+each other without a gap while the sequencer can start them, and otherwise
+the array runs idle rows with valid low.
+
+A short group (the last of a batch whose count is not a multiple of D) runs
+its missing contexts as idle rows, so its schedule and its 12D cycles are
+unchanged. A QR group and a Cholesky group can follow each other directly.
+Because a Cholesky group ends eight rows earlier, its results can climb the
+chains among those of the QR group before it, which is why each result
+carries its slot.
+
+Banks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Bank
+     - Contents
+     - Accesses in 12D cycles
+   * - Input bank j (``fakeram_256x64``)
+     - column j as a ring of 64 matrix places of four words, word t holding
+       rows 2t and 2t + 1
+     - 4D array reads and 4D port writes, 67%
+   * - Output bank j (``fakeram7_128x64``)
+     - floor(32 / D) group slots of D matrices, four words a matrix, one
+       unrounded result in bits 39 to 0 of a word, at (slot D + context) 4 +
+       level
+     - 4D array writes and 4D port reads, 67%
+
+A Cholesky matrix uses two of its four input words, so it needs half the
+accesses. The banks are single-port. The array never waits on a bank, so its
+accesses have priority in both: in an input bank the array's reads go first
+and the port's writes take the free cycles, and in an output bank the
+array's writes go first and the port's reads take the free cycles. With at
+least 8D free cycles for 4D port accesses, the port side can catch up at
+twice the matrix rate after a stall. The output macro has no write mask,
+which is why each word holds one result.
+
+
+Interleave depth
+================
+
+D sets the number of contexts in every tile, so it moves the tile's size
+more than anything else, but not the matrix rate. It is accepted from 6 to
+12 and planned at 8. It must not be below max(L_r, L_d). After the first
+synthesis we set D within that range to the value whose tile comes nearest
+26,000 cells. The widths that follow from D are CTX_W = max(1, ceil(log2 D))
+and floor(32 / D) output slots (5 at D = 6, 4 at 8, 3 at 10, 2 at 12). The ID
+register reports D.
+
+
+Floorplan
+=========
+
+The die holds the strip along the north edge and the 4x4 tile grid below it,
+with 8 um channels between tiles and between the strip and the first tile
+row.
+
+A tile holds 26,000 cells of about 0.105 um2, 2,730 um2. Scan, the clock
+tree and repair add about a fifth, which gives 3,280 um2, and at 58%
+utilization that needs 5,650 um2, a square of about 75 um. The die is then
+4 x 75 + 3 x 8 + 2 x 5 = 334 um wide, with 5 um margins at the sides, and
+50 + 8 + 4 x 75 + 3 x 8 + 2 x 8 = 398 um tall, with 8 um margins at the
+north and south edges. The first synthesis fixes these figures.
+
+The strip is 50 um tall, because the 42 um input macros stand upright with
+4 um keep-outs above and below them. It is cut into four column slices of
+83 um, each above its tile column. A slice holds its input bank
+(16.72 x 42 um) and its output bank (16.72 x 21.6 um) at its two ends, with
+their pin edges (all pins are on M4) facing the slice logic between them and
+room for the hold buffers that those pins need. The sequencer and the issue
+port sit at the centre and the AXI4-Lite block at the west end. Lane j of
+both matrix-view ports lies above slice j.
+
+Tile pins on the north and south edges are on M5 and those on the east and
+west edges on M4, and each pin faces its partner across the channel. Every
+tile-to-tile net therefore crosses its channel straight and is 8 um long,
+against the requirement's limit of 1.5 x 8 = 12 um. The tile routes on M1 to
+M6, and the top routes signals on M1 to M7 and keeps M8 and M9 for power.
+
+Power
+-----
+
+The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
+M6. The top's M8 and M9 mesh covers the die and drops to the tiles' M6 pins
+and to the strip's M5 and M6 grid, which crosses the SRAMs' M4 supply
+stripes. The 3% static IR drop limit is shared out as 1.0% in the tile and
+2.0% in the top, because the two drops add. Each SRAM counts at 4 mW or
+more.
+
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Drives
+   * - ``clk``
+     - 1.01725 ns
+     - tiles, sequencer, normalizer, banks, issue and matrix-view ports
+   * - ``axi_clk``
+     - 2.0345 ns
+     - AXI4-Lite registers. Synchronous and edge-aligned with ``clk``, so
+       paths between the two are timed.
+
+The top builds an H-tree from the ``clk`` pin at the middle of the north
+edge. Its buffers sit in the channels, the levels that cross tiles run on M7,
+and one leaf buffer in the channel north of each tile drives the tile's
+``clk`` pin at the middle of its north edge. At the slow corner the top tree
+may take 280 ps to a tile pin and the tile 260 ps to its flops. The 540 ps
+leaves 55 ps against the 595 ps insertion limit, which covers the 5% late
+derate on the whole path (27 ps). The strip's registers are balanced to the
+tiles' mean latency, and ``axi_clk`` is balanced to ``clk`` where the two
+domains meet. Skew over every register of a clock, tiles included, stays
+within 100 ps, with each tile's port registers within 30 ps of the tile's
+mean and the tiles' clock pins within 15 ps of each other at every corner.
+
+Neighbour connections are register to register, so hold between tiles is as
+real a risk as setup. Each tile pads its own port paths, and its constraints
+take a neighbour to launch 60 ps early and capture 60 ps late:
+
+* 30 ps for the neighbour's port registers, which may sit anywhere within
+  30 ps of that tile's mean,
+* 15 ps for the mismatch between the two tiles' clock pins,
+* 15 ps for the 5% early and late derates on the part of the top tree that
+  the two tiles do not share (about 150 ps).
+
+Flat timing over all 16 tiles is the check on this figure.
+
+Each reset enters a two-stage synchronizer of its own domain, behind a
+wrapper, whose output is registered once more, so the domain's reset asserts
+and releases on a clock edge. Every other register resets synchronously, so
+that every one can be a scan flop. The synchronizer output is the early copy
+that clears the ready outputs one edge before the logic behind them resets.
+The core reset is registered again in each tile and passes south from tile
+row to tile row. The effect and minimum length of each reset are given in
+*Scoria-QRD interface*, Resets.
+
+The modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift``
+(both high, both clocks at 5 ns). A chain holds registers of one clock only. Each tile has
+two chains running south and two running north, and the top joins them in
+each column into loops whose ends are on the north edge. Clock gates are ICG
+cells behind a wrapper, with their test enable on ``scan_en``, on the tile
+datapath (enabled by the row valid pipeline) and on the strip's bank and
+configuration registers. The domain's reset is ORed into every gate enable,
+so gated registers see their synchronous reset.
+
+.. Draft note: the values of P, V, V + 2H, L_r, L_d and D in the stage-count
+   table under Systolic timing are to be set from the RTL. Remove this note
+   once they are.
