@@ -8,12 +8,15 @@
     "rtl/common/qrd_sram_256x64.sv",
     "rtl/tile/qrd_booth_encoder.sv",
     "rtl/tile/qrd_booth_rows.sv",
-    "rtl/tile/qrd_csa_tree.sv",
+    "rtl/tile/qrd_dadda_tree.sv",
     "rtl/tile/qrd_diagonal.sv",
+    "rtl/tile/qrd_prefix_adder.sv",
     "rtl/tile/qrd_result_buffer.sv",
     "rtl/tile/qrd_rotator.sv",
-    "rtl/tile/qrd_round_saturate.sv",
+    "rtl/tile/qrd_round_finish.sv",
+    "rtl/tile/qrd_round_prepare.sv",
     "rtl/tile/qrd_rsqrt_table.sv",
+    "rtl/tile/qrd_split_adder.sv",
     "rtl/tile/qrd_tile.sv",
     "rtl/top/qrd_axi_regs.sv",
     "rtl/top/qrd_column_reader.sv",
