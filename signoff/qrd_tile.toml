@@ -3,7 +3,7 @@ include = "signoff/qrd_tile.limits.toml"
 design = "designs/qrd_tile.json"
 
 [files]
-synth = "build/tile/results/asap7/qrd_tile/base/1_synth.v"
+synth = "build/tile/results/asap7/qrd_tile/base/1_2_yosys.v"
 odb = "build/tile/results/asap7/qrd_tile/base/6_final.odb"
 gds = "build/tile/results/asap7/qrd_tile/base/6_final.gds"
 
@@ -14,6 +14,37 @@ sdc = ["constraints/qrd_tile.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/qrd_tile.sdc", "constraints/qrd_tile_scan.sdc"]
+
+# Neighbour ports: the other tile's flop launches and captures, so 40% of the
+# period is left outside and the 60 ps inter-tile hold window goes in -min
+[[timing.port]]
+name = "scan_en_out"
+output_ns = [0.0, 0.4069]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "diagonal"
+modes = ["shift"]
+input_ns = [-0.06, 0.4069]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [-0.06, 0.4069]
+output_ns = [-0.06, 0.4069]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [-0.06, 2.0]
+output_ns = [-0.06, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en_in = 0 }

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/top/results/asap7/qrd_top/base/1_synth.v"
-odb = "build/top/results/asap7/qrd_top/base/6_final.odb"
-gds = "build/top/results/asap7/qrd_top/base/6_final.gds"
+synth = "build/top_flow/results/asap7/qrd_top/base/1_synth.v"
+odb = "build/top_flow/results/asap7/qrd_top/base/6_final.odb"
+gds = "build/top_flow/results/asap7/qrd_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -14,7 +14,7 @@ sdc = ["constraints/qrd_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/qrd_top.sdc", "constraints/qrd_top_scan.sdc"]
+sdc = ["constraints/qrd_top_scan.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
@@ -26,9 +26,24 @@ model = ["rtl/models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "qrd_tile"
-lef = "build/tile/views/qrd_tile.lef"
-gds = "build/tile/views/qrd_tile.gds"
-lib = { slow = "build/tile/views/qrd_tile_SS.lib", fast = "build/tile/views/qrd_tile_FF.lib" }
+lef = "build/tile/abstract/qrd_tile.lef"
+gds = "build/tile/abstract/qrd_tile.gds"
+lib = { slow = "build/tile/abstract/qrd_tile_slow.lib", fast = "build/tile/abstract/qrd_tile_fast.lib" }
+
+# Scan ports are budgeted like the register-file ports they sit beside
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.407]
+output_ns = [0.0, 0.458]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 8.0
+
+# Clocks and resets are driven by the core's own buffers
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

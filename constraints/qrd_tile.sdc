@@ -1,0 +1,86 @@
+# Array tile, functional mode (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set period 1017.25
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 31 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Port drive and load
+# The timing views are written without driving cells, because
+# write_timing_model would count the clock driver into every arc.
+if {![info exists ::tile_abstract_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Neighbour budgets
+# Every port connects a register at this tile's pin to a register at a
+# neighbour's pin, about 150 ps at SS on either side. The outside share of
+# each budget (40% of the period) covers the neighbour's clock-to-output,
+# its pin path and the 8 um channel with room to spare, and leaves the
+# tile's own side 60% of the period less uncertainty.
+# For hold, a neighbour launches up to 60 ps before this tile's mean clock
+# arrival and captures up to 60 ps after it (port register window, tree
+# mismatch between tile clock pins, derate on the unshared tree). The
+# neighbour's clock-to-output is not credited, so each tile pads its own
+# port paths.
+set outside [at_mean_arrival clk]
+set share [expr {0.4 * $period}]
+set window 60
+
+# Rows, north in and south out
+set_input_delay {*}$outside -max $share [get_ports row_in_*]
+set_input_delay {*}$outside -min -$window [get_ports row_in_*]
+set_output_delay {*}$outside -max $share [get_ports row_out_*]
+set_output_delay {*}$outside -min -$window [get_ports row_out_*]
+
+# Rotations, eastbound and westbound
+set_input_delay {*}$outside -max $share [get_ports {rot_in_w_* rot_in_e_*}]
+set_input_delay {*}$outside -min -$window [get_ports {rot_in_w_* rot_in_e_*}]
+set_output_delay {*}$outside -max $share [get_ports {rot_out_e_* rot_out_w_*}]
+set_output_delay {*}$outside -min -$window [get_ports {rot_out_e_* rot_out_w_*}]
+
+# Results, south in and north out
+set_input_delay {*}$outside -max $share [get_ports res_in_*]
+set_input_delay {*}$outside -min -$window [get_ports res_in_*]
+set_output_delay {*}$outside -max $share [get_ports res_out_*]
+set_output_delay {*}$outside -min -$window [get_ports res_out_*]
+
+# Reset, registered and passed south
+set_input_delay {*}$outside -max $share [get_ports rst_in]
+set_input_delay {*}$outside -min -$window [get_ports rst_in]
+set_output_delay {*}$outside -max $share [get_ports rst_out]
+set_output_delay {*}$outside -min -$window [get_ports rst_out]
+
+# Diagonal select
+set_input_delay {*}$outside -max $share [get_ports diagonal]
+set_input_delay {*}$outside -min -$window [get_ports diagonal]
+
+# The top level ties diagonal high or low on each tile, so it never
+# switches. Its paths into the datapath muxes keep a bound of two periods
+# in place of the neighbour budget, and need no hold check.
+set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports diagonal]
+set_false_path -hold -from [get_ports diagonal]
+
+# Scan chains and scan enable
+# The enable stays free here, so that the flow repairs hold on the shift
+# paths and every scan path is also timed at the core clock.
+set_input_delay {*}$outside -max $share [get_ports {scan_in_n* scan_in_s* scan_en_in}]
+set_input_delay {*}$outside -min -$window [get_ports {scan_in_n* scan_in_s* scan_en_in}]
+set_output_delay {*}$outside -max $share [get_ports {scan_out_n* scan_out_s* scan_en_out}]
+set_output_delay {*}$outside -min -$window [get_ports {scan_out_n* scan_out_s*}]
+
+# The scan enable passes through the tile without a register. It must not
+# change before this tile's mean clock edge, and the tile below already
+# takes it as changing up to 60 ps before its own edge, so the capture
+# window is not counted a second time here.
+set_output_delay {*}$outside -min 0 [get_ports scan_en_out]

@@ -1,0 +1,84 @@
+# qrd_top, functional mode (times in ps, loads in fF)
+
+# Clocks
+# Both clocks come from one source and are edge-aligned, so paths between them are timed.
+create_clock -name clk -period 1017.25 -waveform {0 508.625} [get_ports clk]
+create_clock -name axi_clk -period 2034.5 -waveform {0 1017.25} [get_ports axi_clk]
+set_clock_uncertainty -setup 31 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have only a typical view, so they carry twice the derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Mode
+# Functional mode holds scan enable low, so every scan flop takes its functional input.
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan mode is low outside test.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The tile views pass scan_en_in to scan_en_out by an arc without a logic function, so the
+# constant stops at tile row 0. Every tile's scan enable input is held at the mode's value.
+set_case_analysis 0 [get_pins u_tile_*/scan_en_in]
+
+# Port groups
+set regfile_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_*}]
+set regfile_outputs [get_ports -filter "direction == output" {iss_* mvi_* mvo_*}]
+set axi_inputs [get_ports -filter "direction == input" s_axi_*]
+set axi_outputs [get_ports -filter "direction == output" s_axi_*]
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 $regfile_outputs
+set_load 8 $axi_outputs
+set_load 8 $scan_outputs
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Issue and matrix-view ports: the register file abuts the north edge
+set core_reference [at_mean_arrival clk]
+set_input_delay {*}$core_reference -max 407 $regfile_inputs
+set_input_delay {*}$core_reference -min 0 $regfile_inputs
+set_output_delay {*}$core_reference -max 458 $regfile_outputs
+set_output_delay {*}$core_reference -min 0 $regfile_outputs
+
+# AXI4-Lite: the configuration fabric is far and takes more than half of the AXI period
+set axi_reference [at_mean_arrival axi_clk]
+set_input_delay {*}$axi_reference -max 1119 $axi_inputs
+set_input_delay {*}$axi_reference -min 0 $axi_inputs
+set_output_delay {*}$axi_reference -max 1119 $axi_outputs
+set_output_delay {*}$axi_reference -min 0 $axi_outputs
+
+# Scan ports sit beside the register file and get its budgets. Only the outputs switch in
+# this mode, with the last flop of each chain.
+set_input_delay {*}$core_reference -max 407 $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max 458 $scan_outputs
+set_output_delay {*}$core_reference -min 0 $scan_outputs
+
+# Resets
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
+
+# rst_n is asynchronous and only reaches the first stage of the core reset synchronizer.
+# Bound its wire to one core period, ignoring where the tree puts that stage's clock.
+set_max_delay 1017.25 -ignore_clock_latency -from [get_ports rst_n]
+
+# The second synchronizer stage resolves whatever the first samples, so rst_n has no hold.
+set_false_path -hold -from [get_ports rst_n]
+
+# axi_rst_n is asynchronous and only reaches the first stage of the AXI reset synchronizer.
+set_max_delay 1017.25 -ignore_clock_latency -from [get_ports axi_rst_n]
+
+# The second AXI synchronizer stage resolves whatever the first samples.
+set_false_path -hold -from [get_ports axi_rst_n]

@@ -1,0 +1,16 @@
+// Clock gate wrapper mapped to the ASAP7 integrated clock gate
+module qrd_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

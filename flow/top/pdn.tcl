@@ -1,0 +1,50 @@
+# Power grid: M8 and M9 mesh over the die, M7 down to the tiles and the strip's M5 and M6 grid
+
+source [file join [file dirname [info script]] floorplan.tcl]
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Keep M5 straps out of the channel above each tile, where its north pins cross on M5 to the
+# south pins of the tile above, or to the strip. The blockages only steer pdngen and are
+# removed after it.
+set channel [dict get [qrd_geometry] channel]
+set block [ord::get_db_block]
+set m5 [[ord::get_db_tech] findLayer M5]
+set reach [ord::microns_to_dbu 0.2]
+dict for {position tile} [qrd_tiles] {
+  set box [$tile getBBox]
+  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $reach}] [$box yMax] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + [ord::microns_to_dbu $channel]}]
+}
+
+# Standard cells: M1 and M2 rails, M5 and M6 straps, M7 to the mesh. The M5 straps run out
+# to the die edge, so that the rails at the core's north and south edges keep their vias.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Cut pitches keep the V6, V7 and V8 arrays at the deck's spacing; pdngen packs them closer.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.08 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Tiles: their M6 supply pins meet the M7 straps that pass over them
+define_pdn_grid -name tiles -macro -cells qrd_tile -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.08 0.08}
+
+# SRAM banks: their M4 supply stripes meet the M5 straps that pass over them
+define_pdn_grid -name banks -macro -cells {fakeram_256x64 fakeram7_128x64} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}

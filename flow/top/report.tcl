@@ -1,0 +1,34 @@
+# Placed-design timing: setup at SS, hold at FF, in functional mode
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+estimate_parasitics -placement
+
+set cells 0
+set macros 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    incr macros
+  } elseif {![string match TAPCELL* [$master getName]]} {
+    incr cells
+  }
+}
+puts "qrd report: $cells standard cells without taps, $macros macros"
+
+foreach {corner check} {slow max fast min slow min fast max} {
+  set label [expr {$check eq "max" ? "setup" : "hold"}]
+  puts [format "qrd report: %s %s WNS %.1f ps TNS %.1f ps" $label $corner \
+    [worst_slack -corner $corner -$check] [total_negative_slack -corner $corner -$check]]
+}
+
+puts "\nqrd report: worst setup paths at SS"
+report_checks -corner slow -path_delay max -group_path_count 10 -sort_by_slack -format end
+report_checks -corner slow -path_delay max -group_path_count 3 -sort_by_slack -fields {slew cap fanout} -digits 1
+
+puts "\nqrd report: worst hold paths at FF"
+report_checks -corner fast -path_delay min -group_path_count 10 -sort_by_slack -format end
+report_checks -corner fast -path_delay min -sort_by_slack -digits 1
+
+puts "\nqrd report: constraint check"
+check_setup -verbose
