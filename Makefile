@@ -102,3 +102,29 @@ $(TILE_WORK)/qrd_tile_placed.png: $(TILE_RESULTS)/3_place.odb flow/lib/layout_pi
 
 # Top level
 -include flow/top/top.mk
+
+# Landing checks (the README's test command runs .ci/run, which runs make ci)
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci ci-model ci-bench ci-fourstate ci-tile-early ci-flow
+
+ci-model:
+	python3 model/check_model.py
+	python3 tests/gen_cases.py --check
+
+ci-bench:
+	signoff run signoff/qrd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+	signoff run signoff/qrd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_bench
+
+ci-fourstate:
+	tests/fourstate/run.sh build/fourstate
+
+ci-tile-early: ci-tile
+	signoff run signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early
+
+ci-flow: ci-tile-early
+	$(MAKE) --no-print-directory ci-top-early
+
+ci:
+	$(MAKE) --no-print-directory -j 3 ci-model ci-bench ci-flow
+	$(MAKE) --no-print-directory ci-fourstate

@@ -66,7 +66,7 @@ current status is recorded in runs/.
      - serious
      - The domain's reset is ORed into every gate enable.
      - ``reset_min`` (from a random start state), and the four-state Icarus
-       reset simulation (next milestone)
+       reset simulation in ``tests/fourstate``
    * - R6
      - A port could complete a handshake on the edge at which its logic
        resets. With ``mvi_valid`` and ``mvi_ready`` high at the edge that
@@ -100,7 +100,7 @@ current status is recorded in runs/.
      - Tile clock pins within 15 ps of each other at every corner, and the
        tile's constraints take neighbours 60 ps early and late.
      - flat timing over all 16 tiles and the tile clock-pin arrival
-       measurement (next milestone)
+       measurement, both after routing (not yet run)
    * - R10
      - If the first synthesis came out above 26,000 cells at D = 8, D could
        be set below the diagonal loop's depth (seven or eight stages at this

@@ -1,7 +1,7 @@
 // Shared parameters and number formats of the QR and Cholesky slot
 package qrd_pkg;
 
-  parameter int INTERLEAVE = 8;
+  parameter int INTERLEAVE = 6;
 
   // Context, slot and result tags
   localparam int CTX_W = ($clog2(INTERLEAVE) < 1) ? 1 : $clog2(INTERLEAVE);

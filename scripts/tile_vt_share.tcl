@@ -1,5 +1,6 @@
-# SLVT share of the tile's cells (fill, decap and taps aside)
+# SLVT share of a level's standard cells (fill, decap, taps and macros aside)
 # Usage: TILE_ODB=placed.odb openroad -exit scripts/tile_vt_share.tcl
+# The top level uses it too, with its own database in TILE_ODB.
 
 set limit_pct 28.0
 
@@ -9,6 +10,7 @@ set block [ord::get_db_block]
 set counts [dict create LVT 0 RVT 0 SLVT 0]
 set others {}
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
   set master [[$inst getMaster] getName]
   if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
   if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {

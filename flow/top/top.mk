@@ -18,7 +18,7 @@ TOP_ORFS = TMPDIR=/tmp timeout $(TOP_TIME_LIMIT) $(MAKE) --no-print-directory -C
 
 .PHONY: top-synth top-floorplan top-place top-report ci-top-early
 
-top-synth:
+top-synth: $(TILE_ABSTRACT)/qrd_tile.lef
 	$(TOP_ORFS) synth
 	$(TOP_ORFS) synth-report
 	@awk '/ cells$$/ { print "qrd_top synthesis: " $$1 " cells, macros included"; exit }' \
@@ -37,3 +37,16 @@ top-report:
 ci-top-early: top-place
 	cd $(TOP_ROOT) && QRD_TOP_ODB=$(TOP_RESULTS)/3_place.odb openroad -no_init -exit scripts/check_top_floorplan.tcl
 	cd $(TOP_ROOT) && signoff run signoff/qrd_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+# Layout picture of the placed top: macros by their outlines, the strip's
+# cells, and the M8/M9 mesh
+TOP_PICTURE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x64.lef fakeram7_128x64.lef) $(TOP_ROOT)/build/tile/abstract/qrd_tile.lef
+
+.PHONY: top-picture
+top-picture: $(TOP_WORK)/qrd_top_placed.png
+$(TOP_WORK)/qrd_top_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/lib/layout_picture.py
+	$(TOP_ORFS) 3_place.odb.def
+	PICTURE_DEF=$(TOP_RESULTS)/3_place.odb.def PICTURE_FILE=$@ PICTURE_LAYERS="M1 M4 M8 M9" \
+	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" timeout 10m klayout -zz -r $(TOP_ROOT)/flow/lib/layout_picture.py

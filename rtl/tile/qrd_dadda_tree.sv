@@ -39,7 +39,7 @@ module qrd_dadda_tree #(
 
   localparam int MAX_HEIGHT = (max_height() > OUT_ROWS) ? max_height() : OUT_ROWS;
 
-  // Dadda heights OUT_ROWS, 3/2 of that and so on; one level per height
+  // Dadda heights OUT_ROWS, 3/2 of that and so on, one level per height
   // below the tallest column
   function automatic int level_count();
     int height;

@@ -551,8 +551,8 @@ module qrd_diagonal
     .carry_out (gain_carry_unused)
   );
 
-  // QR rows always take the fresh gain; a Cholesky pivot stores it and the
-  // first row of a matrix clears it
+  // QR rows always take the fresh gain. A Cholesky pivot stores it, and the
+  // first row of a matrix clears it.
   assign pivot_write = stage_valid[5] & (~stage_cholesky[5] | stage_unit[5] | stage_first[5]);
   assign pivot_valid_next = ~stage_cholesky[5] | (stage_unit[5] & stage_positive[5]);
 
@@ -989,8 +989,8 @@ module qrd_diagonal
     end
   end
 
-  // r of the row whose own rotation leaves the tile's datapath five cycles
-  // after the rotation; shallow rings take it from a delay line instead
+  // The tile reports r five cycles after writing it, when the row's own
+  // rotation leaves the datapath. Shallow rings take it from a delay line.
   if (INTERLEAVE > RESULT_TAP) begin : ring_tap
     assign diagonal_entry = root[RESULT_TAP];
   end else begin : delay_tap

@@ -149,7 +149,7 @@ module qrd_rotator
     e_s_im_two <= s_im_two;
   end
 
-  // Control beside the stages; a row without a valid rotation keeps its entry
+  // Control beside the stages. A row without a valid rotation keeps its entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       e_valid <= 1'b0;
@@ -177,7 +177,7 @@ module qrd_rotator
     m2_k <= m1_k;
   end
 
-  // Operands; a negated term flips the sign of every Booth digit
+  // Operands. A negated term flips the sign of every Booth digit.
   assign current = (e_valid & e_first) ? '0 : ring[RING-1];
   assign r_re = current[WORD_W-1:0];
   assign r_im = current[ENTRY_W-1:WORD_W];

@@ -246,7 +246,7 @@ module qrd_tile
   assign rot_out_w_s_im = west.s_im;
   assign rot_out_w_k = west.k;
 
-  // Rotation and operand of the row at stage P; the diagonal rotates the
+  // Rotation and operand of the row at stage P. The diagonal rotates the
   // unit entry of its inverse column instead of the row
   assign applied = east_valid ? east : west;
   assign applied_valid = east_valid | west_valid;
@@ -354,7 +354,7 @@ module qrd_tile
   assign row_out_ctx = out.ctx;
   assign row_out_data = out.data;
 
-  // Finished entries after the last row; a diagonal reports {u_kk, r_kk}
+  // Finished entries after the last row, {u_kk, r_kk} from a diagonal
   always_ff @(posedge clk) begin
     if (rst) begin
       push_valid <= 1'b0;
