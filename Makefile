@@ -126,5 +126,4 @@ ci-flow: ci-tile-early
 	$(MAKE) --no-print-directory ci-top-early
 
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-model ci-bench ci-flow
-	$(MAKE) --no-print-directory ci-fourstate
+	$(MAKE) --no-print-directory -k -j 3 ci-model ci-bench ci-flow

@@ -51,3 +51,12 @@ hold = { scan_en_in = 0 }
 ports = ["scan_in_*", "scan_out_*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds the scan enable low"
+
+# The tile is tested where it stands, in the top's bench, which has the banks
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.v"]

@@ -1373,6 +1373,15 @@ module qrd_tb;
     batch = find_batch(largest_id, MODE_CHOLESKY, 256);
     if (batch < 0) error("largest has no Cholesky batch of 256 matrices");
     else add_job(batch, MODE_CHOLESKY);
+
+    // More one-matrix and odd groups than the input ring has slots, so a slot
+    // lost on the release of an odd group ends in a stall
+    for (int k = 0; k < 80; k++) begin
+      batch = find_batch((k % 2 == 0) ? qr : cholesky, (k % 2 == 0) ? MODE_QR : MODE_CHOLESKY,
+                         (k % 4 < 2) ? 1 : 5);
+      if (batch < 0) error("qr_random or chol_random has no batch of 1 or 5 matrices");
+      else add_job(batch, batch_mode[batch]);
+    end
     final_checks();
   endtask
 
@@ -1586,6 +1595,7 @@ module qrd_tb;
 
   task automatic test_special();
     int id;
+    int single;
     logic [31:0] status;
     load_case("special", id);
     @(negedge clk);
@@ -1599,6 +1609,26 @@ module qrd_tb;
     write_expect(ADDR_ERROR_CLEAR, 32'h0000_0004, 4'hF, RESP_OKAY);
     read_register(ADDR_STATUS, status);
     if (status[STATUS_SATURATED]) error("ERROR_CLEAR bit 2 did not clear the saturation bit");
+
+    // One saturated word is a one-cycle event in the core domain, and the sticky bit
+    // must catch it whichever axi_clk phase it falls on. The first issue waits for
+    // a SIGMA write, so only the later ones start at a chosen phase.
+    load_case("single_saturation", single);
+    for (int k = 0; k < 4; k++) begin
+      wait_clock_phase(k % 2);
+      @(negedge clk);
+      add_case(single);
+      wait_outputs();
+      wait_status_idle();
+      read_register(ADDR_STATUS, status);
+      if (!status[STATUS_SATURATED]) begin
+        error($sformatf("STATUS saturation bit not set by one saturated word (issue %0d, axi phase %0d)",
+                        k, k % 2));
+      end
+      write_expect(ADDR_ERROR_CLEAR, 32'h0000_0004, 4'hF, RESP_OKAY);
+      read_register(ADDR_STATUS, status);
+      if (status[STATUS_SATURATED]) error("ERROR_CLEAR bit 2 did not clear the saturation bit");
+    end
   endtask
 
   // Restart from a batch whose SIGMA is already in place, so the issue needs no write

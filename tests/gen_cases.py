@@ -245,7 +245,18 @@ def workload():
     return case
 
 
-CASES = (qr_random, chol_random, mixed_modes, largest, special, sigma_update, workload)
+def single_saturation():
+    # Only r_00 is beyond 16 bits at t = 0, so the output saturates in one word
+    case = Case("single_saturation", 808)
+    matrix = channel(case.rng, 300.0)
+    matrix[0][0] = (24000, 0)
+    matrix[1][0] = (0, 24000)
+    case.batch(QR, [(matrix, 31)], sigma=(0, 0))
+    return case
+
+
+CASES = (qr_random, chol_random, mixed_modes, largest, special, sigma_update, workload,
+         single_saturation)
 
 
 # Case checks
@@ -270,6 +281,28 @@ def check_special(batches):
     assert sum(f.exponent % 2 for f in cholesky) >= 4, "odd exponents"
 
 
+def saturated_words(factor):
+    count = 0
+    for index, word in enumerate(factor.raw):
+        i, j = divmod(index, model.SIZE)
+        low = model.to_signed(word, 20)
+        high = model.to_signed(word >> 20, 20)
+        if i < j:
+            shifts = (factor.shift_r, factor.shift_r)
+        elif i > j:
+            shifts = (factor.shift_u, factor.shift_u)
+        else:
+            shifts = (factor.shift_r, factor.shift_u)
+        if model.round_output(low, shifts[0])[1] or model.round_output(high, shifts[1])[1]:
+            count += 1
+    return count
+
+
+def check_single_saturation(batches):
+    """Exactly one output word saturates, so the event lasts one cycle."""
+    assert [saturated_words(f) for batch in batches for f in batch] == [1], "one saturated word"
+
+
 # Writing
 
 def write_case(case, directory):
@@ -289,6 +322,8 @@ def write_case(case, directory):
         expect.extend(model.expect_word(*output) for output in outputs)
     if case.name == "special":
         check_special(per_batch)
+    if case.name == "single_saturation":
+        check_single_saturation(per_batch)
     stem = os.path.join(directory, case.name)
     model.write_hex(stem + ".batches.hex", batches, 12)
     model.write_hex(stem + ".beats.hex", beats, 66)

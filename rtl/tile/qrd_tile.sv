@@ -112,6 +112,10 @@ module qrd_tile
   row_t flag [DATAPATH_STAGES];
   row_t rotated;
 
+  // The row at stage P as a whole, since some simulators cannot select a
+  // member of an element of a struct array
+  row_t operand_row;
+
   // South output, direct or two cycles later
   logic [1:0] delay_valid;
   row_t delay_first;
@@ -159,7 +163,7 @@ module qrd_tile
   end
 
   always_ff @(posedge clk) begin
-    row_input <= '{mode: row_in_mode, first: row_in_first, last: row_in_last, unit: row_in_unit, slot: row_in_slot, ctx: row_in_ctx, data: row_in_data};
+    row_input <= '{row_in_mode, row_in_first, row_in_last, row_in_unit, row_in_slot, row_in_ctx, row_in_data};
   end
 
   assign row[0] = row_input;
@@ -196,12 +200,12 @@ module qrd_tile
     .rst            (rst),
     .test_enable    (scan_en_in),
     .valid          (row_valid[0] & diagonal),
-    .mode           (row[0].mode),
-    .first          (row[0].first),
-    .unit           (row[0].unit),
-    .entry          (row[0].data),
-    .square_entry   (row[SQUARE_STAGE].data),
-    .product_entry  (row[PRODUCT_STAGE].data),
+    .mode           (row_input.mode),
+    .first          (row_input.first),
+    .unit           (row_input.unit),
+    .entry          (row_input.data),
+    .square_entry   (row_stage[SQUARE_STAGE].held.data),
+    .product_entry  (row_stage[PRODUCT_STAGE].held.data),
     .rotation_valid (own_valid),
     .rotation_c     (own.c),
     .rotation_s_re  (own.s_re),
@@ -228,8 +232,8 @@ module qrd_tile
       east <= own;
       west <= own;
     end else begin
-      east <= '{hold: rot_in_w_hold, c: rot_in_w_c, s_re: rot_in_w_s_re, s_im: rot_in_w_s_im, k: rot_in_w_k};
-      west <= '{hold: rot_in_e_hold, c: rot_in_e_c, s_re: rot_in_e_s_re, s_im: rot_in_e_s_im, k: rot_in_e_k};
+      east <= '{rot_in_w_hold, rot_in_w_c, rot_in_w_s_re, rot_in_w_s_im, rot_in_w_k};
+      west <= '{rot_in_e_hold, rot_in_e_c, rot_in_e_s_re, rot_in_e_s_im, rot_in_e_k};
     end
   end
 
@@ -248,10 +252,11 @@ module qrd_tile
 
   // Rotation and operand of the row at stage P. The diagonal rotates the
   // unit entry of its inverse column instead of the row
+  assign operand_row = row[P];
   assign applied = east_valid ? east : west;
   assign applied_valid = east_valid | west_valid;
-  assign unit_value = row[P].mode ? WORD_W'(UNIT_CHOLESKY) : WORD_W'(UNIT_QR);
-  assign operand = diagonal ? ENTRY_W'(row[P].unit ? unit_value : '0) : row[P].data;
+  assign unit_value = operand_row.mode ? WORD_W'(UNIT_CHOLESKY) : WORD_W'(UNIT_QR);
+  assign operand = diagonal ? ENTRY_W'(operand_row.unit ? unit_value : '0) : operand_row.data;
   assign operand_long = diagonal | ~east_valid;
 
   qrd_rotator u_rotator (
@@ -259,7 +264,7 @@ module qrd_tile
     .rst            (rst),
     .test_enable    (scan_en_in),
     .valid          (row_valid[P]),
-    .first          (row[P].first),
+    .first          (operand_row.first),
     .rotation_valid (applied_valid),
     .c              (applied.c),
     .s_re           (applied.s_re),
@@ -282,7 +287,7 @@ module qrd_tile
 
   always_ff @(posedge clk) begin
     flag_long <= {flag_long[DATAPATH_STAGES-2:0], operand_long};
-    flag[0] <= row[P];
+    flag[0] <= operand_row;
     for (int d = 1; d < DATAPATH_STAGES; d++) begin
       flag[d] <= flag[d-1];
     end
@@ -359,13 +364,13 @@ module qrd_tile
     if (rst) begin
       push_valid <= 1'b0;
     end else begin
-      push_valid <= flag_valid[DATAPATH_STAGES-1] & flag[DATAPATH_STAGES-1].last;
+      push_valid <= flag_valid[DATAPATH_STAGES-1] & rotated.last;
     end
   end
 
   always_ff @(posedge clk) begin
-    push_ctx <= flag[DATAPATH_STAGES-1].ctx;
-    push_slot <= flag[DATAPATH_STAGES-1].slot;
+    push_ctx <= rotated.ctx;
+    push_slot <= rotated.slot;
   end
 
   assign push_entry = diagonal ? {stored[WORD_W-1:0], diagonal_entry} : stored;
@@ -394,7 +399,7 @@ module qrd_tile
   end
 
   always_ff @(posedge clk) begin
-    chain <= '{ctx: res_in_ctx, slot: res_in_slot, level: res_in_level, data: res_in_data};
+    chain <= '{res_in_ctx, res_in_slot, res_in_level, res_in_data};
   end
 
   assign buffer_pop = ~chain_valid & buffer_not_empty;
@@ -405,7 +410,7 @@ module qrd_tile
       res_next = chain;
       res_next.level = chain.level + LEVEL_W'(1);
     end else begin
-      res_next = '{ctx: buffer_head[RESULT_W-1:SLOT_W+ENTRY_W], slot: buffer_head[SLOT_W+ENTRY_W-1:ENTRY_W], level: '0, data: buffer_head[ENTRY_W-1:0]};
+      res_next = '{buffer_head[RESULT_W-1:SLOT_W+ENTRY_W], buffer_head[SLOT_W+ENTRY_W-1:ENTRY_W], '0, buffer_head[ENTRY_W-1:0]};
     end
   end
 

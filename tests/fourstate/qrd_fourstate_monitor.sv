@@ -1,9 +1,12 @@
-// Unknown-value checker on the control outputs of qrd_top
+// Unknown-value checker on the control outputs of qrd_top and its tiles
+`timescale 1ns / 1fs
+
 module qrd_fourstate_monitor (
   input  logic         clk,
   input  logic         axi_clk,
   input  logic         check_core,
   input  logic         check_axi,
+  input  logic         check_tiles,
 
   input  logic         iss_ready,
   input  logic         mvi_ready,
@@ -19,12 +22,20 @@ module qrd_fourstate_monitor (
   input  logic         s_axi_arready,
   input  logic         s_axi_rvalid,
   input  logic [31:0]  s_axi_rdata,
-  input  logic [1:0]   s_axi_rresp
+  input  logic [1:0]   s_axi_rresp,
+
+  // Tile (i, j) at bit 4i + j
+  input  logic [15:0]  tile_reset,
+  input  logic [15:0]  tile_row_valid,
+  input  logic [15:0]  tile_east_valid,
+  input  logic [15:0]  tile_west_valid,
+  input  logic [15:0]  tile_result_valid
 );
 
   int unsigned core_checks = 0;
   int unsigned axi_checks = 0;
   int unsigned payload_checks = 0;
+  int unsigned tile_checks = 0;
 
   // The bench ends at the first unknown value, since later ones are
   // mostly its consequences.
@@ -37,6 +48,12 @@ module qrd_fourstate_monitor (
   task automatic expect_known(input string name, input logic [255:0] value);
     if ($isunknown(value)) begin
       report_failure($sformatf("%s = 'h%0h", name, value));
+    end
+  endtask
+
+  task automatic expect_tile_known(input int tile, input string name, input logic value);
+    if ($isunknown(value)) begin
+      report_failure($sformatf("u_tile_%0d%0d.%s = %b", tile / 4, tile % 4, name, value));
     end
   endtask
 
@@ -53,6 +70,19 @@ module qrd_fourstate_monitor (
         expect_known("mvo_addr", 256'(mvo_addr));
         expect_known("mvo_exp", 256'(mvo_exp));
         expect_known("mvo_data", mvo_data);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_tiles) begin
+      tile_checks++;
+      for (int t = 0; t < 16; t++) begin
+        expect_tile_known(t, "rst_out", tile_reset[t]);
+        expect_tile_known(t, "row_out_valid", tile_row_valid[t]);
+        expect_tile_known(t, "rot_out_e_valid", tile_east_valid[t]);
+        expect_tile_known(t, "rot_out_w_valid", tile_west_valid[t]);
+        expect_tile_known(t, "res_out_valid", tile_result_valid[t]);
       end
     end
   end

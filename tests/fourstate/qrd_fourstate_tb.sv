@@ -13,6 +13,10 @@ module qrd_fourstate_tb;
   // edge for the asynchronous sample.
   localparam int SETTLE_EDGES = 5;
 
+  // Tile boundaries are known once the reset has passed the seven edges down
+  // to tile row 3, plus the asynchronous sample and the valid register.
+  localparam int TILE_SETTLE_EDGES = 9;
+
   localparam int IDLE_CYCLES = 64;
   localparam int HANDSHAKE_TIMEOUT = 4000;
   localparam int OUTPUT_TIMEOUT = 20000;
@@ -64,6 +68,26 @@ module qrd_fourstate_tb;
 
   logic         check_core;
   logic         check_axi;
+  logic         check_tiles;
+
+  // Tile (i, j) at bit 4i + j
+  `define QRD_TILE_PORT(port) { \
+    u_dut.u_tile_33.port, u_dut.u_tile_32.port, u_dut.u_tile_31.port, u_dut.u_tile_30.port, \
+    u_dut.u_tile_23.port, u_dut.u_tile_22.port, u_dut.u_tile_21.port, u_dut.u_tile_20.port, \
+    u_dut.u_tile_13.port, u_dut.u_tile_12.port, u_dut.u_tile_11.port, u_dut.u_tile_10.port, \
+    u_dut.u_tile_03.port, u_dut.u_tile_02.port, u_dut.u_tile_01.port, u_dut.u_tile_00.port}
+
+  logic [15:0]  tile_reset;
+  logic [15:0]  tile_row_valid;
+  logic [15:0]  tile_east_valid;
+  logic [15:0]  tile_west_valid;
+  logic [15:0]  tile_result_valid;
+
+  assign tile_reset = `QRD_TILE_PORT(rst_out);
+  assign tile_row_valid = `QRD_TILE_PORT(row_out_valid);
+  assign tile_east_valid = `QRD_TILE_PORT(rot_out_e_valid);
+  assign tile_west_valid = `QRD_TILE_PORT(rot_out_w_valid);
+  assign tile_result_valid = `QRD_TILE_PORT(res_out_valid);
 
   qrd_top u_dut (
     .clk           (clk),
@@ -112,6 +136,7 @@ module qrd_fourstate_tb;
     .axi_clk       (axi_clk),
     .check_core    (check_core),
     .check_axi     (check_axi),
+    .check_tiles   (check_tiles),
     .iss_ready     (iss_ready),
     .mvi_ready     (mvi_ready),
     .mvo_valid     (mvo_valid),
@@ -125,7 +150,12 @@ module qrd_fourstate_tb;
     .s_axi_arready (s_axi_arready),
     .s_axi_rvalid  (s_axi_rvalid),
     .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp)
+    .s_axi_rresp   (s_axi_rresp),
+    .tile_reset        (tile_reset),
+    .tile_row_valid    (tile_row_valid),
+    .tile_east_valid   (tile_east_valid),
+    .tile_west_valid   (tile_west_valid),
+    .tile_result_valid (tile_result_valid)
   );
 
   // Clocks
@@ -164,6 +194,10 @@ module qrd_fourstate_tb;
     if (core_edges == SETTLE_EDGES && !check_core) begin
       check_core = 1'b1;
       $display("core outputs checked from %0.3f ns, edge %0d of clk", $realtime, core_edges);
+    end
+    if (core_edges == TILE_SETTLE_EDGES && !check_tiles) begin
+      check_tiles = 1'b1;
+      $display("tile boundaries checked from %0.3f ns, edge %0d of clk", $realtime, core_edges);
     end
     if (axi_edges == SETTLE_EDGES && !check_axi) begin
       check_axi = 1'b1;
@@ -245,15 +279,43 @@ module qrd_fourstate_tb;
   endtask
 
   // Register sweep
-  task automatic read_registers(input string when);
+  // After a reset every register must read its reset value, which catches a
+  // clock gate that blocks the reset of a register holding ones.
+  task automatic read_registers(input string when, input logic after_reset);
     logic [31:0] data;
     logic [1:0]  response;
+    logic [31:0] reset_value;
+    logic [1:0]  reset_response;
     string names [7];
     names = '{"ID", "SIGMA", "STATUS", "ERROR_CLEAR", "BATCHES", "MATRICES", "unmapped"};
     for (int r = 0; r < 7; r++) begin
       axi_read(12'(4 * r), data, response);
       $display("%s: read 0x%03h %-11s data %h resp %b", when, 12'(4 * r), names[r], data, response);
+      reset_value = (r == 0) ? {24'h5152D0, 8'(qrd_pkg::INTERLEAVE)} : 32'd0;
+      reset_response = (r == 6) ? 2'b10 : 2'b00;
+      if (after_reset && (data !== reset_value || response !== reset_response)) begin
+        u_monitor.report_failure($sformatf("%s %s reads %h resp %b, reset value %h resp %b", when, names[r], data, response, reset_value, reset_response));
+      end
     end
+  endtask
+
+  // Both resets low together for exactly their minimum lengths (8 clk
+  // cycles are 4 axi_clk cycles), released on a clk falling edge
+  task automatic reset_both;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    fork
+      begin
+        #(CORE_RESET_CYCLES * 2 * CLK_HALF);
+        rst_n = 1'b1;
+        $display("rst_n released at %0.3f ns after %0d clk cycles", $realtime, CORE_RESET_CYCLES);
+      end
+      begin
+        #(AXI_RESET_CYCLES * 4 * CLK_HALF);
+        axi_rst_n = 1'b1;
+        $display("axi_rst_n released at %0.3f ns after %0d axi_clk cycles", $realtime, AXI_RESET_CYCLES);
+      end
+    join
   endtask
 
   // Case files
@@ -349,7 +411,6 @@ module qrd_fourstate_tb;
   endtask
 
   // Test sequence
-  logic [31:0] read_data;
   logic [1:0]  response;
 
   initial begin
@@ -359,10 +420,9 @@ module qrd_fourstate_tb;
 
     check_core = 1'b0;
     check_axi = 1'b0;
+    check_tiles = 1'b0;
 
     // Every input known from time zero
-    rst_n = 1'b0;
-    axi_rst_n = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
@@ -384,26 +444,12 @@ module qrd_fourstate_tb;
     s_axi_araddr = '0;
     s_axi_rready = 1'b1;
 
-    // Both resets low from time zero for exactly their minimum lengths, so
-    // both rise together on a clk falling edge (8 clk cycles are 4 axi_clk
-    // cycles)
-    fork
-      begin
-        #(CORE_RESET_CYCLES * 2 * CLK_HALF);
-        rst_n = 1'b1;
-        $display("rst_n released at %0.3f ns after %0d clk edges", $realtime, core_edges);
-      end
-      begin
-        #(AXI_RESET_CYCLES * 4 * CLK_HALF);
-        axi_rst_n = 1'b1;
-        $display("axi_rst_n released at %0.3f ns after %0d axi_clk edges", $realtime, axi_edges);
-      end
-    join
-
+    // First reset, from the unknown start
+    reset_both();
     core_cycles(IDLE_CYCLES);
+    read_registers("first reset", 1'b1);
 
-    read_registers("after reset");
-
+    // One batch
     read_batch();
     $display("case %s batch %0d: mode %0d, %0d matrices, base %0d, sigma %0d * 2^%0d", case_name, batch_index, batch_mode, batch_matrices, batch_base, batch_sigma_mantissa, $signed(batch_sigma_exponent));
     axi_write(12'h004, {10'd0, batch_sigma_exponent, batch_sigma_mantissa}, response);
@@ -425,10 +471,17 @@ module qrd_fourstate_tb;
     $display("%0d output beats taken by %0.3f ns", output_beats, $realtime);
 
     core_cycles(IDLE_CYCLES);
+    read_registers("after batch", 1'b0);
 
-    read_registers("after batch");
+    // Second reset, with SIGMA at all ones and the counters nonzero
+    axi_write(12'h004, 32'hFFFF_FFFF, response);
+    $display("SIGMA write of all ones resp %b", response);
+    @(negedge clk);
+    reset_both();
+    core_cycles(IDLE_CYCLES);
+    read_registers("second reset", 1'b1);
 
-    $display("checked %0d clk edges, %0d axi_clk edges, %0d output beats", u_monitor.core_checks, u_monitor.axi_checks, u_monitor.payload_checks);
+    $display("checked %0d clk edges, %0d axi_clk edges, %0d tile checks, %0d output beats", u_monitor.core_checks, u_monitor.axi_checks, u_monitor.tile_checks, u_monitor.payload_checks);
     $display("FOURSTATE PASS");
     $finish;
   end

@@ -1,0 +1,104 @@
+====
+Runs
+====
+
+One row for every run that decided something. Timing is at SS (0.63 V,
+100 C) in ``func`` with 5% OCV derates and 31 ps setup uncertainty, hold at
+FF with 8 ps, all before the clock tree (ideal clocks). Figures at the top
+rest on the tile's placed abstract and on the SRAMs' typical-only views, so
+they are estimates. No run has reached global or detailed routing, so
+overflow is the separate global-route estimate where one was made and the
+DRC count is not available.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level, D
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Source
+   * - r01
+     - tile, 8
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 47,384 cells, 5,739.6 um2
+     - tile RTL draft before aea3c53
+   * - r02
+     - tile, 8
+     - detailed placement
+     - -5.95
+     - -12.9
+     - -61.7
+     - not run
+     - not run
+     - 105.84 um square
+     - tile RTL draft before aea3c53
+   * - r03
+     - top, 8
+     - detailed placement
+     - +13.2
+     - 0
+     - -11.9
+     - 0 (estimate)
+     - not run
+     - 457.488 x 509.76 um, 23,891 own cells
+     - 5fb53b8 strip, r02 abstract
+   * - r04
+     - tile, 8
+     - detailed placement
+     - +1.55
+     - 0
+     - -60.4
+     - not run
+     - not run
+     - 41,257 cells, 5,576.7 um2, 55.1%
+     - aea3c53 (comments differ)
+   * - r05
+     - tile, 6
+     - detailed placement
+     - -1.49
+     - -5.26
+     - -60.3
+     - not run
+     - not run
+     - 40,493 cells, 5,464.2 um2, 53.7%
+     - 997dae1
+   * - r06
+     - top, 6
+     - detailed placement
+     - +124.9
+     - 0
+     - -11.9
+     - not run
+     - not run
+     - 457.488 x 509.76 um, 24,001 own cells
+     - 997dae1, r05 abstract
+
+Hold at both levels is open until the clock tree and hold repair are run.
+The tile's hold misses are the inter-tile window that its constraints budget
+on purpose (neighbours 60 ps early and late), and the top's are the output
+banks' 50 ps data hold times.
+
+The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
+``r03_top_placement.rst`` and ``r05_r06_interleave_6.rst``.
+
+Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
+(85% needed) and passed the control draw. Tests were then added for two
+survivors (an input-ring leak on odd groups, in ``short_groups``, and a missed
+single saturation event, in ``special``); each new test was seen to fail on its
+mutant built by hand. The mutant check was not run again on them. Of the other
+survivors, three need values that no input reaches (a sign flag of an
+overflowing ``s``, a Booth digit of ``c`` above 1.5, a left realignment of 16),
+one is a context bit that is always 0 at INTERLEAVE 6, and one control
+survivor (a tile's result valid starting high after reset) has no test yet.
+Coverage at 997dae1: PASS (90% of lines and branches at the top).
