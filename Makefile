@@ -19,7 +19,9 @@ TILE_RTL ?= rtl/qrd_pkg.sv $(sort $(wildcard rtl/tile/*.sv))
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 TILE_SYNTH_DONT_USE ?=
 
-TILE_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs one job at a time (-j 1): its synthesis rule names two
+# targets, and under a shared job server it would start yosys twice on one folder.
+TILE_FLOW = timeout $(STAGE_TIMEOUT) $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/tile/config.mk \
   WORK_HOME=$(TILE_WORK) \
   TILE_RTL="$(abspath $(TILE_RTL))" \

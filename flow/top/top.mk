@@ -12,7 +12,9 @@ FLOW_HOME ?= /opt/orfs/flow
 # DFFHQx4 has no scan twin, and the platform's own list bars the rest.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_ORFS = TMPDIR=/tmp timeout $(TOP_TIME_LIMIT) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's own make runs one job at a time (-j 1): its synthesis rule names two
+# targets, and under a shared job server it would start yosys twice on one folder.
+TOP_ORFS = TMPDIR=/tmp timeout $(TOP_TIME_LIMIT) $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
