@@ -581,22 +581,27 @@ the pipeline of the loop. The stage counts are fixed by the tile RTL:
      - 1
    * - P
      - diagonal row to rotation
-     -
+     - 11
    * - V
      - upper tile row latency, at least P plus the datapath
-     -
+     - 17
    * - V + 2H
      - lower tile row latency and diagonal stream start
-     -
+     - 19
    * - L_r
      - rotating loop, at most D
-     -
+     - 4
    * - L_d
-     - diagonal loop, at most D (seven or eight stages expected)
-     -
+     - diagonal loop, at most D
+     - 4
    * - D
      - interleave depth, 6 to 12
-     -
+     - 6
+
+The diagonal's longest recurrence is the update of r, four stages. The
+energy sum closes in two and the pivot state in one. The reciprocal square
+root works on the updated energy outside these loops, so its pipeline adds to
+P and not to L_d. D = 6 is the depth chosen under Interleave depth.
 
 Results
 -------
@@ -666,9 +671,11 @@ D sets the number of contexts in every tile, so it moves the tile's size
 more than anything else, but not the matrix rate. It is accepted from 6 to
 12 and planned at 8. It must not be below max(L_r, L_d). After the first
 synthesis we set D within that range to the value whose tile comes nearest
-26,000 cells. The widths that follow from D are CTX_W = max(1, ceil(log2 D))
-and floor(32 / D) output slots (5 at D = 6, 4 at 8, 3 at 10, 2 at 12). The ID
-register reports D.
+26,000 cells. A context costs the tile only about 170 cells, and the tile
+synthesized to 47,384 cells at D = 8 and 40,493 at D = 6, so D = 6, the
+lowest value accepted, comes nearest. The widths that follow from D are
+CTX_W = max(1, ceil(log2 D)) and floor(32 / D) output slots (5 at D = 6, 4
+at 8, 3 at 10, 2 at 12). The ID register reports D.
 
 
 Floorplan
@@ -770,7 +777,3 @@ cells behind a wrapper, with their test enable on ``scan_en``, on the tile
 datapath (enabled by the row valid pipeline) and on the strip's bank and
 configuration registers. The domain's reset is ORed into every gate enable,
 so gated registers see their synchronous reset.
-
-.. Draft note: the values of P, V, V + 2H, L_r, L_d and D in the stage-count
-   table under Systolic timing are to be set from the RTL. Remove this note
-   once they are.

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/top_flow/results/asap7/qrd_top/base/1_synth.v"
+synth = "build/top_flow/results/asap7/qrd_top/base/1_2_yosys.v"
 odb = "build/top_flow/results/asap7/qrd_top/base/6_final.odb"
 gds = "build/top_flow/results/asap7/qrd_top/base/6_final.gds"
 
@@ -28,7 +28,7 @@ model = ["rtl/models/fakeram7_128x64.v"]
 name = "qrd_tile"
 lef = "build/tile/abstract/qrd_tile.lef"
 gds = "build/tile/abstract/qrd_tile.gds"
-lib = { slow = "build/tile/abstract/qrd_tile_slow.lib", fast = "build/tile/abstract/qrd_tile_fast.lib" }
+lib = { slow = "build/tile/abstract/qrd_tile_slow.lib", fast = "build/tile/abstract/qrd_tile_fast.lib", typical = "build/tile/abstract/qrd_tile_typ.lib" }
 
 # Scan ports are budgeted like the register-file ports they sit beside
 [[timing.port]]
