@@ -19,7 +19,7 @@ include flow/top/top.mk
 # Landing checks (the README's test command runs .ci/run, which runs make ci)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-bench ci-fourstate ci-tile-early ci-flow
+.PHONY: ci ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-flow
 
 ci-model:
 	python3 model/check_model.py
@@ -28,6 +28,9 @@ ci-model:
 ci-bench:
 	signoff run signoff/qrd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
 	signoff run signoff/qrd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_bench
+
+ci-mutants:
+	signoff run signoff/qrd_top.toml --only mutants --out $(SIGNOFF_OUT)/ci_top_mutants
 
 ci-fourstate:
 	tests/fourstate/run.sh build/fourstate
@@ -39,4 +42,4 @@ ci-flow: ci-tile-early
 	$(MAKE) --no-print-directory ci-top-early
 
 ci:
-	$(MAKE) --no-print-directory -k -j 3 ci-model ci-bench ci-flow
+	$(MAKE) --no-print-directory -k -j 4 ci-model ci-bench ci-mutants ci-flow
