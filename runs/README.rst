@@ -96,9 +96,11 @@ Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two
 survivors (an input-ring leak on odd groups, in ``short_groups``, and a missed
 single saturation event, in ``special``); each new test was seen to fail on its
-mutant built by hand. The mutant check was not run again on them. Of the other
-survivors, three need values that no input reaches (a sign flag of an
-overflowing ``s``, a Booth digit of ``c`` above 1.5, a left realignment of 16),
-one is a context bit that is always 0 at INTERLEAVE 6, and one control
-survivor (a tile's result valid starting high after reset) has no test yet.
+mutant built by hand. The mutant check then passed at 0dba567 and again in the
+clean-checkout CI run of f6f490b (822 s), where it now runs on every landing.
+The four survivors of the full draw are three that need values no input
+reaches (a sign flag of an overflowing ``s``, a Booth digit of ``c`` above 1.5,
+a left realignment of 16) and a context bit that is always 0 at INTERLEAVE 6.
+One control mutant survives (a result valid of tile (2, 2) starting high after
+reset), with the control draw still passing; it has no directed test yet.
 Coverage at 997dae1: PASS (90% of lines and branches at the top).

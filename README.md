@@ -76,6 +76,7 @@ KLayout and Python 3 with NumPy.
 
 It runs `make ci`: the model check and the cases' regeneration check, the
 testbench through `signoff run --only lock,design,bench` at both levels, the
+mutant check at the top (`signoff run --only mutants`), the
 tile flow through global placement with the own checks, the tile through
 detailed placement and its abstract, the top through placement with its
 floorplan check and `signoff run --early` at both levels. The four-state reset
@@ -88,12 +89,12 @@ levels; `make tile-picture top-picture` draws them.
 
 Closed: specification, interface and review table (`doc/`); reference model
 and cases; full RTL at INTERLEAVE 6; testbench with twelve passing runs;
-constraints by mode; both levels placed at full size.
+constraints by mode; both levels placed at full size; the mutant check in CI
+(26 of 30 caught, 86.7% against 85%, control draw 95%, at 0dba567 and in the
+CI run of f6f490b; survivors in runs/README.rst).
 
-Open: the four-state reset simulation (see above), mutants in CI (a run
-caught 24 of 30 before the latest bench changes; survivors and the tests added
-for them are listed in runs/README.rst), clock trees, hold repair, scan stitching at the top, routing, GDS,
-tile views at every corner, IR drop, flat timing over all 16 tiles, coverage
-and mutants in CI, RTL freeze, and the full `signoff run` at both levels.
+Open: the four-state reset simulation (see above), clock trees, hold repair,
+scan stitching at the top, routing, GDS, tile views from the routed tile, IR
+drop, flat timing over all 16 tiles, coverage in CI, RTL freeze, and the full `signoff run` at both levels.
 Hold at both levels misses before the tree, and both levels are above the
 plan's cell estimates.
