@@ -19,7 +19,7 @@ include flow/top/top.mk
 # Landing checks (the README's test command runs .ci/run, which runs make ci)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-flow
+.PHONY: ci ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-tile-views ci-flow
 
 ci-model:
 	python3 model/check_model.py
@@ -38,7 +38,18 @@ ci-fourstate:
 ci-tile-early: ci-tile
 	signoff run signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early
 
+# CI times the top against views of the placed tile, so that it never waits
+# for the tile's routing
+ci-tile-views: tile-place
+	mkdir -p $(TILE_ABSTRACT)
+	for corner in slow fast typ; do \
+	  $(TILE_FLOW) run RUN_LOG_NAME_STEM=ci_abstract_$$corner CORNERS=$$corner \
+	    TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_SPEF= TILE_ABSTRACT=$(TILE_ABSTRACT) \
+	    RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl || exit 1; \
+	done
+
 ci-flow: ci-tile-early
+	$(MAKE) --no-print-directory ci-tile-views
 	$(MAKE) --no-print-directory ci-top-early
 
 ci:

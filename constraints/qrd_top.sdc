@@ -36,6 +36,10 @@ set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 
+# Scan chain 8 holds the axi_clk flops, every other chain core flops.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11]}]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 $regfile_outputs
@@ -59,12 +63,16 @@ set_input_delay {*}$axi_reference -min 0 $axi_inputs
 set_output_delay {*}$axi_reference -max 1119 $axi_outputs
 set_output_delay {*}$axi_reference -min 0 $axi_outputs
 
-# Scan ports sit beside the register file and get its budgets. Only the outputs switch in
-# this mode, with the last flop of each chain.
-set_input_delay {*}$core_reference -max 407 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max 458 $scan_outputs
-set_output_delay {*}$core_reference -min 0 $scan_outputs
+# Scan ports sit beside the register file and get its budgets, each from the clock of its
+# chain. Only the outputs switch in this mode, with the last flop of each chain.
+set_input_delay {*}$core_reference -max 407 $core_scan_inputs
+set_input_delay {*}$core_reference -min 0 $core_scan_inputs
+set_output_delay {*}$core_reference -max 458 $core_scan_outputs
+set_output_delay {*}$core_reference -min 0 $core_scan_outputs
+set_input_delay {*}$axi_reference -max 407 [get_ports {scan_in[8]}]
+set_input_delay {*}$axi_reference -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$axi_reference -max 458 [get_ports {scan_out[8]}]
+set_output_delay {*}$axi_reference -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 set_input_delay -clock clk 0 [get_ports rst_n]

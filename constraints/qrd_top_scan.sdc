@@ -30,13 +30,15 @@ set_case_analysis 1 [get_pins u_tile_*/scan_en_in]
 
 # Port groups
 # Scan mode bypasses the reset synchronizers, so the tester drives both resets like any
-# other input.
-set core_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_* scan_in* rst_n}]
-set core_outputs [get_ports -filter "direction == output" {iss_* mvi_* mvo_* scan_out*}]
+# other input. Scan chain 8 holds the axi_clk flops, every other chain core flops.
+set core_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_* rst_n}]
+set core_outputs [get_ports -filter "direction == output" {iss_* mvi_* mvo_*}]
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
-set scan_inputs [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[9] scan_in[10] scan_in[11]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[9] scan_out[10] scan_out[11]}]
+set axi_scan_inputs [get_ports {scan_in[8]}]
+set axi_scan_outputs [get_ports {scan_out[8]}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -47,18 +49,11 @@ source /opt/signoff/sdc.tcl
 
 set core_reference [at_mean_arrival clk]
 set axi_reference [at_mean_arrival axi_clk]
-set_input_delay {*}$core_reference -max 2000 $core_inputs
-set_input_delay {*}$core_reference -min 0 $core_inputs
-set_output_delay {*}$core_reference -max 2000 $core_outputs
-set_output_delay {*}$core_reference -min 0 $core_outputs
-set_input_delay {*}$axi_reference -max 2000 $axi_inputs
-set_input_delay {*}$axi_reference -min 0 $axi_inputs
-set_output_delay {*}$axi_reference -max 2000 $axi_outputs
-set_output_delay {*}$axi_reference -min 0 $axi_outputs
-
-# A chain holds flops of one clock, and the stitching decides which strip chain takes the
-# AXI flops, so every scan port is also timed against axi_clk.
-set_input_delay {*}$axi_reference -max 2000 -add_delay $scan_inputs
-set_input_delay {*}$axi_reference -min 0 -add_delay $scan_inputs
-set_output_delay {*}$axi_reference -max 2000 -add_delay $scan_outputs
-set_output_delay {*}$axi_reference -min 0 -add_delay $scan_outputs
+set_input_delay {*}$core_reference -max 2000 [concat $core_inputs $core_scan_inputs]
+set_input_delay {*}$core_reference -min 0 [concat $core_inputs $core_scan_inputs]
+set_output_delay {*}$core_reference -max 2000 [concat $core_outputs $core_scan_outputs]
+set_output_delay {*}$core_reference -min 0 [concat $core_outputs $core_scan_outputs]
+set_input_delay {*}$axi_reference -max 2000 [concat $axi_inputs $axi_scan_inputs]
+set_input_delay {*}$axi_reference -min 0 [concat $axi_inputs $axi_scan_inputs]
+set_output_delay {*}$axi_reference -max 2000 [concat $axi_outputs $axi_scan_outputs]
+set_output_delay {*}$axi_reference -min 0 [concat $axi_outputs $axi_scan_outputs]

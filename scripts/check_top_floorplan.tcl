@@ -321,6 +321,150 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Scan chains
+# Each chain is traced from its scan_in pin through buffers, scan flops and tiles to the
+# scan_out pin of the same index. Chains 8 to 11 hold the strip's flops, chain 8 those on
+# axi_clk and the others those on clk. Chains 0 to 7 are the column loops, each through four
+# tiles south and four north.
+proc scan_single_input {master} {
+  set inputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+      incr inputs
+    }
+  }
+  return [expr {$inputs == 1 && ![$master isBlock]}]
+}
+
+# Scan loads of a net, reached through buffers: {kind object} with kind flop, tile or port
+proc scan_loads {net depth} {
+  set found {}
+  if {$depth > 8 || $net eq "NULL"} {
+    return $found
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+      lappend found [list flop $inst]
+    } elseif {[$master getName] eq "qrd_tile" && [regexp {^scan_in_([ns])\[([01])\]$} $pin -> side bit]} {
+      lappend found [list tile [list $inst $side $bit]]
+    } elseif {[scan_single_input $master] && ![string match SDFH* [$master getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal]} {
+          lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Clock port behind a clock pin, through buffers and clock gates
+proc scan_clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      foreach pin {CLK A} {
+        if {[$inst findITerm $pin] ne "NULL"} {
+          set next [[$inst findITerm $pin] getNet]
+          break
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc scan_trace {index} {
+  global block
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set flops {}
+  set tiles 0
+  for {set step 0} {$step < 20000} {incr step} {
+    set loads [scan_loads $net 0]
+    if {[llength $loads] != 1} {
+      return [list error "[llength $loads] scan loads on net [$net getName] after [llength $flops] flops" $flops $tiles]
+    }
+    lassign [lindex $loads 0] kind object
+    switch $kind {
+      port {
+        if {$object ne "scan_out\[$index\]"} {
+          return [list error "ends on $object" $flops $tiles]
+        }
+        return [list ok "" $flops $tiles]
+      }
+      flop {
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+      }
+      tile {
+        lassign $object inst side bit
+        incr tiles
+        set out [expr {$side eq "n" ? "scan_out_s" : "scan_out_n"}]
+        set net [[$inst findITerm "$out\[$bit\]"] getNet]
+      }
+    }
+  }
+  return [list error "does not end" $flops $tiles]
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+set chained {}
+for {set index 0} {$index < 12} {incr index} {
+  lassign [scan_trace $index] status message flops tile_passes
+  check {$status eq "ok"} "scan chain $index $message"
+  if {$index < 8} {
+    check {$tile_passes == 8 && [llength $flops] == 0} "scan chain $index passes $tile_passes tiles and [llength $flops] strip flops"
+    continue
+  }
+  check {$tile_passes == 0 && [llength $flops] > 0} "scan chain $index passes $tile_passes tiles and [llength $flops] strip flops"
+  set want [expr {$index == 8 ? "axi_clk" : "clk"}]
+  set clocks [lsort -unique [lmap inst $flops {scan_clock_port [$inst findITerm CLK]}]]
+  check {$clocks eq $want} "scan chain $index is clocked by [join $clocks {, }], not $want alone"
+  foreach inst $flops {
+    dict incr chained [$inst getName]
+  }
+  foreach inst $flops next [lrange $flops 1 end] {
+    if {[regexp {^(.*reset_sync)\.stages\\?\[0\\?\]} [$inst getName] -> prefix]} {
+      set follows [expr {$next eq "" ? "" : [$next getName]}]
+      check {[regexp {reset_sync\.stages\\?\[1\\?\]} $follows] && [string match "$prefix.*" $follows]} \
+        "synchronizer stage [$inst getName] in scan chain $index is followed by '$follows', not its second stage"
+    }
+  }
+}
+check {[dict size $chained] == $scan_flops} "[dict size $chained] of $scan_flops scan flops are on the strip's chains"
+set twice 0
+dict for {name count} $chained {
+  if {$count > 1} {
+    incr twice
+  }
+}
+check {$twice == 0} "$twice scan flops are on more than one chain"
+
 # Pins: sides, layers and slices
 proc pin_side {bterm} {
   global die_width die_height

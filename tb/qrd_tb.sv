@@ -543,7 +543,8 @@ module qrd_tb;
     end else begin
       if (!issue_pending && !issue_hold && issue_next < job_total) begin
         batch = job_batch[issue_next];
-        if (sigma_current != batch_sigma[batch]) begin
+        // Cholesky ignores SIGMA, so its batches go out without a write
+        if (job_mode[issue_next] != MODE_CHOLESKY && sigma_current != batch_sigma[batch]) begin
           sigma_request = issue_next;
         end else if (issue_wait > 0) begin
           issue_wait = issue_wait - 1;
@@ -1723,20 +1724,30 @@ module qrd_tb;
     final_checks();
   endtask
 
+  // A core reset restarts with a one-matrix Cholesky batch, which needs no SIGMA
+  // write, so the issue and its beats are offered from the first cycle after the
+  // release and its group starts as early as the design allows
   task automatic test_reset_min();
     int qr;
     int mixed;
+    int cholesky;
     int pool [$];
     int batch;
+    int quick;
     logic core;
     logic axi;
     load_case("qr_random", qr);
     load_case("mixed_modes", mixed);
+    load_case("chol_random", cholesky);
     for (int b = 0; b < batch_total; b++) begin
       if (batch_count[b] <= 9) pool.push_back(b);
     end
+    quick = find_batch(cholesky, MODE_CHOLESKY, 1);
+    if (quick < 0) begin
+      error("chol_random has no batch of one matrix");
+      finish_run();
+    end
     polling = 1'b1;
-    beat_gap_percent = 10;
     ready_low_percent = 20;
     for (int phase = 0; phase < 2; phase++) begin
       for (int kind = 0; kind < 3; kind++) begin
@@ -1749,6 +1760,8 @@ module qrd_tb;
         prepare_reset(axi && !core);
         batch = pool[pick(random_test, 0, pool.size() - 1)];
         if (core) begin
+          restart_batch.push_back(quick);
+          restart_mode.push_back(MODE_CHOLESKY);
           restart_batch.push_back(batch);
           restart_mode.push_back(batch_mode[batch]);
         end

@@ -8,19 +8,21 @@ export DESIGN_NICKNAME = qrd_top
 export PLATFORM = asap7
 
 # Hardened tile and SRAM views
-# The tile comes from its own flow as LEF and one Liberty file per corner, and its GDS
-# once it is routed.
-QRD_TILE_DIR ?= $(TOP_ROOT)/build/tile/abstract
+# The tile comes from its own flow as LEF, one Liberty file per corner and GDS. The top
+# reads the copies that top.mk keeps in its build folder, so that a tile run in progress
+# does not change a top run under way.
+QRD_TILE_DIR ?= $(TOP_ROOT)/build/top_flow/tile_views
 export QRD_TILE_LEF ?= $(QRD_TILE_DIR)/qrd_tile.lef
 export QRD_TILE_LIB_SLOW ?= $(QRD_TILE_DIR)/qrd_tile_slow.lib
 export QRD_TILE_LIB_FAST ?= $(QRD_TILE_DIR)/qrd_tile_fast.lib
-export QRD_TILE_GDS ?= $(TOP_ROOT)/build/tile/results/asap7/qrd_tile/base/6_final.gds
+export QRD_TILE_GDS ?= $(QRD_TILE_DIR)/qrd_tile.gds
 
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 export ADDITIONAL_LEFS = $(SRAM_LEFS) $(QRD_TILE_LEF)
 export ADDITIONAL_LIBS = $(SRAM_LIBS) $(QRD_TILE_LIB_SLOW)
+# The kit has no layout of either SRAM, so their cells stay empty in the merged GDS.
 export ADDITIONAL_GDS = $(wildcard $(QRD_TILE_GDS))
 
 # Corners
@@ -40,7 +42,10 @@ export VERILOG_FILES ?= $(TOP_ROOT)/rtl/qrd_pkg.sv \
                         $(filter-out %/qrd_clock_gate.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))) \
                         $(TOP_ROOT)/flow/lib/qrd_clock_gate_asap7.v \
                         $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
-export SDC_FILE = $(TOP_ROOT)/constraints/qrd_top.sdc
+export TOP_FUNC_SDC = $(TOP_ROOT)/constraints/qrd_top.sdc
+export TOP_FLOW_SDC = $(TOP_FLOW_DIR)/flow.sdc
+export SDC_FILE = $(TOP_FLOW_SDC)
+export ABC_CLOCK_PERIOD_IN_PS = 1017
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
@@ -53,6 +58,9 @@ export QRD_PIN_LAYER_NORTH = M5
 export QRD_PIN_LAYER_WEST = M4
 export TIE_SEPARATION = 2
 
+# Scan flops replace the mapped flops before the macros are placed.
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
@@ -62,11 +70,12 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_release.tcl
 
-# Placement
-export PLACE_DENSITY = 0.50
-export HOLD_SLACK_MARGIN = 15
-
-# Routing
+# Routing layers
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# Later stages
+include $(TOP_FLOW_DIR)/place.mk
+include $(TOP_FLOW_DIR)/clock.mk
+include $(TOP_FLOW_DIR)/route.mk

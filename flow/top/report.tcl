@@ -1,8 +1,17 @@
-# Placed-design timing: setup at SS, hold at FF, in functional mode
+# Timing of one stage's database: setup at SS, hold at FF, in functional mode
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-estimate_parasitics -placement
+set stage $::env(TOP_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage eq "6_final"} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  }
+} elseif {[string match 5_* $stage]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 set cells 0
 set macros 0

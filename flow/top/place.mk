@@ -1,0 +1,7 @@
+# qrd_top placement settings
+
+export PLACE_DENSITY = 0.50
+export HOLD_SLACK_MARGIN = 15
+
+# Scan chains are stitched by clock and location once the cells have places.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl

@@ -1,0 +1,1 @@
+# qrd_top routing settings

@@ -1,0 +1,115 @@
+# Own checks of the built layouts: flat timing, clock tree, channels, SLVT share at the top
+
+CHECKS_WORK ?= $(CURDIR)/build/checks
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 1h
+FLOW_HOME ?= /opt/orfs/flow
+
+# Inputs, by default the final results of both flows and of their sign-off runs
+CHECKS_TILE_ODB ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base/6_final.odb
+CHECKS_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/6_final.odb
+FLAT_TOP ?= $(CURDIR)/build/signoff/top_full
+FLAT_TILE ?= $(CURDIR)/build/signoff/tile_full
+FLAT_CLOCKS ?= propagated
+
+CHECKS_MODES = func shift
+CHECKS_CORNERS = SS FF
+CHECKS_INPUTS = $(CHECKS_WORK)/inputs
+CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+CHECKS_STA = timeout $(CHECKS_TIMEOUT) sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
+
+.PHONY: check-flat-timing check-clock-tree check-channels check-vt-top checks-selftest
+.PHONY: checks-flat-inputs checks-placed-views
+
+# The flows rebuild their results during the day, so every check works on
+# a copy.
+checks-flat-inputs:
+	rm -rf $(CHECKS_INPUTS)/flat_top $(CHECKS_INPUTS)/flat_tile
+	for level in top tile; do \
+	  source=$$([ $$level = top ] && echo $(FLAT_TOP) || echo $(FLAT_TILE)); \
+	  mkdir -p $(CHECKS_INPUTS)/flat_$$level/layout $(CHECKS_INPUTS)/flat_$$level/parasitics && \
+	  cp $$source/layout/final.v $(CHECKS_INPUTS)/flat_$$level/layout/ && \
+	  cp $$source/parasitics/SS.spef $$source/parasitics/FF.spef $(CHECKS_INPUTS)/flat_$$level/parasitics/ || exit 1; \
+	done
+
+# Every mode and corner runs, and the target fails after the last if any
+# session failed.
+check-flat-timing: checks-flat-inputs
+	mkdir -p $(CHECKS_WORK)/flat
+	status=0; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
+	    FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_THREADS=$(CHECKS_THREADS) \
+	    FLAT_REPORTS=$(CHECKS_WORK)/flat \
+	      $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_WORK)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(flat|FAIL|PASS)' $(CHECKS_WORK)/flat/$${mode}_$${corner}.log; \
+	  done; \
+	done; \
+	exit $$status
+
+check-clock-tree: checks-flat-inputs
+	mkdir -p $(CHECKS_WORK)/clock
+	status=0; \
+	for mode in $(CHECKS_MODES); do \
+	  for corner in $(CHECKS_CORNERS); do \
+	    FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
+	    FLAT_CORNER=$$corner FLAT_THREADS=$(CHECKS_THREADS) FLAT_REPORTS=$(CHECKS_WORK)/clock \
+	      $(CHECKS_STA) scripts/clock_tree_check.tcl > $(CHECKS_WORK)/clock/$${mode}_$${corner}.log 2>&1 || status=1; \
+	    grep -E '^(clk|axi_clk|Tile clock|FAIL|PASS)' $(CHECKS_WORK)/clock/$${mode}_$${corner}.log; \
+	  done; \
+	done; \
+	exit $$status
+
+check-channels:
+	mkdir -p $(CHECKS_INPUTS)
+	cp $(CHECKS_TOP_ODB) $(CHECKS_INPUTS)/top_channels.odb
+	CHANNEL_ODB=$(CHECKS_INPUTS)/top_channels.odb $(CHECKS_OPENROAD) scripts/channel_check.tcl \
+	  2>&1 | tee $(CHECKS_WORK)/channels.log
+
+check-vt-top:
+	mkdir -p $(CHECKS_INPUTS)
+	cp $(CHECKS_TOP_ODB) $(CHECKS_INPUTS)/top_vt.odb
+	TILE_ODB=$(CHECKS_INPUTS)/top_vt.odb $(CHECKS_OPENROAD) scripts/tile_vt_share.tcl \
+	  2>&1 | tee $(CHECKS_WORK)/vt_top.log
+
+# Netlists and estimated parasitics of databases before routing, laid out as
+# a sign-off run's folder, so that flat timing and the clock tree check can
+# run before routing (FLAT_TOP=$(CHECKS_WORK)/placed/top FLAT_TILE=$(CHECKS_WORK)/placed/tile).
+CHECKS_PLACED_TILE_ODB ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base/4_cts.odb
+CHECKS_PLACED_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/3_place.odb
+CHECKS_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECKS_SLOW_LIBS = $(foreach vt,LVT RVT SLVT,$(addprefix $(CHECKS_LIB)/asap7sc7p5t_, \
+  AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib SIMPLE_$(vt)_SS_nldm_211120.lib.gz))
+CHECKS_TOP_LIBS = $(CHECKS_SLOW_LIBS) $(CHECKS_LIB)/fakeram_256x64.lib $(CHECKS_LIB)/fakeram7_128x64.lib \
+  $(CURDIR)/build/tile/abstract/qrd_tile_slow.lib
+
+checks-placed-views:
+	mkdir -p $(CHECKS_INPUTS)
+	cp $(CHECKS_PLACED_TILE_ODB) $(CHECKS_INPUTS)/placed_tile.odb
+	cp $(CHECKS_PLACED_TOP_ODB) $(CHECKS_INPUTS)/placed_top.odb
+	VIEW_ODB=$(CHECKS_INPUTS)/placed_tile.odb VIEW_OUT=$(CHECKS_WORK)/placed/tile VIEW_LIBS="$(CHECKS_SLOW_LIBS)" \
+	  VIEW_RC=flow/tile/setup.tcl FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) scripts/selftest/placed_views.tcl \
+	  > $(CHECKS_WORK)/placed_tile.log 2>&1
+	VIEW_ODB=$(CHECKS_INPUTS)/placed_top.odb VIEW_OUT=$(CHECKS_WORK)/placed/top VIEW_LIBS="$(CHECKS_TOP_LIBS)" \
+	  VIEW_RC=flow/top/setup.tcl FLOW_HOME=$(FLOW_HOME) $(CHECKS_OPENROAD) scripts/selftest/placed_views.tcl \
+	  > $(CHECKS_WORK)/placed_top.log 2>&1
+
+# Self-test: each own check on inputs that must pass and on copies with a
+# planned fault that must fail
+checks-selftest:
+	SELFTEST_WORK=$(CHECKS_WORK)/selftest SELFTEST_TILE_ODB=$(CHECKS_TILE_ODB) SELFTEST_TOP_ODB=$(CHECKS_TOP_ODB) \
+	SELFTEST_FLAT_TOP=$(FLAT_TOP) SELFTEST_FLAT_TILE=$(FLAT_TILE) SELFTEST_FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	SELFTEST_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
+	SELFTEST_MAKE="$(MAKE) --no-print-directory -C $(CURDIR)" \
+	  timeout 3h scripts/selftest/run.sh
+
+# The tile's floorplan check reads the flow's settings, so it runs in the
+# flow's environment, with its log under the self-test's folder.
+CHECKS_FLOORPLAN_ODB ?= $(CHECKS_TILE_ODB)
+.PHONY: checks-tile-floorplan
+checks-tile-floorplan:
+	$(TILE_FLOW) WORK_HOME=$(CHECKS_WORK)/selftest/tile_flow NUM_CORES=$(CHECKS_THREADS) \
+	  run RUN_LOG_NAME_STEM=check_floorplan TILE_ODB=$(CHECKS_FLOORPLAN_ODB) \
+	  RUN_SCRIPT=$(CURDIR)/scripts/tile_floorplan_check.tcl

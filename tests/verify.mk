@@ -1,0 +1,18 @@
+# Four-state reset run and scan flush simulations
+
+VERIFY_WORK ?= build/verify
+
+.PHONY: verify-fourstate verify-scan-tile verify-scan-top
+
+verify-fourstate:
+	tests/fourstate/run.sh $(VERIFY_WORK)/fourstate
+
+# Each level's netlist is written from its latest saved database
+verify-scan-tile:
+	python3 tests/scan/scan_flush.py tile --build $(VERIFY_WORK)/scan/tile
+
+# The top simulates each tile as shift registers of the lengths and
+# parities that the tile's own flush has just confirmed
+verify-scan-top: verify-scan-tile
+	python3 tests/scan/scan_flush.py top --build $(VERIFY_WORK)/scan/top \
+	  --tile-chains $(VERIFY_WORK)/scan/tile/chains.json

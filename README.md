@@ -15,8 +15,14 @@ The placed top (run r06): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M8/M9 supply mesh.
 
 **Status.** Not signed off. The design is placed at full size at both levels
-(runs r05 and r06, commit 997dae1). Clock trees, routing, GDS and a complete
-`signoff run` are not done yet. RTL is not frozen.
+(runs r05 and r06, commit 997dae1), and CI passes on a clean checkout
+(commit f6f490b, 18 min 47 s). The scripts for the next stages are committed
+while they are being brought up: the tile's clock tree, global and detailed
+route, ECO and per-corner views (`flow/tile`), the top's scan stitching,
+H-tree and routing (`flow/top`), flat timing, the clock-tree and channel checks
+(`scripts`), the four-state and scan-shift simulations (`tests`). None of them
+has a recorded result yet, so no figure below comes from them. RTL is not
+frozen.
 
 ## Targets and measured results
 
