@@ -20,9 +20,22 @@ The placed top (run r06): the strip with its banks along the north edge, the
 while they are being brought up: the tile's clock tree, global and detailed
 route, ECO and per-corner views (`flow/tile`), the top's scan stitching,
 H-tree and routing (`flow/top`), flat timing, the clock-tree and channel checks
-(`scripts`), the four-state and scan-shift simulations (`tests`). None of them
-has a recorded result yet, so no figure below comes from them. RTL is not
-frozen.
+(`scripts`). The layout scripts have no recorded result yet, so no layout
+figure below comes from them. RTL is not frozen.
+
+Verification beyond CI, on the bench and RTL of 3a064b2:
+
+| Check | Result |
+|---|---|
+| Coverage (`signoff run --only coverage`) | top 99.57% of lines, 98.87% of branches; tile 99.65% and 99.34% (not yet in CI) |
+| Mutants, rerun on this bench | 26 of 30 caught, control draw 95%, the same survivors as in runs/README.rst |
+| Four-state reset simulation (`make verify-fourstate`, review finding R5) | PASS in about 13 s. It failed, as it must, on a scratch copy with a register left without reset |
+| Scan shift (`make verify-scan-tile`, `make verify-scan-top`) | PASS on netlists written from layout runs in progress (tile after its clock tree, top after placement): four tile chains of 1128 and 1129 flops, eight column loops and four strip chains, every bit shifted through. It failed on a copy with one scan input moved |
+
+The four-state simulation replaces the two stateless adder modules by sum
+models in its own build, because Icarus took longer than five minutes to
+elaborate them for 16 tiles. A sum can only spread unknown bits, never hide
+one.
 
 ## Targets and measured results
 
@@ -85,10 +98,10 @@ testbench through `signoff run --only lock,design,bench` at both levels, the
 mutant check at the top (`signoff run --only mutants`), the
 tile flow through global placement with the own checks, the tile through
 detailed placement and its abstract, the top through placement with its
-floorplan check and `signoff run --early` at both levels. The four-state reset
-simulation (`tests/fourstate/run.sh`) is not in CI: it passed on a scratch copy
-of the tile, but on the committed RTL its last run did not finish within five
-minutes, and the cause is not yet found. `make tile-place tile-abstract top-place` rebuilds both placed
+floorplan check and `signoff run --early` at both levels. The four-state and
+scan-shift simulations are not in CI (see Status). The mutant check reads the
+whole design in Yosys, which takes about 32 GB of memory: CI needs a machine
+with about 40 GB free. `make tile-place tile-abstract top-place` rebuilds both placed
 levels; `make tile-picture top-picture` draws them.
 
 ## Closed and open
@@ -99,8 +112,8 @@ constraints by mode; both levels placed at full size; the mutant check in CI
 (26 of 30 caught, 86.7% against 85%, control draw 95%, at 0dba567 and in the
 CI run of f6f490b; survivors in runs/README.rst).
 
-Open: the four-state reset simulation (see above), clock trees, hold repair,
-scan stitching at the top, routing, GDS, tile views from the routed tile, IR
+Open: clock trees, hold repair, a recorded run of the top's scan stitching
+(it passed the scan-shift simulation on a run in progress), routing, GDS, tile views from the routed tile, IR
 drop, flat timing over all 16 tiles, coverage in CI, RTL freeze, and the full `signoff run` at both levels.
 Hold at both levels misses before the tree, and both levels are above the
 plan's cell estimates.
