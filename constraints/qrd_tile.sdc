@@ -79,8 +79,11 @@ set_input_delay {*}$outside -min -$window [get_ports {scan_in_n* scan_in_s* scan
 set_output_delay {*}$outside -max $share [get_ports {scan_out_n* scan_out_s* scan_en_out}]
 set_output_delay {*}$outside -min -$window [get_ports {scan_out_n* scan_out_s*}]
 
-# The scan enable passes through the tile without a register. It must not
-# change before this tile's mean clock edge, and the tile below already
-# takes it as changing up to 60 ps before its own edge, so the capture
-# window is not counted a second time here.
-set_output_delay {*}$outside -min 0 [get_ports scan_en_out]
+# The scan enable passes through the tile without a register. The tile
+# below takes it as changing up to 60 ps before its own mean clock edge, and
+# 30 ps of that cover the clock pin mismatch between the two tiles and the
+# derate on their unshared trees. The other 30 ps go to this tile, whose
+# output may change up to 30 ps before its own mean edge. Without them the
+# pass-through needs 68 ps at FF for hold and at most 172 ps at SS for
+# setup, which one buffered wire does not meet at both corners.
+set_output_delay {*}$outside -min 30 [get_ports scan_en_out]

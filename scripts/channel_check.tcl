@@ -141,8 +141,8 @@ set routed_database [expr {2 * $wired_nets > $signal_nets}]
 puts "Signal nets: $signal_nets, $wired_nets with wires, [expr {$routed_database ? {routed} : {estimated from pins}}]"
 
 # Connections
-# A connection is a tile pin's net, followed through buffers and delay
-# cells to its far ends. Clock pins hang on the top's tree, and pins tied
+# A connection is a tile pin's net, followed through the buffers and delay
+# cells that sit in the array's channels to its far ends. Clock pins hang on the top's tree, and pins tied
 # to a constant never switch, so neither is a crossing.
 set failures {}
 set counts [dict create tile 0 strip 0 port 0 constant 0 loop 0 open 0]
@@ -176,7 +176,7 @@ foreach net [$block getNets] {
         lappend tile_pins $iterm
       } elseif {[is_tie $inst]} {
         set constant 1
-      } elseif {[is_repeater $inst]} {
+      } elseif {[is_repeater $inst] && [lindex [$inst getLocation] 1] < $row0_top} {
         foreach other [$inst getITerms] {
           if {[[$other getMTerm] getSigType] eq "SIGNAL" && $other ne $iterm && [$other getNet] ne "NULL"} {
             lappend queue [$other getNet]
@@ -288,6 +288,13 @@ if {![dict get $counts tile]} {
   lappend failures "no tile-to-tile connections found"
 }
 
+if {[info exists ::env(CHANNEL_REPORT)]} {
+  set handle [open $::env(CHANNEL_REPORT) w]
+  foreach failure $failures {
+    puts $handle $failure
+  }
+  close $handle
+}
 if {[llength $failures]} {
   foreach failure [lrange $failures 0 29] {
     puts "  $failure"

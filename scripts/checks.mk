@@ -64,7 +64,8 @@ check-clock-tree: checks-flat-inputs
 check-channels:
 	mkdir -p $(CHECKS_INPUTS)
 	cp $(CHECKS_TOP_ODB) $(CHECKS_INPUTS)/top_channels.odb
-	CHANNEL_ODB=$(CHECKS_INPUTS)/top_channels.odb $(CHECKS_OPENROAD) scripts/channel_check.tcl \
+	CHANNEL_ODB=$(CHECKS_INPUTS)/top_channels.odb CHANNEL_REPORT=$(CHECKS_WORK)/channels.rpt \
+	  $(CHECKS_OPENROAD) scripts/channel_check.tcl \
 	  2>&1 | tee $(CHECKS_WORK)/channels.log
 
 check-vt-top:
@@ -73,9 +74,10 @@ check-vt-top:
 	TILE_ODB=$(CHECKS_INPUTS)/top_vt.odb $(CHECKS_OPENROAD) scripts/tile_vt_share.tcl \
 	  2>&1 | tee $(CHECKS_WORK)/vt_top.log
 
-# Netlists and estimated parasitics of databases before routing, laid out as
-# a sign-off run's folder, so that flat timing and the clock tree check can
-# run before routing (FLAT_TOP=$(CHECKS_WORK)/placed/top FLAT_TILE=$(CHECKS_WORK)/placed/tile).
+# Netlists and estimated parasitics of unrouted databases, laid out as a
+# sign-off run's folder, for flat timing and the clock tree check before
+# routing: FLAT_TOP=$(CHECKS_WORK)/placed/top FLAT_TILE=$(CHECKS_WORK)/placed/tile.
+# Before the top's clock tree is built, FLAT_CLOCKS=ideal.
 CHECKS_PLACED_TILE_ODB ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base/4_cts.odb
 CHECKS_PLACED_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/3_place.odb
 CHECKS_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM

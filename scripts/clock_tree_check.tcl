@@ -34,14 +34,12 @@ proc note {line} {
 note "Clock tree, mode $mode, corner $corner"
 
 # Registers of each clock
-# Insertion counts from the clock pin, so the port's own arrival (its
-# driving cell) is taken off. Skew is the spread of the late arrivals.
+# Arrivals include the SDC's driving cell at the clock port, which stands
+# for the core's own clock buffer. Skew is the spread of the late arrivals.
 set macros {fakeram_256x64 fakeram7_128x64}
-set tile_arrivals {}
 foreach clock {clk axi_clk} {
-  set source [rising_arrival [sta::find_pin $clock] max]
-  if {$source eq ""} {
-    lappend failures "$clock reaches no arrival at its own port"
+  if {[rising_arrival [sta::find_pin $clock] max] eq ""} {
+    lappend failures "$clock has no arrival at its own port"
     continue
   }
   set arrivals {}
@@ -53,7 +51,7 @@ foreach clock {clk axi_clk} {
       lappend missing [get_full_name $pin]
       continue
     }
-    lappend arrivals [list [expr {$late - $source}] [get_full_name $pin]]
+    lappend arrivals [list $late [get_full_name $pin]]
   }
   if {![llength $arrivals]} {
     lappend failures "$clock reaches no register"
@@ -91,40 +89,38 @@ foreach clock {clk axi_clk} {
   if {$skew > $skew_limit} {
     lappend failures [format "%s skew %.1f ps, limit %.0f ps" $clock $skew $skew_limit]
   }
-  if {$clock eq "clk"} {
-    set clk_source $source
-  }
 }
 
 # Tile clock pins
-# The arrival at a tile's clk port is read at the leaf pins behind it, since
-# a hierarchical pin has no timing node. Those pins see no wire of their
-# own, because the tile's half of the net is not annotated.
-if {[info exists clk_source]} {
-  foreach tile $tiles {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet $tile/clk] -filter "direction == input"]
-    set times {}
-    foreach pin $loads {
-      set late [rising_arrival $pin max]
-      if {$late ne ""} {
-        lappend times [expr {$late - $clk_source}]
-      }
+# A hierarchical pin has no timing node, so the arrival at a tile's clk port
+# is read at the cells behind it. OpenSTA keeps the top's and the tile's
+# halves of the net apart, and those cells get the arrival at the top's
+# driver of the net, without the short wire from there to the tile.
+set tile_arrivals {}
+foreach tile $tiles {
+  set times {}
+  set net [get_nets -quiet $tile/clk]
+  set loads [expr {[llength $net] ? [get_pins -quiet -of_objects $net -filter "direction == input"] : {}}]
+  foreach pin $loads {
+    set late [rising_arrival $pin max]
+    if {$late ne ""} {
+      lappend times $late
     }
-    if {![llength $times]} {
-      lappend failures "no clock arrival behind $tile/clk"
-      continue
-    }
-    dict set tile_arrivals $tile [tcl::mathfunc::min {*}$times]
-    note [format "  %s/clk %.1f ps" $tile [dict get $tile_arrivals $tile]]
   }
-  if {[dict size $tile_arrivals] == [llength $tiles]} {
-    set values [dict values $tile_arrivals]
-    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
-    note [format "Tile clock pins: %.1f to %.1f ps, spread %.1f ps" \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spread]
-    if {$spread > $spread_limit} {
-      lappend failures [format "tile clock pins spread %.1f ps, plan %.0f ps" $spread $spread_limit]
-    }
+  if {![llength $times]} {
+    lappend failures "no clock arrival behind $tile/clk"
+    continue
+  }
+  dict set tile_arrivals $tile [tcl::mathfunc::min {*}$times]
+  note [format "  %s/clk %.1f ps" $tile [dict get $tile_arrivals $tile]]
+}
+if {[dict size $tile_arrivals] == [llength $tiles]} {
+  set values [dict values $tile_arrivals]
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  note [format "Tile clock pins: %.1f to %.1f ps, spread %.1f ps" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spread]
+  if {$spread > $spread_limit} {
+    lappend failures [format "tile clock pins spread %.1f ps, plan %.0f ps" $spread $spread_limit]
   }
 }
 

@@ -89,8 +89,11 @@ if {[catch {
   read_verilog $tile_netlist
   read_verilog $top_netlist
   link_design -no_black_boxes qrd_top
-} message] || ![sta::network_is_linked]} {
+} message]} {
   fail "cannot link qrd_top: $message"
+}
+if {![sta::network_is_linked]} {
+  fail "cannot link qrd_top, a module or cell is missing"
 }
 
 set tiles [lsort [lmap cell [get_cells -filter "ref_name == qrd_tile" *] {get_full_name $cell}]]
@@ -148,16 +151,12 @@ suppress_msg 1651
 read_spef $top_spef
 unsuppress_msg 1651
 
-# The clock tree check reads the design through this file and stops here.
-if {[info exists flat_load_only]} {
-  return
-}
-
 # Annotation
 # A driver without parasitics must have no load. A tile port splits a net
 # in two: the top's SPEF ends at the port and the tile's starts there, and
-# OpenSTA keeps each half on its own side. A load missing across a port is
-# counted apart, and any other missing load fails the run.
+# OpenSTA keeps each half on its own side, so a load behind a port sees no
+# wire delay from the driver's half. Such loads are counted apart, and any
+# other missing load fails the run.
 # Eight drivers may go without: the scan loop-backs of the bottom tiles (two
 # chains in each of four) leave a tile and enter it again through one top
 # net, and OpenSTA annotates neither half of such a net.
@@ -218,6 +217,11 @@ set unannotated [lsort -unique $unannotated]
 puts "Parasitics: [llength $unannotated] drivers with loads left out, $split loads behind a tile port"
 if {[llength $unannotated] > $unannotated_max} {
   fail "[llength $unannotated] drivers lack parasitics for their loads (at most $unannotated_max), such as [lindex $unannotated 0]"
+}
+
+# The clock tree check reads the design through this file and stops here.
+if {[info exists flat_load_only]} {
+  return
 }
 
 # Register clocks

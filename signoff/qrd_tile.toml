@@ -15,14 +15,16 @@ sdc = ["constraints/qrd_tile.sdc"]
 name = "shift"
 sdc = ["constraints/qrd_tile.sdc", "constraints/qrd_tile_scan.sdc"]
 
-# Neighbour ports: the other tile's flop launches and captures, so 40% of the
-# period is left outside and the 60 ps inter-tile hold window goes in -min
+# The scan enable's pass-through: the tile below budgets 60 ps for it, 30 of
+# which are the clock mismatch between tiles (see the constraints)
 [[timing.port]]
 name = "scan_en_out"
-output_ns = [0.0, 0.4069]
+output_ns = [0.03, 0.4069]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Neighbour ports: the other tile's flop launches and captures, so 40% of the
+# period is left outside and the 60 ps inter-tile hold window goes in -min
 [[timing.port]]
 name = "diagonal"
 modes = ["shift"]

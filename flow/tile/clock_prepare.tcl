@@ -1,6 +1,6 @@
 # Scan enable tree and clock gate size, ahead of the clock tree
 
-source [file join [file dirname [info script]] ../lib/scan.tcl]
+source [file join [file dirname [info script]] ../lib/scan_enable.tcl]
 
 scan_enable_tree scan_en_in $::env(TILE_SCAN_ENABLE_GRID) \
   BUFx8_ASAP7_75t_$::env(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG)

@@ -67,6 +67,11 @@ export TILE_M6_SPACING = 0.096
 
 # Placement
 export PLACE_DENSITY = 0.68
+# After repair at the global route's estimates, slew on high-fanout nets
+# came out up to 9% over the limit at the extracted wires, so repair_design
+# aims 20% under the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW)/place.tcl
 export TNS_END_PERCENT = 100
@@ -76,8 +81,9 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 15
 export TILE_SCAN_ENABLE_GRID = 10
+export TILE_SCAN_ENABLE_HOLD_MARGIN = 35
 # SLVT buffers and gates cut the insertion delay at SS from 302 to 251 ps on
 # average, for about 950 cells (2.3 points of the SLVT share).
 export TILE_CLOCK_GATE = ICGx4_ASAP7_75t_SL

@@ -35,6 +35,12 @@ foreach corner $::env(CORNERS) {
     set violated 1
   }
 }
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+utl::info FLW 913 "Before the ECO, $slew_violations slew and $capacitance_violations capacitance violations."
+if {$slew_violations || $capacitance_violations} {
+  set violated 1
+}
 
 if {$violated} {
   set before {}
@@ -46,6 +52,7 @@ if {$violated} {
   source $::env(FASTROUTE_TCL)
   global_route -start_incremental
 
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(TILE_ECO_HOLD_MARGIN) -verbose
   repair_timing -setup -verbose
   detailed_placement
@@ -70,7 +77,13 @@ if {$violated} {
   }
   utl::info FLW 912 "ECO reroutes [dict size $touched] nets."
 
-  global_route -end_incremental
+  # The router's own congestion check counts the routed wires of every
+  # other net against the few nets routed here, so congestion is allowed and
+  # the detailed router settles it. Without fresh pin access the router
+  # stopped on enable pins next to new buffers (DRT-1231); with it, the
+  # router reworks the whole tile, which takes as long as the first route.
+  pin_access
+  global_route -end_incremental -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   filler_placement $::env(FILL_CELLS)
   global_connect

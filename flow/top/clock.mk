@@ -6,9 +6,12 @@
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# Stronger and faster buffers than the platform's list: on the placed strip, BUFx16f, BUFx12f
+# and BUFx8 in SLVT gave 328 ps of latency and 81 ps of spread at SS, against 439 ps and
+# 97 ps with BUFx12, BUFx8 and BUFx4 in LVT. The clock buffers are under 3% of the cells.
+export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
 
 # H-tree leaf, tile latency and SRAM clock lead
-export TOP_HTREE_LEAF ?= BUFx12f_ASAP7_75t_L
+export TOP_HTREE_LEAF ?= BUFx12f_ASAP7_75t_SL
 export TOP_TILE_INSERTION_PS ?=
 export TOP_SRAM_CLOCK_LEAD_PS ?= 50

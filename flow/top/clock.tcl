@@ -1,11 +1,19 @@
 # After the tree builder: H-tree to the tiles, balancing, SRAM taps, then timing repair
 
 source [file join [file dirname [info script]] clock_htree.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+# Scan chains again, now by clock net
+# Stitched by location alone, 3,600 of the shift paths missed hold across branches of the
+# tree and took 7,300 hold buffers.
+dict for {index flops} [top_scan_split] {
+  top_scan_restitch $index [top_scan_pair_synchronizers [top_scan_order_by_clock $flops]]
+}
 
 # H-tree
-set sizes [dict create port BUFx24_ASAP7_75t_L root BUFx24_ASAP7_75t_L branch BUFx16f_ASAP7_75t_L \
-  split BUFx16f_ASAP7_75t_L channel BUFx12f_ASAP7_75t_L leaf $::env(TOP_HTREE_LEAF)]
-lassign [clock_htree $sizes] port_buffer root
+set sizes [dict create port BUFx24_ASAP7_75t_SL trunk BUFx24_ASAP7_75t_SL root BUFx24_ASAP7_75t_SL \
+  branch BUFx24_ASAP7_75t_SL split BUFx24_ASAP7_75t_SL leaf $::env(TOP_HTREE_LEAF)]
+lassign [clock_htree $sizes] port_buffer trunk
 
 # The long H-tree nets get twice the width and spacing, which halves their resistance and
 # keeps the tree's wires clear of coupling. The leaf nets are a few microns long.
@@ -24,51 +32,12 @@ foreach inst [clock_htree_insts] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Strip against tiles
-# The strip's flops are balanced to the tiles' flops, which the tile's own tree clocks
-# later than its clock pin. A buffer is added in front of whichever side is early until the
-# means meet within half a buffer.
-set tile_insertion [clock_tile_insertion]
-set tile_pins [get_pins u_tile_*/clk]
+# Skew within the strip's tree, then strip, tiles and AXI flops to one latency
+clock_trim clk 25.0 BUFx4f_ASAP7_75t_L -placement
+clock_balance -placement
 set strip_pins [clock_register_pins clk]
-set strip_net [clock_output_net $port_buffer]
-set step 0
-while {$step < 30} {
-  set tiles_mean [expr {[clock_mean $tile_pins max] + $tile_insertion}]
-  set strip_mean [clock_mean $strip_pins max]
-  set gap [expr {$tiles_mean - $strip_mean}]
-  utl::info FLW 922 [format "Tile flops %.1f ps, strip flops %.1f ps at SS." $tiles_mean $strip_mean]
-  if {abs($gap) < 8.0} {
-    break
-  }
-  if {$gap > 0} {
-    set loads [clock_loads $strip_net [list [$root findITerm A]]]
-    set tap [clock_delay_tap $strip_net $loads BUFx8_ASAP7_75t_L clk_strip_delay$step]
-    set strip_net [clock_output_net $tap]
-  } else {
-    set input_net [[$root findITerm A] getNet]
-    clock_delay_tap $input_net [list [$root findITerm A]] BUFx8_ASAP7_75t_L clk_htree_delay$step
-  }
-  estimate_parasitics -placement
-  incr step
-}
-
-# AXI clock against the strip
 set axi_pins [clock_register_pins axi_clk]
-set axi_net [[[ord::get_db_block] findBTerm axi_clk] getNet]
-set step 0
-while {$step < 30} {
-  set strip_mean [clock_mean $strip_pins max]
-  set axi_mean [clock_mean $axi_pins max]
-  utl::info FLW 923 [format "Strip flops %.1f ps, AXI flops %.1f ps at SS." $strip_mean $axi_mean]
-  if {$strip_mean - $axi_mean < 8.0} {
-    break
-  }
-  set tap [clock_delay_tap $axi_net [clock_loads $axi_net] BUFx8_ASAP7_75t_L axi_clk_delay$step]
-  set axi_net [clock_output_net $tap]
-  estimate_parasitics -placement
-  incr step
-}
+set tile_pins [get_pins u_tile_*/clk]
 
 # SRAM taps
 # Each SRAM's clock pin joins the register tree at the nearby buffer whose output leads the
@@ -79,7 +48,7 @@ set target [expr {[clock_mean $strip_pins min] - $lead}]
 set taps {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[[$inst getMaster] getName] ni {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}} {
+  if {[[$inst getMaster] getName] ni $::env(CTS_BUF_LIST)} {
     continue
   }
   if {[string match clk_htree* $name] || [string match *_delay* $name]} {

@@ -44,33 +44,39 @@ proc clock_move_loads {from to keep} {
   }
 }
 
-# Latency inside the tile, from its clock pin to its flops at SS
-# The tile's Liberty view gives it as the clock pin's max_clock_tree_path. A value in
-# TOP_TILE_INSERTION_PS takes its place, for a view written before the tile had a tree.
-proc clock_tile_insertion {} {
-  if {[info exists ::env(TOP_TILE_INSERTION_PS)] && $::env(TOP_TILE_INSERTION_PS) ne ""} {
+# Latency inside the tile, from its clock pin to its flops
+# The tile's Liberty view gives it as the clock pin's max_clock_tree_path (late, SS) and
+# min_clock_tree_path (early, FF). A value in TOP_TILE_INSERTION_PS takes the place of the
+# late figure, for a view written before the tile had a tree.
+proc clock_tile_insertion {{side max}} {
+  if {$side eq "max" && [info exists ::env(TOP_TILE_INSERTION_PS)] && $::env(TOP_TILE_INSERTION_PS) ne ""} {
     return $::env(TOP_TILE_INSERTION_PS)
   }
-  set handle [open $::env(QRD_TILE_LIB_SLOW)]
+  set file [expr {$side eq "max" ? $::env(QRD_TILE_LIB_SLOW) : $::env(QRD_TILE_LIB_FAST)}]
+  set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp {max_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("\s*([-0-9.eE]+)} $text -> value]} {
-    error "clock: no max_clock_tree_path in $::env(QRD_TILE_LIB_SLOW)"
+  set pattern {_clock_tree_path\s*;\s*cell_rise\([^)]*\)\s*\{\s*values\("\s*([-0-9.eE]+)}
+  if {![regexp $side$pattern $text -> value]} {
+    error "clock: no ${side}_clock_tree_path in $file"
   }
   return $value
 }
 
 # The H-tree from the clk pin to the 16 tiles
 #
-# Every buffer stands in a channel. The port buffer at the pin drives the strip's tree and
-# the root, which stands where the central vertical channel meets the channel above tile
-# row 0. The root drives one branch buffer for each pair of tile columns, halfway down the
-# vertical channel between the two columns, and each branch drives two buffers further up
-# and down that channel, one for each pair of tile rows. These drive one buffer in each
-# horizontal channel above a tile row, where it meets the vertical channel, and that buffer
-# drives the leaf buffers above the clock pins of its two tiles. Every net is a straight
-# line or, from the root, an L of equal length, so every tile sees the same wire
-# (4.5 tile pitches from the root) and the same six buffers.
+# Every buffer stands in a channel, and no wire from one buffer to the next is longer than
+# 1.5 tile pitches P. The port buffer at the pin drives the strip's tree and the trunk,
+# which runs down the central vertical channel to the root where that channel meets the
+# channel below tile row 0. The root drives one branch buffer for each pair of tile
+# columns, along that channel and then half a pitch down the vertical channel between the
+# two columns. Each branch drives a split buffer a pitch up and a pitch down that channel,
+# one for each pair of tile rows, and each split drives the leaf buffers above the clock
+# pins of its four tiles, half a pitch up or down the vertical channel and half a pitch
+# along the channel above each tile row. Every net is a straight line, an H of equal arms
+# or, from the root, an L of equal length, so every tile sees the same six buffers and the
+# same wire, 4.5 P from the trunk buffer. The buffers are SLVT, which takes about a sixth
+# off the tree's latency.
 proc clock_htree {sizes} {
   set block [ord::get_db_block]
   set tiles [qrd_tiles]
@@ -86,7 +92,7 @@ proc clock_htree {sizes} {
     dict set row_y $row [expr {[ord::dbu_to_microns [[$inst getBBox] yMax]] + $channel / 2}]
   }
 
-  # Port buffer, shared with the strip's tree
+  # Port buffer, shared with the strip's tree, and the trunk
   set port [$block findBTerm clk]
   set port_net [$port getNet]
   set box [$port getBBox]
@@ -95,8 +101,10 @@ proc clock_htree {sizes} {
   set port_buffer [clock_buffer clk_port_buffer [dict get $sizes port] $port_x $port_y $port_net]
   clock_move_loads $port_net [clock_output_net $port_buffer] [list [$port_buffer findITerm A]]
 
-  set root [clock_buffer clk_htree_root [dict get $sizes root] $port_x [dict get $row_y 0] \
+  set trunk [clock_buffer clk_htree_trunk [dict get $sizes trunk] $port_x [dict get $row_y 0] \
     [clock_output_net $port_buffer]]
+  set root [clock_buffer clk_htree_root [dict get $sizes root] $port_x [dict get $row_y 1] \
+    [clock_output_net $trunk]]
 
   set leaves {}
   foreach pair {0 1} {
@@ -111,11 +119,9 @@ proc clock_htree {sizes} {
       set split [clock_buffer clk_htree_split$pair$half [dict get $sizes split] \
         $x [expr {([dict get $row_y $upper] + [dict get $row_y $lower]) / 2}] [clock_output_net $branch]]
       foreach row [list $upper $lower] {
-        set channel_buffer [clock_buffer clk_htree_row$row$pair [dict get $sizes channel] \
-          $x [dict get $row_y $row] [clock_output_net $split]]
         foreach column [list $west $east] {
           set leaf [clock_buffer clk_htree_leaf$row$column [dict get $sizes leaf] \
-            [dict get $pin_x $column] [dict get $row_y $row] [clock_output_net $channel_buffer]]
+            [dict get $pin_x $column] [dict get $row_y $row] [clock_output_net $split]]
           [[dict get $tiles $row$column] findITerm clk] connect [clock_output_net $leaf]
           lappend leaves $leaf
         }
@@ -123,7 +129,7 @@ proc clock_htree {sizes} {
     }
   }
   utl::info FLW 921 "H-tree built: [llength $leaves] leaves from [$port_buffer getName]."
-  return [list $port_buffer $root]
+  return [list $port_buffer $trunk]
 }
 
 # Buffers that make up the H-tree
@@ -192,4 +198,145 @@ proc clock_register_pins {clock} {
     }
   }
   return $pins
+}
+
+# Delay taps whose names start with a prefix, and a free name for one more
+proc clock_taps {prefix} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}\[0-9\]+\$" [$inst getName]]} {
+      lappend taps $inst
+    }
+  }
+  return $taps
+}
+
+proc clock_tap_name {prefix} {
+  set last -1
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\[0-9\]+)\$" [$inst getName] -> index]} {
+      set last [expr {max($last, $index)}]
+    }
+  }
+  return $prefix[expr {$last + 1}]
+}
+
+# Take a delay tap out, its loads back on its input net
+proc clock_remove_tap {tap} {
+  set input [[$tap findITerm A] getNet]
+  set output [clock_output_net $tap]
+  foreach load [clock_loads $output] {
+    $load disconnect
+    $load connect $input
+  }
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $output
+}
+
+# Parasitics after an edit of the tree. On global routes, the whole design is routed
+# again: incremental routing here leaves the estimator in a state that the flow's repair
+# refuses afterwards (EST-0104).
+proc clock_refresh {parasitics} {
+  if {$parasitics eq "-global_routing"} {
+    global_route -congestion_iterations 30
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Strip, tiles and AXI flops brought to one mean latency at SS
+# A buffer is added in front of whichever side is early, or taken from in front of the
+# late side, until the means meet within half a buffer (about 12 ps). The tiles' flops
+# are clocked later than their clock pins by the tile's own tree.
+proc clock_balance {parasitics} {
+  set block [ord::get_db_block]
+  set tile_pins [get_pins u_tile_*/clk]
+  set strip_pins [clock_register_pins clk]
+  set axi_pins [clock_register_pins axi_clk]
+  set tile_insertion [clock_tile_insertion]
+  set port_net [clock_output_net [$block findInst clk_port_buffer]]
+  set trunk [$block findInst clk_htree_trunk]
+
+  for {set step 0} {$step < 12} {incr step} {
+    clock_refresh $parasitics
+    set tiles_mean [expr {[clock_mean $tile_pins max] + $tile_insertion}]
+    set strip_mean [clock_mean $strip_pins max]
+    set gap [expr {$tiles_mean - $strip_mean}]
+    utl::info FLW 922 [format "Tile flops %.1f ps, strip flops %.1f ps at SS." $tiles_mean $strip_mean]
+    if {abs($gap) < 12.0} {
+      break
+    }
+    for {set count [expr {max(1, round(abs($gap) / 24.0))}]} {$count > 0} {incr count -1} {
+      set htree_taps [clock_taps clk_htree_delay]
+      set strip_taps [clock_taps clk_strip_delay]
+      if {$gap > 0 && [llength $htree_taps]} {
+        clock_remove_tap [lindex $htree_taps 0]
+      } elseif {$gap > 0} {
+        set loads {}
+        foreach load [clock_loads $port_net] {
+          if {![string match clk_htree* [[$load getInst] getName]]} {
+            lappend loads $load
+          }
+        }
+        clock_delay_tap $port_net $loads BUFx8_ASAP7_75t_L [clock_tap_name clk_strip_delay]
+      } elseif {[llength $strip_taps]} {
+        clock_remove_tap [lindex $strip_taps 0]
+      } else {
+        set input [[$trunk findITerm A] getNet]
+        clock_delay_tap $input [list [$trunk findITerm A]] BUFx8_ASAP7_75t_L [clock_tap_name clk_htree_delay]
+      }
+    }
+  }
+
+  set axi_net [[$block findBTerm axi_clk] getNet]
+  for {set step 0} {$step < 12} {incr step} {
+    clock_refresh $parasitics
+    set strip_mean [clock_mean $strip_pins max]
+    set axi_mean [clock_mean $axi_pins max]
+    set gap [expr {$strip_mean - $axi_mean}]
+    utl::info FLW 923 [format "Strip flops %.1f ps, AXI flops %.1f ps at SS." $strip_mean $axi_mean]
+    if {abs($gap) < 12.0} {
+      break
+    }
+    for {set count [expr {max(1, round(abs($gap) / 24.0))}]} {$count > 0} {incr count -1} {
+      set axi_taps [clock_taps axi_clk_delay]
+      if {$gap > 0} {
+        clock_delay_tap $axi_net [clock_loads $axi_net] BUFx8_ASAP7_75t_L [clock_tap_name axi_clk_delay]
+      } elseif {[llength $axi_taps]} {
+        clock_remove_tap [lindex $axi_taps 0]
+      }
+    }
+  }
+}
+
+# Early branches of a register tree held back
+# The tree builder balances the gated branches against the free ones only coarsely. Each
+# clock net whose flops are clocked more than the window ahead of the clock's mean gets a
+# buffer in front of them, in up to three passes.
+proc clock_trim {clock window master parasitics} {
+  set block [ord::get_db_block]
+  set pins [clock_register_pins $clock]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    clock_refresh $parasitics
+    set mean [clock_mean $pins max]
+    set groups {}
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend groups [$net getName] [get_property $pin arrival_max_rise]
+    }
+    set trimmed 0
+    dict for {name arrivals} $groups {
+      if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $window} {
+        set net [$block findNet $name]
+        clock_delay_tap $net [clock_loads $net] $master [clock_tap_name clk_trim]
+        incr trimmed
+      }
+    }
+    utl::info FLW 926 [format "%s flops: %.1f ps mean, %.1f ps spread at SS; %d clock nets held back." \
+      $clock $mean [clock_spread $pins max] $trimmed]
+    if {!$trimmed} {
+      break
+    }
+  }
 }

@@ -7,8 +7,8 @@ if {$stage eq "6_final"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
   }
-} elseif {[string match 5_* $stage]} {
-  estimate_parasitics -global_routing
+} elseif {[string match 5_* $stage] && ![catch {estimate_parasitics -global_routing}]} {
+  puts "qrd report: parasitics from the global routes"
 } else {
   estimate_parasitics -placement
 }
@@ -41,3 +41,20 @@ report_checks -corner fast -path_delay min -sort_by_slack -digits 1
 
 puts "\nqrd report: constraint check"
 check_setup -verbose
+
+# Clock trees after the H-tree: tile clock pins, the tiles' flops through the tile's own
+# latency, and the strip's flops of each clock
+if {[get_cells -quiet clk_port_buffer] ne ""} {
+  source [file join [file dirname [info script]] clock_htree.tcl]
+  set tile_pins [get_pins u_tile_*/clk]
+  foreach side {max min} corner {SS FF} {
+    set tile_flops [expr {[clock_mean $tile_pins $side] + [clock_tile_insertion $side]}]
+    puts [format "qrd report: clock %s tile pins %.1f ps mean, %.1f ps spread, tile flops %.1f ps" \
+      $corner [clock_mean $tile_pins $side] [clock_spread $tile_pins $side] $tile_flops]
+    foreach clock {clk axi_clk} {
+      set pins [clock_register_pins $clock]
+      puts [format "qrd report: clock %s %s flops %.1f ps mean, %.1f ps spread" \
+        $corner $clock [clock_mean $pins $side] [clock_spread $pins $side]]
+    }
+  }
+}

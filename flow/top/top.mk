@@ -21,7 +21,7 @@ TOP_ORFS = TMPDIR=/tmp timeout $(TOP_TIME_LIMIT) $(MAKE) -j 1 --no-print-directo
 	DESIGN_CONFIG=$(TOP_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_WORK) \
 	QRD_TILE_DIR=$(TOP_TILE_VIEWS) NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final
 .PHONY: top-report top-picture top-picture-final ci-top-early top-tile-views
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
@@ -29,7 +29,8 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_3_fillcell.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 
 # Tile views
@@ -65,11 +66,14 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk
 TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/setup.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_release.tcl scan_swap.tcl) \
   $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_TILE_TIMING)
-TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_DIR)/place.mk $(TOP_FLOW_DIR)/scan_stitch.tcl
+TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_DIR)/place.mk \
+  $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/scan.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_DIR)/clock.mk $(TOP_SDC) \
-  $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl)
-TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk $(wildcard $(TOP_FLOW_DIR)/route_*.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl
+TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
+  $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/eco.tcl
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_TILE_VIEWS)/qrd_tile.gds $(TOP_FLOW_DIR)/report.tcl
 
 define top_stamp
@@ -85,6 +89,7 @@ $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS)))
 $(eval $(call top_stamp,cts,$(TOP_CTS_INPUTS)))
 $(eval $(call top_stamp,grt,$(TOP_GRT_INPUTS)))
 $(eval $(call top_stamp,route,$(TOP_ROUTE_INPUTS)))
+$(eval $(call top_stamp,eco,$(TOP_ECO_INPUTS)))
 $(eval $(call top_stamp,final,$(TOP_FINAL_INPUTS)))
 
 # Stages
@@ -111,9 +116,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.md5
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.md5
 	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=5_1_top_report TOP_STAGE=5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.md5
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+
+# Timing ECO on the routed database, with extracted parasitics. It writes 5_4_eco.odb,
+# which the final stage reads as 5_route.odb.
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TOP_RESULTS)/5_4_eco.odb $@
+	$(TOP_ORFS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_STAMPS)/final.md5
 	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

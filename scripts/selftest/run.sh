@@ -90,11 +90,15 @@ for level in top tile; do
   cp "$source/parasitics/SS.spef" "$source/parasitics/FF.spef" "$inputs/flat_$level/parasitics/"
 done
 
-# An instance of a cell that no library holds
+# The first standard cell of the tile becomes one that no library holds
 mkdir -p "$inputs/unlinked/layout"
 ln -sf "$inputs/flat_tile/parasitics" "$inputs/unlinked/parasitics"
-sed '0,/ DFFHQNx1_ASAP7_75t_L / s// MISSINGx1_ASAP7_75t_L /' "$inputs/flat_tile/layout/final.v" \
-  > "$inputs/unlinked/layout/final.v"
+awk '!done && /^ [A-Za-z0-9]+_ASAP7_75t_(L|R|SL) / { sub(/^ [A-Za-z0-9]+_ASAP7_75t_(L|R|SL) /, " MISSINGx1_ASAP7_75t_L "); done = 1 }
+     { print }' "$inputs/flat_tile/layout/final.v" > "$inputs/unlinked/layout/final.v"
+if cmp -s "$inputs/flat_tile/layout/final.v" "$inputs/unlinked/layout/final.v"; then
+  echo "cannot make the unlinked netlist"
+  exit 1
+fi
 
 # Every capacitance of the tile four times larger, which costs setup slack
 mkdir -p "$inputs/heavy/parasitics"
