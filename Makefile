@@ -19,7 +19,62 @@ include flow/top/top.mk
 # Landing checks (the README's test command runs .ci/run, which runs make ci)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-tile-views ci-flow
+.PHONY: ci ci-verify ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-tile-views ci-flow
+
+# Sign-off of both levels: each is rebuilt to GDS from committed files (the
+# stage stamps rerun only what changed), the tile's views are written and the
+# top is built on them, then the signoff command runs on each level and the
+# own checks run on the results. Every part runs, and the target fails at the
+# end if any part failed. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RECORD ?=
+.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
+
+signoff-tile: tile-final tile-views
+	signoff run signoff/qrd_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/tile_full \
+	  2>&1 | tee $(SIGNOFF_OUT)/tile_full.log
+
+signoff-top: top-final
+	signoff run signoff/qrd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full \
+	  2>&1 | tee $(SIGNOFF_OUT)/top_full.log
+
+signoff-checks:
+	status=0; \
+	for check in check-flat-timing check-clock-tree check-channels check-vt-top check-tile-final; do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; \
+	done; \
+	exit $$status
+
+# Own checks of the routed tile: SLVT share, outline and utilization
+.PHONY: check-tile-final
+check-tile-final: $(TILE_RESULTS)/6_final.gds
+	$(TILE_CHECK)=check_vt_final TILE_ODB=$(TILE_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/tile_vt_share.tcl
+	$(TILE_CHECK)=check_floorplan_final TILE_ODB=$(TILE_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/tile_floorplan_check.tcl
+
+signoff:
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
+
+# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
+# SPEF and constraints, copied from the final results
+HANDOFF = build/handoff
+handoff: tile-final tile-views top-final
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/qrd_tile $(HANDOFF)/qrd_top
+	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/qrd_tile/qrd_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/qrd_tile/qrd_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/qrd_tile/qrd_tile.spef
+	cp $(TILE_ABSTRACT)/qrd_tile.lef $(TILE_ABSTRACT)/qrd_tile_slow.lib $(TILE_ABSTRACT)/qrd_tile_fast.lib \
+	  $(TILE_ABSTRACT)/qrd_tile_typ.lib $(HANDOFF)/qrd_tile/
+	cp constraints/qrd_tile.sdc constraints/qrd_tile_scan.sdc $(HANDOFF)/qrd_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/qrd_top/qrd_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/qrd_top/qrd_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/qrd_top/qrd_top.spef
+	cp constraints/qrd_top*.sdc $(HANDOFF)/qrd_top/
+	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST.md5
 
 ci-model:
 	python3 model/check_model.py
@@ -52,5 +107,12 @@ ci-flow: ci-tile-early
 	$(MAKE) --no-print-directory ci-tile-views
 	$(MAKE) --no-print-directory ci-top-early
 
+# The bench and then coverage share one job slot, so that CI's memory stays
+# within that of the mutant check (about 32 GB) plus one simulation and one
+# layout stage.
+ci-verify:
+	$(MAKE) --no-print-directory ci-bench
+	$(MAKE) --no-print-directory ci-coverage
+
 ci:
-	$(MAKE) --no-print-directory -k -j 4 ci-model ci-bench ci-mutants ci-flow
+	$(MAKE) --no-print-directory -k -j 4 ci-model ci-verify ci-mutants ci-flow

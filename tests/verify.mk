@@ -16,3 +16,15 @@ verify-scan-tile:
 verify-scan-top: verify-scan-tile
 	python3 tests/scan/scan_flush.py top --build $(VERIFY_WORK)/scan/top \
 	  --tile-chains $(VERIFY_WORK)/scan/tile/chains.json
+
+# Coverage at both levels
+# Both levels run even when the first fails, so that CI reports each one.
+COVERAGE_CORES ?= $(or $(NUM_CORES),4)
+
+.PHONY: ci-coverage
+
+ci-coverage:
+	status=0; \
+	signoff run signoff/qrd_tile.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_tile_coverage || status=1; \
+	signoff run signoff/qrd_top.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_top_coverage || status=1; \
+	exit $$status
