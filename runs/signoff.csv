@@ -1,0 +1,16 @@
+name,figure,value
+qrd_tile,bench_cycles,6123
+qrd_tile,bench_matrix_interval_cycles,12
+qrd_tile,cell_area_um2,6215.48
+qrd_tile,core_area_um2,10749.5
+qrd_tile,die_area_um2,11202.1
+qrd_tile,excepted_endpoints,1612
+qrd_tile,exceptions,3
+qrd_tile,hold_slack_ns,0.00522
+qrd_tile,max_delays_ns,2.0345
+qrd_tile,period_ns,1.01725
+qrd_tile,power_mw,24.4008
+qrd_tile,setup_slack_ns,0.013464
+qrd_tile,synth_cells,40353
+qrd_tile,timed_endpoints,23127
+qrd_tile,wire_length_um,205491
