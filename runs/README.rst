@@ -83,6 +83,26 @@ DRC count is not available.
      - not run
      - 457.488 x 509.76 um, 24,001 own cells
      - 997dae1, r05 abstract
+   * - r07
+     - tile, 6
+     - GDS (partial sign-off)
+     - +11.4
+     - 0
+     - -13.7
+     - 0
+     - 0
+     - 6,133.6 um2 cells
+     - 3a064b2 and later flow edits
+   * - r09
+     - tile, 6
+     - GDS, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 44,297 cells, 6,215.5 um2, 58.2%
+     - 76a960c
 
 Hold at both levels is open until the clock tree and hold repair are run.
 The tile's hold misses are the inter-tile window that its constraints budget

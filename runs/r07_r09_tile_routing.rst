@@ -82,7 +82,15 @@ every check)::
 constraints bound it by a maximum delay alone, so the command takes it as
 asynchronous. It is now listed as a static crossing with that reason
 (``signoff/qrd_tile.toml``); the command prints such an entry as not
-verified. The second complete run is in the run table.
+verified. The second complete run, on the same database and views::
+
+    PASS  crossings    3 of 3 items passed
+          note: listed with a reason, and not verified: static/diagonal
+    PASS  slack        30 of 30 items passed
+    SIGNOFF PASS qrd_tile: 26 passed; not applicable: frozen, macros, antenna,
+    rebuilt, levels, goals, faults, record
+
+Its figures are in ``runs/signoff.csv`` (written with ``--record``).
 
 Own checks on the final database (``make check-tile-final``)::
 
@@ -99,3 +107,10 @@ outline was fixed at r05's 53.7%. It stands as an open item.
 
 The routed tile (r09): M1 to M6, the power straps and the pins on all four
 edges.
+
+Scan flush of the final netlist (``tests/scan/scan_flush.py tile --netlist
+.../6_final.v``, Verilator, ``shift`` mode)::
+
+    scan_in_n[1]   -> scan_out_s[1]    1128 flops, parity true, 364 buffers and inverters, ok
+    scan_in_s[1]   -> scan_out_n[1]    1129 flops, parity inverting, 729 buffers and inverters, ok
+    SCAN PASS qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts

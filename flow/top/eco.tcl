@@ -26,6 +26,16 @@ eco_report "Routed"
 
 set block [ord::get_db_block]
 set missed [expr {[worst_slack -min] < 0 || [worst_slack -max] < 0}]
+# With TOP_ECO_REPAIR = 0 the stage only extracts and reports. On run r10 the
+# repair's detailed route did not stay incremental: after 5 hold buffers it
+# assigned tracks to every net again and reported 45,475 violations at 10% of
+# its first pass, where the first route had 9,952 after the whole pass, so it
+# was stopped. Until the route of an ECO is confined to its nets, a miss here
+# stands for sign-off to judge.
+if {$missed && $::env(TOP_ECO_REPAIR) eq "0"} {
+  utl::warn FLW 932 "Timing missed after routing; the ECO's repair is off (TOP_ECO_REPAIR = 0)."
+  set missed 0
+}
 if {$missed} {
   # Cells before the repair, to find what it adds, moves or resizes
   set before {}
