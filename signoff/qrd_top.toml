@@ -3,6 +3,10 @@ include = "signoff/qrd_top.limits.toml"
 design = "design.json"
 patience = 6
 
+# The AXI4-Lite clock is synchronous and edge-aligned with the core clock, at
+# half its rate, so paths between them are timed as synchronous paths.
+related_clocks = [["axi_clk", "clk"]]
+
 [files]
 synth = "build/top_flow/results/asap7/qrd_top/base/1_2_yosys.v"
 odb = "build/top_flow/results/asap7/qrd_top/base/6_final.odb"
@@ -56,3 +60,16 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "both resets are asynchronous board inputs and enter a two-stage synchronizer of their own domain"
+
+# Address bits [1:0] are ignored, and no register has a bit above 21, so write
+# data bits [31:22] and the strobe of byte 3 are never read.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
+reason = "ignored by the register map (the interface, Registers)"
+
+# Responses are OKAY (00) or SLVERR (10), so bit 0 of each is always 0.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only (the interface, Ports)"

@@ -33,7 +33,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Skew within the strip's tree, then strip, tiles and AXI flops to one latency
-clock_trim clk 25.0 BUFx4f_ASAP7_75t_L -placement
+# A trim buffer takes all the loads of its leaf net. BUFx4f gave 68.7 ps of clock-pin slew
+# at TT on run r10 (60 ps at most), so the trims are BUFx6f.
+clock_trim clk 25.0 BUFx6f_ASAP7_75t_L -placement
 clock_balance -placement
 set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]
@@ -43,6 +45,39 @@ set tile_pins [get_pins u_tile_*/clk]
 # Each SRAM's clock pin joins the register tree at the nearby buffer whose output leads the
 # strip's flops by about the SRAM's hold time at FF, so that the write data needs few hold
 # buffers while the read data keeps its setup margin.
+# A tap must carry the free-running clock. A clock gate's output keeps the clock's domain
+# in timing, so each candidate is traced back through the tree's buffers and inverters,
+# and a candidate behind any other cell (a clock gate) is left out. On run r10, whose
+# taps were chosen by domain alone, input bank 0's SRAM was clocked by the output port's
+# gated clock, and the gate-level simulation failed from the first result.
+proc clock_tap_ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input [$iterm getNet]
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    if {[llength [$input getBTerms]]} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set lead $::env(TOP_SRAM_CLOCK_LEAD_PS)
 set target [expr {[clock_mean $strip_pins min] - $lead}]
 set taps {}
@@ -60,6 +95,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == output"]
   if {"clk" ni [lmap domain [get_property $pin clock_domains] {get_name $domain}]} {
+    continue
+  }
+  if {![clock_tap_ungated $inst]} {
     continue
   }
   lappend taps [list $inst $output [get_property $pin arrival_min_rise]]
@@ -88,7 +126,34 @@ estimate_parasitics -placement
 
 # Port budgets follow the built tree
 set ::clock_tree_built 1
+
+# Shift mode times both resets as plain inputs from the registers' mean clock arrival (the
+# scan constraints), up to the first synchronizer stage, whose clock comes late. The flow
+# repairs hold in the functional constraints alone, where those paths have no hold check,
+# so the flow reads a copy of them without the resets' hold false paths, and with the shift
+# mode's hold budget on both resets. Run r10 missed that check by 79 ps at SS.
+set functional $::env(TOP_FUNC_SDC)
+set stream [open $functional]
+set text [read $stream]
+close $stream
+foreach port {rst_n axi_rst_n} {
+  set line "set_false_path -hold -from \[get_ports $port\]"
+  set at [string first $line $text]
+  if {$at < 0} {
+    utl::error FLW 938 "$functional has no line '$line'"
+  }
+  set text [string replace $text $at [expr {$at + [string length $line] - 1}] \
+    "# $port: hold checked in the flow (clock.tcl)"]
+}
+set copy $::env(RESULTS_DIR)/4_cts_functional.sdc
+set stream [open $copy w]
+puts -nonewline $stream $text
+close $stream
+set ::env(TOP_FUNC_SDC) $copy
 read_sdc $::env(TOP_FLOW_SDC)
+set ::env(TOP_FUNC_SDC) $functional
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 estimate_parasitics -placement
 
 repair_timing_helper

@@ -3,15 +3,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-
-proc eco_extract {name} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
-}
 
 proc eco_report {label} {
   foreach {corner check} {slow max fast min slow min fast max} {
@@ -21,12 +12,15 @@ proc eco_report {label} {
   }
 }
 
-eco_extract 5_4_eco_start
+# The routed wires' parasitics come from flow/top/extract.tcl, run before this session.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_start.spef
+}
 eco_report "Routed"
 
 set block [ord::get_db_block]
 set missed [expr {[worst_slack -min] < 0 || [worst_slack -max] < 0}]
-# With TOP_ECO_REPAIR = 0 the stage only extracts and reports. On run r10 the
+# With TOP_ECO_REPAIR = 0 the stage only reports and swaps threshold flavors. On run r10 the
 # repair's detailed route did not stay incremental: after 5 hold buffers it
 # assigned tracks to every net again and reported 45,475 violations at 10% of
 # its first pass, where the first route had 9,952 after the whole pass, so it
@@ -93,8 +87,97 @@ if {$missed} {
   filler_placement $::env(FILL_CELLS)
   global_connect
 
-  eco_extract 5_4_eco_end
-  eco_report "After the ECO"
+  # No extraction here: it would drop the new routes' min-area patches from the database
+  # that this session writes. Sign-off extracts the result.
 }
+
+# Threshold-voltage swaps on the routed database
+# A cell of another threshold flavor has the same outline and pins, so a swap needs no
+# routing, only a new GDS. The drivers of nets whose pins exceed the slew limit at the slow
+# corner go to SLVT. The launching flops of hold misses at the fast corner go to RVT, and
+# each such swap is undone if it leaves a setup miss. Every swap is listed in the log.
+
+proc eco_flavor_master {master flavor} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(R|L|SL)$} $name "_ASAP7_75t_$flavor" other] || $other eq $name} {
+    return ""
+  }
+  set found [[ord::get_db] findMaster $other]
+  return [expr {$found eq "NULL" ? "" : $found}]
+}
+
+proc eco_swap {inst flavor reason} {
+  set master [$inst getMaster]
+  set other [eco_flavor_master $master $flavor]
+  if {$other eq ""} {
+    return 0
+  }
+  $inst swapMaster $other
+  utl::info FLW 933 "Swap [$inst getName] [$master getName] -> [$other getName] ($reason)"
+  return 1
+}
+
+# Pins over the slew limit at a corner, as report_check_types lists them
+proc eco_slew_violators {corner} {
+  set text [sta::redirect_string_begin]
+  report_check_types -max_slew -violators -corner $corner
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      utl::error FLW 934 "Unread slew report line: $line"
+    }
+  }
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    utl::warn FLW 935 "[llength $pins] slew violators read at $corner, [sta::max_slew_violation_count] counted over all corners"
+  }
+  return $pins
+}
+
+set swaps 0
+foreach pin_name [eco_slew_violators slow] {
+  set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
+  if {[llength $pin] != 1} {
+    utl::error FLW 939 "Slew violator $pin_name is not one pin"
+  }
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {$inst ne "NULL" && ![info exists swapped([$inst getName])]} {
+      set swapped([$inst getName]) 1
+      incr swaps [eco_swap $inst SL "drives $pin_name over the slew limit"]
+    }
+  }
+}
+
+# The paths are read before any swap: a swap rebuilds the timing graph under them.
+set launches {}
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max 0] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
+  if {$inst ne "NULL"} {
+    lappend launches [list [$inst getName] [get_full_name [get_property $path endpoint]]]
+  }
+}
+foreach launch $launches {
+  lassign $launch inst_name endpoint
+  if {[info exists swapped($inst_name)]} {
+    continue
+  }
+  set swapped($inst_name) 1
+  set inst [$block findInst $inst_name]
+  set before [$inst getMaster]
+  if {[eco_swap $inst R "launches a hold miss at $endpoint"]} {
+    incr swaps
+    if {[worst_slack -corner slow -max] < 0} {
+      $inst swapMaster $before
+      incr swaps -1
+      utl::info FLW 936 "Swap of $inst_name undone: it left a setup miss"
+    }
+  }
+}
+utl::info FLW 937 "ECO: $swaps threshold-voltage swaps, [sta::max_slew_violation_count] slew violations left"
+eco_report "After the swaps"
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] clock_htree.tcl]
 
-clock_trim clk 25.0 BUFx4f_ASAP7_75t_L -global_routing
+clock_trim clk 25.0 BUFx6f_ASAP7_75t_L -global_routing
 clock_balance -global_routing
 detailed_placement
 
