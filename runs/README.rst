@@ -2,13 +2,14 @@
 Runs
 ====
 
-One row for every run that decided something. Timing is at SS (0.63 V,
-100 C) in ``func`` with 5% OCV derates and 31 ps setup uncertainty, hold at
-FF with 8 ps, all before the clock tree (ideal clocks). Figures at the top
-rest on the tile's placed abstract and on the SRAMs' typical-only views, so
-they are estimates. No run has reached global or detailed routing, so
-overflow is the separate global-route estimate where one was made and the
-DRC count is not available.
+One row for every run that decided something. Up to r06, timing is at SS
+(0.63 V, 100 C) in ``func`` with 5% OCV derates and 31 ps setup uncertainty,
+hold at FF with 8 ps, before the clock tree (ideal clocks), and top-level
+figures rest on the tile's placed abstract and on typical-only SRAM views,
+so they are estimates. From r07 on, the figures are those of the signoff
+command on the routed database (extracted parasitics, propagated clocks),
+or of the flow's own report where no sign-off run is named. Overflow is
+that of global routing and DRC the detailed router's count at its end.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +104,16 @@ DRC count is not available.
      - 0
      - 44,297 cells, 6,215.5 um2, 58.2%
      - 76a960c
+   * - r10
+     - top, 6
+     - GDS (sign-off run stopped)
+     - +35.7 (flow, extracted)
+     - 0
+     - -4.1 (FF, flow)
+     - 0
+     - 0 (router); sign-off routing check failed
+     - 457.488 x 509.76 um
+     - 7c58e53, tile views before routing
 
 Hold at both levels is open until the clock tree and hold repair are run.
 The tile's hold misses are the inter-tile window that its constraints budget
@@ -110,7 +121,8 @@ on purpose (neighbours 60 ps early and late), and the top's are the output
 banks' 50 ps data hold times.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
-``r03_top_placement.rst`` and ``r05_r06_interleave_6.rst``.
+``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
+``r07_r09_tile_routing.rst`` and ``r10_r11_top_routing.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two
