@@ -114,15 +114,24 @@ that of global routing and DRC the detailed router's count at its end.
      - 0 (router); sign-off routing check failed
      - 457.488 x 509.76 um
      - 7c58e53, tile views before routing
+   * - r11
+     - top, 6
+     - GDS, sign-off FAIL (open items)
+     - +32.8 (flow, extracted); flat +12.2
+     - 0
+     - +4.3 (FF, flow); flat -1.8; shift -83.7
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 31,117 own cells
+     - e7cd022, tile views before routing
 
-Hold at both levels is open until the clock tree and hold repair are run.
-The tile's hold misses are the inter-tile window that its constraints budget
-on purpose (neighbours 60 ps early and late), and the top's are the output
-banks' 50 ps data hold times.
+The tile is signed off at r09. The top's open items after r11 are listed
+with their causes in ``signoff/pending`` and in ``r10_r11_top_routing.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
-``r07_r09_tile_routing.rst`` and ``r10_r11_top_routing.rst``.
+``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst`` and
+``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

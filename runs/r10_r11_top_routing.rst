@@ -77,3 +77,71 @@ Causes and the fixes that went into r11 (commit e7cd022):
   bits are as the interface defines them and are listed under ``[[allow]]``.
 - ``rtl`` and ``mutants`` each read the whole RTL in Yosys (about 32 GB), and
   the two ran at the same time; the out-of-memory killer stopped both.
+
+r11 (commit e7cd022)
+--------------------
+
+The tree and everything after it were built again, on 12 threads::
+
+    4_1_cts   g_input\[0\].u_bank.u_sram.u_macro clock on clknet_leaf_32_clk, 285.1 ps at FF
+              repair_timing: Inserted 2216 hold buffers
+    5_1_grt   setup slow WNS 4.1 ps, hold fast WNS 14.9 ps
+    5_2_route 10,093 violations after the first pass, 3 (Rect Only, M4) from the 4th
+              to the 49th pass, 0 at the end; 1 h 8 min 32 s on 12 threads, 16.1 GB
+    5_4_eco   Routed: setup slow WNS 32.8 ps, hold fast WNS -0.8 ps
+              ECO: 4 threshold-voltage swaps, 4 slew violations left
+              After the swaps: setup slow WNS 32.8 ps, hold fast WNS 4.3 ps
+    6_report  clock SS tile pins 286.5 ps mean, 20.3 ps spread, tile flops 530.5 ps
+              clock SS clk flops 533.5 ps mean, 74.1 ps spread; axi_clk flops 548.7 ps
+
+Sign-off (``signoff run signoff/qrd_top.toml -j 10 --record --only`` every
+check but ``mutants``, which was left out so that its Yosys read would not
+meet the ``rtl`` check's)::
+
+    PASS  size, placement, structure, design, equiv, parasitics, corners, crossings,
+          grid, constrained, exceptions, sdc, bench, macros, gatesim, power, routing,
+          coverage, lvs
+    FAIL  electrical   slew/func/SS: 4 pins over; worst _38459_/A2 0.3751 ns (at most 0.32)
+    FAIL  slack        hold/shift/SS: -0.083728 ns, rst_n to u_core_reset_sync.stages[0]$_DFF_P_/D
+    FAIL  clocks       slew/func/TT: 78.912 ps (at most 60), u_output_port.mvo_data[111]$_DFF_P_/CLK;
+                       21 of 5733 pins over
+    FAIL  ir           drop/VDD: 14.612 % (at most 2), 102 mV at place4221 (158.112, 454.95)
+    ERROR rtl          read_slang: yosys exited with -9
+
+The fixes of r10 held: the SRAM clocks, gate simulation, routing, LVS,
+structure and crossings pass, and the hold misses at the SRAM write data are
+gone. Still open, with their causes in ``signoff/pending``:
+
+- The resets' shift-mode hold is unchanged (-84 ps). The copy of the
+  functional constraints was read on top of those loaded at placement, and
+  ``read_sdc`` adds to the constraints without removing the hold false path,
+  so repair never saw the check (``4_cts.sdc`` still has it).
+- The INVx1 that inverts ``scan_mode`` for the reset bypass passed repair
+  even at 20% margin; the swap to SLVT took its slew from 498 to 375 ps.
+- A leaf of the output port's gated clock tree drives more flops than the
+  typical corner's 60 ps slew limit allows.
+- IR drop: the rows between the strip and tile row 0 have no M5 straps, so
+  that the tiles' north pins can cross the channel, and take their supply
+  over the rails from far away.
+- The ``rtl`` check was stopped by the out-of-memory killer again, this time
+  beside a CI trial run, and once more in a rerun beside flat timing.
+
+Own checks on r11::
+
+    PASS: SLVT is 6.4% of 31117 cells, at most 28%
+    Tile to tile: 2736 connections, longest 8.688 um
+    Tile to strip: 421 connections, longest 138.292 um
+    FAIL: 1134 channel crossings miss the rule (straight, at most 1.5 channel widths)
+    flat func SS setup: WNS 12.2 ps, TNS 0.0 ps, 0 failing endpoints
+    flat func FF hold: WNS -1.8 ps, TNS -1.8 ps, 1 failing endpoints
+    chain scan_in[9] -> scan_out[9]: 3693 of 7411 shifted bits wrong (first at shift 1876)
+    SCAN FAIL qrd_top: 1 problems
+
+Of the 1,134 channel reports, 696 are the edge tiles' unconnected outward
+outputs, which the check counts although they have no net, 202 are jogs of
+0.096 to 0.336 um, and 233 are strip-to-tile nets of tile row 0 longer than
+11.952 um. The scan flush of chain 9 failed the same way on r10; the other
+11 chains flush clean.
+
+.. image:: pictures/r11_qrd_top_routed.png
+   :width: 400

@@ -9,63 +9,50 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r06_qrd_top_placed.png" width="360" alt="qrd_top placed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r11_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The placed top (run r06): the strip with its banks along the north edge, the
-16 tiles below on a 113.808 um pitch, and the M8/M9 supply mesh.
+The routed top (run r11): the strip with its banks along the north edge, the
+16 tiles below on a 113.808 um pitch, and the M7 to M9 wiring.
 
-**Status.** Not signed off. The design is placed at full size at both levels
-(runs r05 and r06, commit 997dae1), and CI passes on a clean checkout
-(commit f6f490b, 18 min 47 s). The scripts for the next stages are committed
-while they are being brought up: the tile's clock tree, global and detailed
-route, ECO and per-corner views (`flow/tile`), the top's scan stitching,
-H-tree and routing (`flow/top`), flat timing, the clock-tree and channel checks
-(`scripts`). The layout scripts have no recorded result yet, so no layout
-figure below comes from them. RTL is not frozen.
-
-Verification beyond CI, on the bench and RTL of 3a064b2:
-
-| Check | Result |
-|---|---|
-| Coverage (`signoff run --only coverage`) | top 99.57% of lines, 98.87% of branches; tile 99.65% and 99.34% (not yet in CI) |
-| Mutants, rerun on this bench | 26 of 30 caught, control draw 95%, the same survivors as in runs/README.rst |
-| Four-state reset simulation (`make verify-fourstate`, review finding R5) | PASS in about 13 s. It failed, as it must, on a scratch copy with a register left without reset |
-| Scan shift (`make verify-scan-tile`, `make verify-scan-top`) | PASS on netlists written from layout runs in progress (tile after its clock tree, top after placement): four tile chains of 1128 and 1129 flops, eight column loops and four strip chains, every bit shifted through. It failed on a copy with one scan input moved |
-
-The four-state simulation replaces the two stateless adder modules by sum
-models in its own build, because Icarus took longer than five minutes to
-elaborate them for 16 tiles. A sum can only spread unknown bits, never hide
-one.
+**Status.** Not signed off. The tile is signed off: `signoff run` on the
+routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
+SIGNOFF PASS. The top is routed to GDS (run r11, commit e7cd022). Its sign-off run
+fails on IR drop, slew on 4 pins, clock-pin slew at the typical corner and
+the shift-mode hold of the reset input, and the scan flush of one of its
+12 chains fails; each open item is listed with its cause in
+`signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed
+on a clean checkout of bc340ec (25 min 10 s, run beside layout jobs).
 
 ## Targets and measured results
 
-Timing is at SS (0.63 V, 100 C) in `func` with 5% OCV and 31 ps setup
-uncertainty, after placement with ideal clocks. Top-level figures rest on the
-tile's placed abstract and on typical-only SRAM views, so they are estimates.
+Figures come from the signoff command on the routed databases (extracted
+parasitics, propagated clocks, slow, typical and fast corners) unless the
+row says otherwise. SRAM timing rests on typical-only views, so the top's
+paths through the banks are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile WNS -1.49 ps (TNS -5.26 ps), top WNS +124.9 ps, placed | r05, r06 at 997dae1 |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with the core clock in the same runs, no miss | r06 |
-| Throughput | one matrix every 12 cycles | 12.00 cycles (`FIGURE matrix_interval_cycles`, workload run) | bench at 997dae1 |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs pass at INTERLEAVE 6 | bench at 997dae1 |
-| Hold, 8 ps uncertainty, FF | no miss | open: tile -60.3 ps (budgeted inter-tile window), top -11.9 ps (bank data pins), before the tree | r05, r06 |
-| Port budgets | issue and matrix view 407 / 458 ps, AXI 1,119 ps | in the SDC; `signoff run --early` runs in CI | CI |
-| Insertion delay | at most 595 ps | not measured (no clock tree yet) | open |
-| Skew | 100 ps | not measured | open |
-| Tile cells | about 26,000 (ceiling 52,000) | 40,493 at INTERLEAVE 6 (47,384 at the first synthesis, INTERLEAVE 8) | r05, r01 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 24,001 | r06 |
-| Tile utilization | 58% | 53.7% placed, before tree and hold buffers | r05 |
-| SLVT share | at most 28% a level | tile 6.7%, top 4.0% | r05, r06 |
-| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r06 |
-| Pin sides | register-file ports and clocks north, AXI west | held by `scripts/check_top_floorplan.tcl` (PASS) | r06 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths (12 um) | pins face each other across 7.968 um channels, all 2,736 nets straight (floorplan check) | r06 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | set in the flow and checked on the placed designs; no routing yet | r05, r06 |
-| IR drop | 3% (1.0% tile, 2.0% top) | not measured | open |
-
-The tile and the top's own logic are above the plan's cell estimates; the
-interleave depth moves the tile by only about 170 cells a context, so it is set
-to 6, the value nearest the estimate (runs/r01). Nothing was cut or padded.
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +32.8 ps at SS (flow's report, extracted); flat over all 16 tiles +12.2 ps at SS in `func` | r09 at 76a960c; r11 at e7cd022 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r11 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top `func` passes, `shift` misses by 84 ps on `rst_n` (open); flat `func` at FF -1.8 ps on one output-bank register (open) | r09, r11 |
+| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r11 |
+| Insertion delay | at most 595 ps | tile 235 ps (sign-off); top, flow's report at SS: tile clock pins 286.5 ps, tile registers 530.5 ps, strip 533.5 ps, AXI 548.7 ps (mean) | r09, r11 |
+| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); top strip registers 74.1 ps spread at SS (flow's report); not yet measured over both levels together | r09, r11 |
+| Tile clock-pin spread | 15 ps | 20.3 ps at SS, 17.0 ps at FF (flow's report), open | r11 |
+| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 78.9 ps on 21 pins of the output port's gated tree (open) | r09, r11 |
+| Signal slew | at most 320 ps | tile PASS; top 4 pins up to 375 ps (open) | r09, r11 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 14.6% (open, grid between strip and tile row 0) | r09, r11 |
+| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 44,297 placed | r09 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,117 placed without taps, the 24 macros aside (`size` PASS) | r11 |
+| Tile utilization | 58% | 58.2% (own check FAIL, 0.2 points over) | r09 |
+| SLVT share | at most 28% a level | tile 5.2%, top 6.4% (own checks) | r09, r11 |
+| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r11 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 233 strip-to-tile nets up to 138 um (own check FAIL) | r11 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r11 |
+| Power | (reported) | tile 24.4 mW on the workload (sign-off `power`) | r09 |
+| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r11, CI |
+| Mutants | 85% caught | top 28 of 30 (93.3%), control draw 95% (CI run of bc340ec); tile 90%, control 100% | CI, r09 |
 
 ## Layout of the repository
 
@@ -73,14 +60,14 @@ to 6, the value nearest the estimate (runs/r01). Nothing was cut or padded.
 |---|---|
 | `rtl/` | SystemVerilog: `qrd_pkg`, the tile (`rtl/tile`), the strip (`rtl/top`), wrappers (`rtl/common`) and the SRAM models (`rtl/models`) |
 | `model/` | the bit-exact reference model and its numerical check |
-| `tests/` | `gen_cases.py` and the cases it writes (`tests/cases`), the four-state reset simulation (`tests/fourstate`) |
+| `tests/` | `gen_cases.py` and its cases (`tests/cases`), the four-state reset simulation (`tests/fourstate`), the scan flush (`tests/scan`) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | the Tcl flow library and each level's setup, floorplan, pins, power grid, clock and placement scripts |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share, flow logs) |
-| `signoff/` | sign-off configurations and the specification's locked limits |
+| `flow/` | the Tcl flow library and each level's floorplan, pins, power grid, scan, clock tree, routing and ECO scripts |
+| `scripts/` | the project's own checks: floorplan and scan targets, SLVT share, utilization, flat timing, clock tree, channel crossings |
+| `signoff/` | sign-off configurations, the specification's locked limits and the open items (`signoff/pending`) |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | the run table and records with layout pictures |
+| `runs/` | the run table, run records with layout pictures, `signoff.csv` and the RTL freeze |
 
 ## Tools
 
@@ -93,27 +80,44 @@ KLayout and Python 3 with NumPy.
 
     .ci/run
 
-It runs `make ci`: the model check and the cases' regeneration check, the
-testbench through `signoff run --only lock,design,bench` at both levels, the
-mutant check at the top (`signoff run --only mutants`), the
-tile flow through global placement with the own checks, the tile through
-detailed placement and its abstract, the top through placement with its
-floorplan check and `signoff run --early` at both levels. The four-state and
-scan-shift simulations are not in CI (see Status). The mutant check reads the
-whole design in Yosys, which takes about 32 GB of memory: CI needs a machine
-with about 40 GB free. `make tile-place tile-abstract top-place` rebuilds both placed
-levels; `make tile-picture top-picture` draws them.
+It runs `make ci`: the model check and the cases' regeneration check; the
+testbench through `signoff run --only lock,design,bench` at both levels and
+then `signoff run --only coverage` at both levels; the mutant check at the
+top (`signoff run --only mutants`); the tile flow through placement with the
+own checks and `signoff run --early`, the tile's views of its placed
+database, and the top through placement with its floorplan check and
+`signoff run --early`. The mutant check reads the whole design in Yosys,
+which takes about 32 GB of memory, so CI needs a machine with about 40 GB
+free.
+
+`make signoff` rebuilds both levels to GDS from the committed files (each
+stage reruns only when the content of its inputs changed), writes the tile's
+views, runs `signoff run` on both levels and then the own checks
+(`make signoff-checks`). `make handoff` collects GDS, LEF, Liberty, netlist,
+SPEF and SDC of both levels in `build/handoff`. A full rebuild takes about
+four hours on 8 to 12 threads, most of it in detailed routing.
 
 ## Closed and open
 
 Closed: specification, interface and review table (`doc/`); reference model
-and cases; full RTL at INTERLEAVE 6; testbench with twelve passing runs;
-constraints by mode; both levels placed at full size; the mutant check in CI
-(26 of 30 caught, 86.7% against 85%, control draw 95%, at 0dba567 and in the
-CI run of f6f490b; survivors in runs/README.rst).
+and cases; full RTL at INTERLEAVE 6, now frozen; the testbench with twelve
+passing runs; constraints by mode; scan stitching at both levels, with a scan
+flush of the tile's final netlist (4 chains, 4,514 flops) and of 11 of the
+top's 12 chains; clock trees at both levels; routing and GDS at both
+levels; the tile's views, one corner a session; the tile's sign-off (SIGNOFF
+PASS, r09); the four-state reset simulation (`make verify-fourstate`); flat
+timing over the 16 tiles (`make check-flat-timing`); coverage and mutants in
+CI.
 
-Open: clock trees, hold repair, a recorded run of the top's scan stitching
-(it passed the scan-shift simulation on a run in progress), routing, GDS, tile views from the routed tile, IR
-drop, flat timing over all 16 tiles, coverage in CI, RTL freeze, and the full `signoff run` at both levels.
-Hold at both levels misses before the tree, and both levels are above the
-plan's cell estimates.
+Open, with their causes in `signoff/pending` and the run records: the top's
+strip chain 9, which shifts wrong bits in the scan flush of the final netlist
+(not diagnosed); the top's IR drop (14.6%), 4 pins over the slew limit, 21 clock pins over 60 ps at TT,
+the shift-mode hold of `rst_n` (-84 ps), the top's `rtl` check (it needs more
+memory than was free beside the other jobs), the tile's utilization (58.2%),
+the channel rule for strip-to-tile nets and for small jogs, a flat hold miss
+of 1.8 ps, the spread of the tiles' clock pins (20.3 ps against 15), and a
+measurement of insertion delay and skew over both levels together by the own
+clock-tree check, which has not run on r11. The top was laid out against
+tile views written before the tile was routed and signed off with those of
+the routed tile (`runs/r10_r11_top_routing.rst`). The top's ECO can only
+swap threshold flavors, since its detailed route re-routes every net.
