@@ -106,7 +106,13 @@ meet the ``rtl`` check's)::
     FAIL  clocks       slew/func/TT: 78.912 ps (at most 60), u_output_port.mvo_data[111]$_DFF_P_/CLK;
                        21 of 5733 pins over
     FAIL  ir           drop/VDD: 14.612 % (at most 2), 102 mV at place4221 (158.112, 454.95)
+    FAIL  drc          rule/M4.W.3: 10 of 'M4 vertical width may not be an even integer
+                       multiple of its minimum width'; rule/M5.W.3: 4 (470 of 2346 windows)
     ERROR rtl          read_slang: yosys exited with -9
+    PASS  levels, goals (bench_matrix_interval_cycles 12, at most 12)
+    figures: setup_slack_ns=0.027374 hold_slack_ns=-0.083 power_mw=460.15
+    SIGNOFF FAIL qrd_top (not signed off): 22 passed; failed: rtl, ir, drc, slack,
+    clocks, electrical; not run: mutants
 
 The fixes of r10 held: the SRAM clocks, gate simulation, routing, LVS,
 structure and crossings pass, and the hold misses at the SRAM write data are
@@ -123,6 +129,8 @@ gone. Still open, with their causes in ``signoff/pending``:
 - IR drop: the rows between the strip and tile row 0 have no M5 straps, so
   that the tiles' north pins can cross the channel, and take their supply
   over the rails from far away.
+- DRC: the H-tree's non-default rule makes its M4 and M5 wires 0.048 um
+  wide, twice the minimum, and the deck forbids even multiples.
 - The ``rtl`` check was stopped by the out-of-memory killer again, this time
   beside a CI trial run, and once more in a rerun beside flat timing.
 
@@ -134,6 +142,11 @@ Own checks on r11::
     FAIL: 1134 channel crossings miss the rule (straight, at most 1.5 channel widths)
     flat func SS setup: WNS 12.2 ps, TNS 0.0 ps, 0 failing endpoints
     flat func FF hold: WNS -1.8 ps, TNS -1.8 ps, 1 failing endpoints
+    flat shift SS setup: WNS 2436.9 ps, TNS 0.0 ps, 0 failing endpoints
+    flat shift FF hold: WNS -70.4 ps, TNS -97.6 ps, 4 failing endpoints, worst across tiles -1.8 ps
+    clk: 77843 registers, insertion 472.6 to 576.7 ps, skew 104.1 ps      (func, SS)
+    axi_clk: 114 registers, insertion 544.2 to 558.2 ps, skew 14.0 ps
+    Tile clock pins: 272.4 to 292.5 ps, spread 20.1 ps
     chain scan_in[9] -> scan_out[9]: 3693 of 7411 shifted bits wrong (first at shift 1876)
     SCAN FAIL qrd_top: 1 problems
 
@@ -141,7 +154,8 @@ Of the 1,134 channel reports, 696 are the edge tiles' unconnected outward
 outputs, which the check counts although they have no net, 202 are jogs of
 0.096 to 0.336 um, and 233 are strip-to-tile nets of tile row 0 longer than
 11.952 um. The scan flush of chain 9 failed the same way on r10; the other
-11 chains flush clean.
+11 chains flush clean. The clock-tree check ran in ``func`` at SS only;
+the other modes and corners were not run on r11.
 
 .. image:: pictures/r11_qrd_top_routed.png
    :width: 400

@@ -17,11 +17,11 @@ The routed top (run r11): the strip with its banks along the north edge, the
 **Status.** Not signed off. The tile is signed off: `signoff run` on the
 routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
 SIGNOFF PASS. The top is routed to GDS (run r11, commit e7cd022). Its sign-off run
-fails on IR drop, slew on 4 pins, clock-pin slew at the typical corner and
+fails on IR drop, DRC (14 width markers on the H-tree's wires), slew on 4 pins, clock-pin slew at the typical corner and
 the shift-mode hold of the reset input, and the scan flush of one of its
 12 chains fails; each open item is listed with its cause in
 `signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed
-on a clean checkout of bc340ec (25 min 10 s, run beside layout jobs).
+on a clean checkout of bc340ec (25 min 10 s, run beside layout jobs); later commits change only documents, `signoff/pending` and `runs/signoff.csv`.
 
 ## Targets and measured results
 
@@ -32,14 +32,14 @@ paths through the banks are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +32.8 ps at SS (flow's report, extracted); flat over all 16 tiles +12.2 ps at SS in `func` | r09 at 76a960c; r11 at e7cd022 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +27.4 ps (sign-off); flat over all 16 tiles (own check) +12.2 ps at SS in `func`, +2,436.9 ps in `shift` | r09 at 76a960c; r11 at e7cd022 |
 | AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r11 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top `func` passes, `shift` misses by 84 ps on `rst_n` (open); flat `func` at FF -1.8 ps on one output-bank register (open) | r09, r11 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top `func` passes, `shift` misses by 84 ps on `rst_n` (open); flat at FF -1.8 ps in `func` on one output-bank register and -70.4 ps in `shift` on the reset inputs (open) | r09, r11 |
 | Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
 | Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r11 |
-| Insertion delay | at most 595 ps | tile 235 ps (sign-off); top, flow's report at SS: tile clock pins 286.5 ps, tile registers 530.5 ps, strip 533.5 ps, AXI 548.7 ps (mean) | r09, r11 |
-| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); top strip registers 74.1 ps spread at SS (flow's report); not yet measured over both levels together | r09, r11 |
-| Tile clock-pin spread | 15 ps | 20.3 ps at SS, 17.0 ps at FF (flow's report), open | r11 |
+| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels at SS in `func` (own clock-tree check): `clk` 472.6 to 576.7 ps, `axi_clk` 544.2 to 558.2 ps | r09, r11 |
+| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels at SS in `func`: `clk` 104.1 ps over 77,843 registers (open), `axi_clk` 14.0 ps | r09, r11 |
+| Tile clock-pin spread | 15 ps | 20.1 ps at SS (own check), 17.0 ps at FF (flow's report), open | r11 |
 | Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 78.9 ps on 21 pins of the output port's gated tree (open) | r09, r11 |
 | Signal slew | at most 320 ps | tile PASS; top 4 pins up to 375 ps (open) | r09, r11 |
 | IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 14.6% (open, grid between strip and tile row 0) | r09, r11 |
@@ -50,7 +50,7 @@ paths through the banks are estimates.
 | Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r11 |
 | Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 233 strip-to-tile nets up to 138 um (own check FAIL) | r11 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r11 |
-| Power | (reported) | tile 24.4 mW on the workload (sign-off `power`) | r09 |
+| Power | (reported) | tile 24.4 mW, top 460.2 mW on the workload (sign-off `power`) | r09, r11 |
 | Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r11, CI |
 | Mutants | 85% caught | top 28 of 30 (93.3%), control draw 95% (CI run of bc340ec); tile 90%, control 100% | CI, r09 |
 
@@ -105,19 +105,19 @@ passing runs; constraints by mode; scan stitching at both levels, with a scan
 flush of the tile's final netlist (4 chains, 4,514 flops) and of 11 of the
 top's 12 chains; clock trees at both levels; routing and GDS at both
 levels; the tile's views, one corner a session; the tile's sign-off (SIGNOFF
-PASS, r09); the four-state reset simulation (`make verify-fourstate`); flat
+PASS, r09); the four-state reset simulation (`make verify-fourstate`); a run of flat
 timing over the 16 tiles (`make check-flat-timing`); coverage and mutants in
 CI.
 
-Open, with their causes in `signoff/pending` and the run records: the top's
-strip chain 9, which shifts wrong bits in the scan flush of the final netlist
+Open, with their causes in `signoff/pending` and the run records: DRC width
+markers on the top's H-tree wires; the top's strip chain 9, which shifts wrong bits in the scan flush of the final netlist
 (not diagnosed); the top's IR drop (14.6%), 4 pins over the slew limit, 21 clock pins over 60 ps at TT,
 the shift-mode hold of `rst_n` (-84 ps), the top's `rtl` check (it needs more
 memory than was free beside the other jobs), the tile's utilization (58.2%),
 the channel rule for strip-to-tile nets and for small jogs, a flat hold miss
-of 1.8 ps, the spread of the tiles' clock pins (20.3 ps against 15), and a
-measurement of insertion delay and skew over both levels together by the own
-clock-tree check, which has not run on r11. The top was laid out against
+of 1.8 ps, the skew of `clk` over both levels (104.1 ps against 100) and the spread of
+the tiles' clock pins (20.1 ps against 15), both at SS in `func`, the only
+mode and corner in which the own clock-tree check has run on r11. The top was laid out against
 tile views written before the tile was routed and signed off with those of
 the routed tile (`runs/r10_r11_top_routing.rst`). The top's ECO can only
 swap threshold flavors, since its detailed route re-routes every net.
