@@ -132,7 +132,10 @@ gone. Still open, with their causes in ``signoff/pending``:
 - DRC: the H-tree's non-default rule makes its M4 and M5 wires 0.048 um
   wide, twice the minimum, and the deck forbids even multiples.
 - The ``rtl`` check was stopped by the out-of-memory killer again, this time
-  beside a CI trial run, and once more in a rerun beside flat timing.
+  beside a CI trial run, and once more in a rerun beside flat timing. Run
+  alone on the same database (``--only rtl``, 211 s) it passed its 7 items;
+  9 of 22,144 compare points rest on 20,000 random cycles rather than a
+  proof.
 
 Own checks on r11::
 

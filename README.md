@@ -18,7 +18,8 @@ The routed top (run r11): the strip with its banks along the north edge, the
 routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
 SIGNOFF PASS. The top is routed to GDS (run r11, commit e7cd022). Its sign-off run
 fails on IR drop, DRC (14 width markers on the H-tree's wires), slew on 4 pins, clock-pin slew at the typical corner and
-the shift-mode hold of the reset input, and the scan flush of one of its
+the shift-mode hold of the reset input (its `rtl` check, stopped there for
+lack of memory, passes when run alone), and the scan flush of one of its
 12 chains fails; each open item is listed with its cause in
 `signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed
 on a clean checkout of bc340ec (25 min 10 s, run beside layout jobs); later commits change only documents, `signoff/pending` and `runs/signoff.csv`.
@@ -112,8 +113,7 @@ CI.
 Open, with their causes in `signoff/pending` and the run records: DRC width
 markers on the top's H-tree wires; the top's strip chain 9, which shifts wrong bits in the scan flush of the final netlist
 (not diagnosed); the top's IR drop (14.6%), 4 pins over the slew limit, 21 clock pins over 60 ps at TT,
-the shift-mode hold of `rst_n` (-84 ps), the top's `rtl` check (it needs more
-memory than was free beside the other jobs), the tile's utilization (58.2%),
+the shift-mode hold of `rst_n` (-84 ps), the tile's utilization (58.2%),
 the channel rule for strip-to-tile nets and for small jogs, a flat hold miss
 of 1.8 ps, the skew of `clk` over both levels (104.1 ps against 100) and the spread of
 the tiles' clock pins (20.1 ps against 15), both at SS in `func`, the only
