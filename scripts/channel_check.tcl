@@ -200,6 +200,14 @@ foreach net [$block getNets] {
     continue
   }
 
+  # A pin whose net reaches nothing else (an edge tile's outward output) or
+  # only its own tile crosses no channel; judge it before its wires, since an
+  # open output has none.
+  if {[llength $in_tiles] == 1 && ![llength $ends]} {
+    dict incr counts [expr {[llength $tile_pins] == 1 ? "open" : "loop"}]
+    continue
+  }
+
   # Length and straightness
   set length 0
   set points {}
@@ -216,11 +224,6 @@ foreach net [$block getNets] {
   }
   if {$unrouted && $routed_database} {
     lappend failures "$label is not routed"
-    continue
-  }
-
-  if {[llength $in_tiles] == 1 && ![llength $ends]} {
-    dict incr counts [expr {[llength $tile_pins] == 1 ? "open" : "loop"}]
     continue
   }
 

@@ -10,6 +10,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # and BUFx8 in SLVT gave 328 ps of latency and 81 ps of spread at SS, against 439 ps and
 # 97 ps with BUFx12, BUFx8 and BUFx4 in LVT. The clock buffers are under 3% of the cells.
 export CTS_BUF_LIST = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+# Leaf clusters of at most 16 sinks within 20 um. The builder's own choice on run r11 (20
+# sinks within 50 um on the output port's gated clock, whose 280 flops lie along 251 um of
+# the north edge) left 21 clock pins at up to 78.9 ps at TT, against 60 ps.
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 
 # H-tree leaf, tile latency and SRAM clock lead
 export TOP_HTREE_LEAF ?= BUFx12f_ASAP7_75t_SL

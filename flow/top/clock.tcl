@@ -15,9 +15,11 @@ set sizes [dict create port BUFx24_ASAP7_75t_SL trunk BUFx24_ASAP7_75t_SL root B
   branch BUFx24_ASAP7_75t_SL split BUFx24_ASAP7_75t_SL leaf $::env(TOP_HTREE_LEAF)]
 lassign [clock_htree $sizes] port_buffer trunk
 
-# The long H-tree nets get twice the width and spacing, which halves their resistance and
-# keeps the tree's wires clear of coupling. The leaf nets are a few microns long.
-create_ndr -name clk_htree_rule -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
+# The long H-tree nets get three times the minimum width, which cuts their resistance, and
+# twice the spacing, which keeps the tree's wires clear of coupling. The deck forbids even
+# multiples of the minimum width (M4.W.3 to M7.W.3): run r11's twice-width rule left 14
+# width markers on M4 and M5. The leaf nets are a few microns long.
+create_ndr -name clk_htree_rule -width {M4 0.072 M5 0.072 M6 0.096 M7 0.096} \
   -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach inst [clock_htree_insts] {
   if {![string match clk_htree_leaf* [$inst getName]]} {
@@ -127,33 +129,9 @@ estimate_parasitics -placement
 # Port budgets follow the built tree
 set ::clock_tree_built 1
 
-# Shift mode times both resets as plain inputs from the registers' mean clock arrival (the
-# scan constraints), up to the first synchronizer stage, whose clock comes late. The flow
-# repairs hold in the functional constraints alone, where those paths have no hold check,
-# so the flow reads a copy of them without the resets' hold false paths, and with the shift
-# mode's hold budget on both resets. Run r10 missed that check by 79 ps at SS.
-set functional $::env(TOP_FUNC_SDC)
-set stream [open $functional]
-set text [read $stream]
-close $stream
-foreach port {rst_n axi_rst_n} {
-  set line "set_false_path -hold -from \[get_ports $port\]"
-  set at [string first $line $text]
-  if {$at < 0} {
-    utl::error FLW 938 "$functional has no line '$line'"
-  }
-  set text [string replace $text $at [expr {$at + [string length $line] - 1}] \
-    "# $port: hold checked in the flow (clock.tcl)"]
-}
-set copy $::env(RESULTS_DIR)/4_cts_functional.sdc
-set stream [open $copy w]
-puts -nonewline $stream $text
-close $stream
-set ::env(TOP_FUNC_SDC) $copy
+# The flow's constraints again, now that port budgets follow the tree. They carry the resets'
+# shift-mode hold (flow.sdc).
 read_sdc $::env(TOP_FLOW_SDC)
-set ::env(TOP_FUNC_SDC) $functional
-set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
-set_input_delay {*}[at_mean_arrival axi_clk] -min 0 [get_ports axi_rst_n]
 estimate_parasitics -placement
 
 repair_timing_helper

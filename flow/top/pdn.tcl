@@ -8,17 +8,41 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Keep M5 straps out of the channel above each tile, where its north pins cross on M5 to the
-# south pins of the tile above, or to the strip. The blockages only steer pdngen and are
-# removed after it.
+# Keep M5 straps off the tracks of the tiles' north and south pins in the channel above each
+# tile, where those pins cross on M5 to the facing pins of the tile above, or to the strip.
+# Each pin's column, widened by a spacing on either side, is blocked across the channel; the
+# straps between the columns stay and feed the channel's rails. Run r11 kept M5 out of the
+# whole channel, so the rows between the strip and tile row 0 drew their supply along
+# 106 um of M1 and M2 rail from the column gaps, and dropped 14.6%. The blockages only steer
+# pdngen and are removed after it.
 set channel [dict get [qrd_geometry] channel]
 set block [ord::get_db_block]
 set m5 [[ord::get_db_tech] findLayer M5]
-set reach [ord::microns_to_dbu 0.2]
-dict for {position tile} [qrd_tiles] {
+set clear [ord::microns_to_dbu 0.096]
+set tiles [qrd_tiles]
+set master [[dict get $tiles 00] getMaster]
+set columns {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m5 && ([$box yMax] >= [$master getHeight] || [$box yMin] <= 0)} {
+        lappend columns [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+if {![llength $columns]} {
+  utl::error FLW 940 "qrd_tile has no M5 pins on its north or south edge"
+}
+set columns [lsort -unique $columns]
+utl::info FLW 941 "M5 straps kept off [llength $columns] pin columns in each channel"
+dict for {position tile} $tiles {
   set box [$tile getBBox]
-  odb::dbObstruction_create $block $m5 [expr {[$box xMin] - $reach}] [$box yMax] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + [ord::microns_to_dbu $channel]}]
+  foreach column $columns {
+    lassign $column x0 x1
+    odb::dbObstruction_create $block $m5 [expr {[$box xMin] + $x0 - $clear}] [$box yMax] \
+      [expr {[$box xMin] + $x1 + $clear}] [expr {[$box yMax] + [ord::microns_to_dbu $channel]}]
+  }
 }
 
 # Standard cells: M1 and M2 rails, M5 and M6 straps, M7 to the mesh. The M5 straps run out
