@@ -7,15 +7,21 @@ VERIFY_WORK ?= build/verify
 verify-fourstate:
 	tests/fourstate/run.sh $(VERIFY_WORK)/fourstate
 
-# Each level's netlist is written from its latest saved database
+# Each level's netlist is written from its latest saved database, or from
+# SCAN_TILE_ODB or SCAN_TOP_ODB when given (a frozen run's database)
+SCAN_TILE_ODB ?=
+SCAN_TOP_ODB ?=
+
 verify-scan-tile:
-	python3 tests/scan/scan_flush.py tile --build $(VERIFY_WORK)/scan/tile
+	python3 tests/scan/scan_flush.py tile --build $(VERIFY_WORK)/scan/tile \
+	  $(if $(SCAN_TILE_ODB),--odb $(SCAN_TILE_ODB))
 
 # The top simulates each tile as shift registers of the lengths and
 # parities that the tile's own flush has just confirmed
 verify-scan-top: verify-scan-tile
 	python3 tests/scan/scan_flush.py top --build $(VERIFY_WORK)/scan/top \
-	  --tile-chains $(VERIFY_WORK)/scan/tile/chains.json
+	  --tile-chains $(VERIFY_WORK)/scan/tile/chains.json \
+	  $(if $(SCAN_TOP_ODB),--odb $(SCAN_TOP_ODB))
 
 # Coverage at both levels
 # Both levels run even when the first fails, so that CI reports each one.

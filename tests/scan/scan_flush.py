@@ -244,6 +244,37 @@ def trace_chains(graph, level, chains, macro_chains):
 
 # Simulation
 
+# The kit's register models switch their outputs in the same time step as their clock, and
+# the clock reaches each register through zero-delay buffers and gates. A register whose clock
+# passes more of them (behind a clock gate or a balancing buffer) can then take its neighbor's
+# new value, and the chain loses a stage that it keeps in silicon. Every register output is
+# therefore delayed by 10 ps, so that an edge has reached all registers before any output moves.
+# The flush so takes shift hold as met, and leaves it to static timing.
+REGISTER_OUTPUT = re.compile(r"^(\s*)buf(\s*\((?:Q|QN),\s*int_fwire_IQN?\);)", flags=re.M)
+REGISTER_DELAY = "#0.01"
+
+
+def delayed_register_models(model_files, build):
+    models = []
+    delayed = 0
+    for path in model_files:
+        if "_SEQ_" not in os.path.basename(path):
+            models.append(path)
+            continue
+        with open(path) as handle:
+            text, count = REGISTER_OUTPUT.subn(r"\1buf " + REGISTER_DELAY + r"\2", handle.read())
+        if "`timescale 1ns/" not in text:
+            fail("%s sets no nanosecond time scale for its registers" % path)
+        copy = os.path.join(build, os.path.basename(path))
+        with open(copy, "w") as handle:
+            handle.write(text)
+        models.append(copy)
+        delayed += count
+    if not delayed:
+        fail("no register output found to delay in the cell models")
+    return models
+
+
 def rename_clashes(text):
     """Icarus rejects an instance named like a net of its module (the flow's scan
     enable buffers are), so such instances get a suffix."""
@@ -501,7 +532,7 @@ def main():
         handle.write(bench_text(arguments.level, setup["module"], top["ports"], results, cycles, arguments.seed))
     compile_log = os.path.join(build, "compile.log")
     command = ["iverilog", "-g2005-sv", "-o", os.path.join(build, "scan.vvp"), "-s", "scan_flush_tb",
-               bench, sim_netlist] + sources + model_files + [physical_cells]
+               bench, sim_netlist] + sources + delayed_register_models(model_files, build) + [physical_cells]
     with open(compile_log, "w") as handle:
         run = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, timeout=1800)
     if run.returncode != 0:
