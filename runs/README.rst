@@ -143,5 +143,14 @@ The four survivors of the full draw are three that need values no input
 reaches (a sign flag of an overflowing ``s``, a Booth digit of ``c`` above 1.5,
 a left realignment of 16) and a context bit that is always 0 at INTERLEAVE 6.
 One control mutant survives (a result valid of tile (2, 2) starting high after
-reset), with the control draw still passing; it has no directed test yet.
+reset), with the control draw still passing. Built by hand and simulated on
+all twelve bench runs, it is equivalent at the ports: its two spurious results
+reach output bank 2 seven and eight cycles after the core reset ends, while
+the earliest group start that any legal stimulus gives (``reset_min`` offers
+the issue through the reset) is eleven cycles after it; allocation clears the
+slot's result count, and the bank word is written again before it is read.
+The same simulations (12 runs, a probe on each survivor's signal) found no
+saturated ``s``, no Booth digit of 2 on ``c``, no left realignment of 0 or 16,
+and no context above 5, so the four survivors of the full draw stay
+unreachable on the current RTL.
 Coverage at 997dae1: PASS (90% of lines and branches at the top).

@@ -255,9 +255,26 @@ foreach inst [$block getInsts] {
 }
 check {$crowded == 0} "$crowded cells inside macro keep-outs"
 
-# Keep-outs: no M5 supply strap across the channels above and below the tiles, where the
-# tiles' north and south pins cross
+# Channels: no M5 supply shape on the track of a tile's north or south pin (nor within the
+# layer's minimum spacing of it) in the channels above and below the tiles, where those pins
+# cross; and M5 straps of each supply between the pin tracks, so that the rows in each
+# channel get their supply from above and not only along their rails from the column gaps.
+set m5 [[ord::get_db_tech] findLayer M5]
+set m5_spacing [um [$m5 getSpacing]]
+set pin_columns {}
+foreach mterm [$tile_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq $m5 && ([$box yMax] >= [$tile_master getHeight] || [$box yMin] <= 0)} {
+        lappend pin_columns [list [um [$box xMin]] [um [$box xMax]]]
+      }
+    }
+  }
+}
+set pin_columns [lsort -unique $pin_columns]
+check {[llength $pin_columns] > 0} "the tile has no M5 pins on its north or south edge"
 set blocked 0
+set feeds {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -270,19 +287,44 @@ foreach net [$block getNets] {
       for {set row 0} {$row < 4} {incr row} {
         set bottom [expr {[tile_y $row 0] + $tile_size}]
         set top [expr {$bottom + $channel}]
+        set overlap [expr {min([um [$box yMax]], $top) - max([um [$box yMin]], $bottom)}]
+        if {$overlap <= 0} {
+          continue
+        }
         for {set column 0} {$column < 4} {incr column} {
           set left [tile_x $row $column]
-          set right [expr {$left + $tile_size}]
-          if {[um [$box xMax]] > $left && [um [$box xMin]] < $right &&
-              [um [$box yMax]] > $bottom + 0.1 && [um [$box yMin]] < $top - 0.1} {
-            incr blocked
+          if {[um [$box xMax]] <= $left || [um [$box xMin]] >= $left + $tile_size} {
+            continue
+          }
+          if {$overlap >= $channel / 2} {
+            dict incr feeds "$row $column [$net getSigType]"
+          }
+          foreach pin $pin_columns {
+            lassign $pin x0 x1
+            if {[um [$box xMax]] > $left + $x0 - $m5_spacing && [um [$box xMin]] < $left + $x1 + $m5_spacing} {
+              incr blocked
+              if {$blocked <= 5} {
+                puts "  [$net getName] M5 at x [um [$box xMin]] blocks the pin track at x [expr {$left + $x0}] above tile row $row"
+              }
+            }
           }
         }
       }
     }
   }
 }
-check {$blocked == 0} "$blocked M5 supply shapes in the channels where tile pins cross"
+check {$blocked == 0} "$blocked M5 supply shapes on the tracks of tile pins in the channels"
+set starved 0
+for {set row 0} {$row < 4} {incr row} {
+  for {set column 0} {$column < 4} {incr column} {
+    foreach type {POWER GROUND} {
+      if {![dict exists $feeds "$row $column $type"] || [dict get $feeds "$row $column $type"] < 4} {
+        incr starved
+      }
+    }
+  }
+}
+check {$starved == 0} "$starved channel and supply pairs with fewer than 4 M5 straps across the channel"
 
 # Supply: M8 and M9 mesh over the die, pins on M9
 foreach layer {M8 M9} {
