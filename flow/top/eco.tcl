@@ -136,6 +136,77 @@ proc eco_slew_violators {corner} {
   return $pins
 }
 
+# Tile clock pins balanced by the leaf buffers' threshold flavor
+# Each of the 16 H-tree leaf buffers drives one tile's clk pin over a few microns. Routed, the
+# pins' arrivals spread by 20.1 ps at SS on run r11 (plan: 15 ps), the tiles of row 0 the
+# latest. A leaf buffer of a slower flavor (LVT or RVT for SLVT) has the same outline and
+# pins and delays its tile by a few picoseconds. Each tile that is earlier than the latest by
+# more than 3 ps takes the flavor that brings it closest to the latest without passing it by
+# more than 1 ps. A swap is undone if it leaves a setup miss at SS or a hold miss at FF that
+# was not there before.
+proc eco_tile_arrivals {} {
+  set arrivals {}
+  foreach pin [get_pins u_tile_*/clk] {
+    dict set arrivals [get_full_name [get_cells -of_objects $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc eco_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set arrivals [eco_tile_arrivals]
+set setup_floor [expr {min(0.0, [worst_slack -corner slow -max])}]
+set hold_floor [expr {min(0.0, [worst_slack -corner fast -min])}]
+utl::info FLW 942 [format "Tile clock pins at SS: %.1f ps spread before balancing." [eco_spread $arrivals]]
+set balanced 0
+foreach tile [lsort [dict keys $arrivals]] {
+  set latest [tcl::mathfunc::max {*}[dict values [eco_tile_arrivals]]]
+  set arrival [dict get [eco_tile_arrivals] $tile]
+  set gap [expr {$latest - $arrival}]
+  if {$gap <= 3.0} {
+    continue
+  }
+  if {![regexp {^u_tile_([0-3][0-3])$} $tile -> position]} {
+    utl::error FLW 943 "Tile $tile is not named u_tile_<row><column>"
+  }
+  set leaf [$block findInst clk_htree_leaf$position]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 944 "No leaf buffer clk_htree_leaf$position"
+  }
+  set original [$leaf getMaster]
+  set best $original
+  set best_gap $gap
+  foreach flavor {L R} {
+    set other [eco_flavor_master $original $flavor]
+    if {$other eq ""} {
+      continue
+    }
+    $leaf swapMaster $other
+    set left [expr {$latest - [dict get [eco_tile_arrivals] $tile]}]
+    if {$left >= -1.0 && abs($left) < abs($best_gap)} {
+      set best $other
+      set best_gap $left
+    }
+    $leaf swapMaster $original
+  }
+  if {$best eq $original} {
+    continue
+  }
+  $leaf swapMaster $best
+  if {[worst_slack -corner slow -max] < $setup_floor || [worst_slack -corner fast -min] < $hold_floor} {
+    $leaf swapMaster $original
+    utl::info FLW 945 "Leaf of $tile kept as [$original getName]: [$best getName] left a timing miss"
+    continue
+  }
+  incr balanced
+  utl::info FLW 946 [format "Swap [$leaf getName] [$original getName] -> [$best getName]: %s %.1f ps behind the latest tile, now %.1f ps" \
+    $tile $gap $best_gap]
+}
+utl::info FLW 947 [format "Tile clock pins at SS: %.1f ps spread after %d leaf swaps." [eco_spread [eco_tile_arrivals]] $balanced]
+
 set swaps 0
 foreach pin_name [eco_slew_violators slow] {
   set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
