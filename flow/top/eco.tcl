@@ -94,8 +94,11 @@ if {$missed} {
 # Threshold-voltage swaps on the routed database
 # A cell of another threshold flavor has the same outline and pins, so a swap needs no
 # routing, only a new GDS. The drivers of nets whose pins exceed the slew limit at the slow
-# corner go to SLVT. The launching flops of hold misses at the fast corner go to RVT, and
-# each such swap is undone if it leaves a setup miss. Every swap is listed in the log.
+# corner go to SLVT. The launching flops of hold paths under 5 ps of slack at the fast corner
+# go to RVT, and each such swap is undone if it leaves a setup miss. The margin covers the
+# difference between this session, which times the tiles by their views, and flat timing,
+# which on run r11 read 1.8 ps less hold slack at an output-bank register. Every swap is
+# listed in the log.
 
 proc eco_flavor_master {master flavor} {
   set name [$master getName]
@@ -225,7 +228,7 @@ foreach pin_name [eco_slew_violators slow] {
 
 # The paths are read before any swap: a swap rebuilds the timing graph under them.
 set launches {}
-foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max 0] {
+foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max 5] {
   set inst [sta::sta_to_db_inst [get_cells -of_objects [get_property $path startpoint]]]
   if {$inst ne "NULL"} {
     lappend launches [list [$inst getName] [get_full_name [get_property $path endpoint]]]
