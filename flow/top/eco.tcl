@@ -242,7 +242,7 @@ foreach launch $launches {
   set swapped($inst_name) 1
   set inst [$block findInst $inst_name]
   set before [$inst getMaster]
-  if {[eco_swap $inst R "launches a hold miss at $endpoint"]} {
+  if {[eco_swap $inst R "launches a hold path under 5 ps at $endpoint"]} {
     incr swaps
     if {[worst_slack -corner slow -max] < 0} {
       $inst swapMaster $before
