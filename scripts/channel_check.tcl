@@ -227,7 +227,21 @@ foreach net [$block getNets] {
     continue
   }
 
-  if {[llength $in_tiles] >= 2} {
+  # A net from the strip may reach the north pins of several row-0 tiles: it
+  # is a strip connection, with each tile pin judged as one.
+  set from_strip [expr {[llength $ends] > 0}]
+  foreach end $ends {
+    if {[lindex [centre $end] 1] < $row0_top} {
+      set from_strip 0
+    }
+  }
+  foreach pin $tile_pins {
+    if {[pin_side $pin] ne "N" || [string index [dict get $tile_of [[$pin getInst] getName]] 0] ne "0"} {
+      set from_strip 0
+    }
+  }
+
+  if {[llength $in_tiles] >= 2 && !$from_strip} {
     # Tile to tile: two pins facing each other across one channel
     if {[llength $tile_pins] != 2 || [llength $ends]} {
       lappend failures "$label joins [llength $tile_pins] tile pins and [llength $ends] other cells"
@@ -263,16 +277,9 @@ foreach net [$block getNets] {
     # Tile to strip: from a north pin of tile row 0 to cells above it. The
     # far ends are cells, not a facing pin, so a sideways run shows in the
     # length alone.
-    set pin [lindex $tile_pins 0]
     set width $channel_y
-    set below {}
-    foreach end $ends {
-      if {[lindex [centre $end] 1] < $row0_top} {
-        lappend below [[$end getInst] getName]
-      }
-    }
-    if {[pin_side $pin] ne "N" || [string index [dict get $tile_of [[$pin getInst] getName]] 0] ne "0" || [llength $below]} {
-      lappend failures "$label ends on cells inside the array: [lsort -unique [concat $below [lmap end $ends {[$end getInst] getName}]]]"
+    if {!$from_strip} {
+      lappend failures "$label ends on cells inside the array: [lsort -unique [lmap end $ends {[$end getInst] getName}]]"
       continue
     }
     dict incr counts strip

@@ -38,6 +38,7 @@ estimate_parasitics -placement
 # A trim buffer takes all the loads of its leaf net. BUFx4f gave 68.7 ps of clock-pin slew
 # at TT on run r10 (60 ps at most), so the trims are BUFx6f.
 clock_trim clk 25.0 BUFx6f_ASAP7_75t_L -placement
+clock_split_leaves clk 60.0 40.0 16 BUFx6f_ASAP7_75t_L
 clock_balance -placement
 set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]

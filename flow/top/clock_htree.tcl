@@ -340,3 +340,72 @@ proc clock_trim {clock window master parasitics} {
     }
   }
 }
+
+# Clock nets whose register loads spread too far for one buffer
+# The tree builder's leaves on the output port's gated clock took loads along up to 130 um of
+# the north edge, where the port's registers sit by their pins, and a trim of such a leaf
+# drove all of them: on run r12, 26 clock pins reached 95.1 ps of slew at TT against 60 ps.
+# Each such net whose loads are all registers and whose loads' bounding box has a half
+# perimeter over LIMIT um is split, in order along x, into groups whose bounding box has a
+# half perimeter of at most SPAN um and at most COUNT loads. Each group gets a buffer of its
+# own at the group's centre, driven by the net, so every load of the net gains the same
+# stage.
+proc clock_split_leaves {clock limit span count master_name} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin [clock_register_pins $clock] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict set nets [$net getName] $net
+  }
+  set split 0
+  dict for {name net} $nets {
+    set loads {}
+    set registers_only 1
+    foreach iterm [clock_loads $net] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+        set registers_only 0
+      }
+      set box [$iterm getBBox]
+      lappend loads [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] $iterm]
+    }
+    if {[llength $loads] < 2 || !$registers_only} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $limit} {
+      continue
+    }
+    set groups {}
+    set group {}
+    foreach load [lsort -real -index 0 $loads] {
+      set trial [concat $group [list $load]]
+      set gx [lmap item $trial {lindex $item 0}]
+      set gy [lmap item $trial {lindex $item 1}]
+      if {[llength $group] && ([llength $trial] > $count ||
+          [tcl::mathfunc::max {*}$gx] - [tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy] > $span)} {
+        lappend groups $group
+        set group [list $load]
+      } else {
+        set group $trial
+      }
+    }
+    lappend groups $group
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+      set tap [clock_buffer [clock_tap_name clk_split] $master_name $x $y $net]
+      foreach item $group {
+        set iterm [lindex $item 2]
+        $iterm disconnect
+        $iterm connect [clock_output_net $tap]
+      }
+    }
+    incr split
+    utl::info FLW 948 [format "%s: %d loads over more than %.0f um, split into %d buffers." \
+      $name [llength $loads] $limit [llength $groups]]
+  }
+  utl::info FLW 949 "$clock: $split clock nets split."
+  return $split
+}
