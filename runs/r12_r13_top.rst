@@ -98,6 +98,10 @@ Own checks on r12::
     PASS: clock tree in mode func at FF (and in shift at FF)
     SCAN PASS qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts
     SCAN PASS qrd_top: 12 chains, 77957 flops on them, every chain flushed 256 shifts
+    flat func SS setup: WNS 9.1 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 130.0 ps
+    flat func FF hold: WNS 2.0 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 31.7 ps
+    flat shift SS setup: WNS 2398.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 2519.7 ps
+    flat shift FF hold: WNS 5.2 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 31.7 ps
 
 The channel misses are 202 tile-to-tile jogs (201 of 0.096 um, one of
 0.336 um, all on the M4 crossings of the rotation buses between columns) and

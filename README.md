@@ -24,7 +24,8 @@ check could not read the RTL for lack of memory beside the `rtl` check (it
 passes in CI), and four checks fail only on rows of `signoff/pending` written
 for r11's misses, which r12 fixed (signal slew, shift-mode hold, IR drop,
 DRC); those rows are gone since. Each open item is listed with its cause in
-`signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`).
+`signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed on
+a clean checkout of adf04cd (25 min 31 s).
 
 ## Targets and measured results
 
@@ -35,9 +36,9 @@ paths through the banks are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +27.4 ps (sign-off); flat over all 16 tiles (own check) +12.2 ps at SS in `func`, +2,436.9 ps in `shift` | r09 at 76a960c; r11 at e7cd022 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +17.8 ps at SS (sign-off); flat over all 16 tiles (own check) +9.1 ps at SS in `func`, +2,398.9 ps in `shift` | r09 at 76a960c; r12 at c65a4c1 |
 | AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r12 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top `func` passes, `shift` misses by 84 ps on `rst_n` (open); flat at FF -1.8 ps in `func` on one output-bank register and -70.4 ps in `shift` on the reset inputs (open) | r09, r11 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.2 ps at FF in `func` and +28.4 ps at SS in `shift` (sign-off); flat at FF +2.0 ps in `func` and +5.2 ps in `shift` (own check PASS) | r09, r12 |
 | Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
 | Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r12 |
 | Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 465.5 to 558.5 ps at SS and 302.5 to 393.9 ps at FF, `axi_clk` 496.2 to 509.0 ps at SS | r09, r12 |
@@ -114,7 +115,8 @@ routing and GDS at both levels; the tile's views, one corner a session; the
 tile's sign-off (SIGNOFF PASS, r09); at the top (r12), timing, signal slew,
 IR drop, DRC, LVS, gate-level simulation and equivalence pass in sign-off;
 the four-state reset simulation (`make verify-fourstate`); flat timing over
-the 16 tiles (`make check-flat-timing`); coverage and mutants in CI.
+the 16 tiles (`make check-flat-timing`, PASS in both modes at SS and FF,
+r12); coverage and mutants in CI.
 
 Open, with their causes in `signoff/pending` and the run records
 (`runs/r12_r13_top.rst`): clock-pin slew at TT on the output port's gated
