@@ -100,8 +100,13 @@ checks-placed-views:
 
 # Self-test: each own check on inputs that must pass and on copies with a
 # planned fault that must fail
+# The good inputs are the placed databases: the final ones miss the tile's
+# utilization target and the channel rule (both open in signoff/pending), so
+# they cannot show that a check passes what meets its target.
+CHECKS_SELFTEST_TILE_ODB ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base/3_place.odb
+CHECKS_SELFTEST_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/3_place.odb
 checks-selftest:
-	SELFTEST_WORK=$(CHECKS_WORK)/selftest SELFTEST_TILE_ODB=$(CHECKS_TILE_ODB) SELFTEST_TOP_ODB=$(CHECKS_TOP_ODB) \
+	SELFTEST_WORK=$(CHECKS_WORK)/selftest SELFTEST_TILE_ODB=$(CHECKS_SELFTEST_TILE_ODB) SELFTEST_TOP_ODB=$(CHECKS_SELFTEST_TOP_ODB) \
 	SELFTEST_FLAT_TOP=$(FLAT_TOP) SELFTEST_FLAT_TILE=$(FLAT_TILE) SELFTEST_FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	SELFTEST_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	SELFTEST_MAKE="$(MAKE) --no-print-directory -C $(CURDIR)" \

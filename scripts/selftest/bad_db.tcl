@@ -87,6 +87,9 @@ switch $kind {
     lassign [lindex $boxes 0] x low
     lassign [lindex $boxes 1] - high
     set middle [expr {($low + $high) / 2}]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     set wire [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
