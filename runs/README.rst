@@ -134,8 +134,18 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - 457.488 x 509.76 um, 31,550 own cells
      - c65a4c1, routed tile r09's views
+   * - r13
+     - top, 6
+     - GDS, sign-off FAIL (clock-pin slew, 4 pins)
+     - +25.8 (sign-off, SS)
+     - 0
+     - +4.9 (FF); shift +15.2 (SS)
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 31,766 own cells
+     - 99ee541, routed tile r09's views
 
-The tile is signed off at r09. The top's open items after r12 are listed
+The tile is signed off at r09. The top's open items after r13 are listed
 with their causes in ``signoff/pending`` and in ``r12_r13_top.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,

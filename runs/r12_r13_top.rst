@@ -2,6 +2,10 @@
 r12 and r13: the top rebuilt from r11's findings
 ===================================================
 
+r12 rebuilds the top from synthesis with the fixes that r11's sign-off run
+called for; r13 repeats its tree and everything after it with the clock
+leaves split.
+
 r12 (commits 3748d91 to c65a4c1)
 --------------------------------
 
@@ -113,4 +117,78 @@ at its 700th flop (five more clock cells than the 699th). On r11 that link
 had +19.6 ps of shift hold at FF in an own timing session.
 
 .. image:: pictures/r12_qrd_top_routed.png
+   :width: 400
+
+r13 (commit 99ee541)
+--------------------
+
+The tree and everything after it were built again, with one change: after
+the trims at the tree and again before global route, every clock net whose
+register loads spread over more than 60 um (half perimeter of their box) is
+split, in order along x, into groups of at most 40 um and 16 loads, each
+driven by a BUFx6f at its centre. It split 16 nets at the tree and none
+before global route; in a trial on r12's tree, 6 of the 16 were trims on the
+output port's gated clock. The placement is r12's.
+
+Flow (12 threads)::
+
+    4_1_cts   16 clock nets split; 4,350 hold buffers; setup slow WNS 11.8 ps, hold fast WNS 14.8 ps
+    5_1_grt   no overflow, no further split; 586 hold buffers; setup slow WNS 9.0 ps, hold fast WNS 14.7 ps
+    5_2_route 10,380 violations after the first pass, 0 at the end, 50 min 51 s (beside a CI
+              trial run and the own checks' self-test), 15.2 GB
+    5_4_eco   Routed: setup slow WNS 36.9 ps, hold fast WNS 3.2 ps
+              Tile clock pins at SS: 20.8 ps spread before balancing, 7.7 ps after 13 leaf swaps
+              1 slew swap, 3 hold swaps; hold fast WNS 4.9 ps
+    6_report  clock SS tile pins 293.7 ps mean, 7.7 ps spread, tile flops 530.3 ps
+              clock SS clk flops 503.4 ps mean, 86.3 ps spread; axi_clk flops 524.1 ps
+
+Sign-off (``signoff run signoff/qrd_top.toml -j 10 --record``, every check,
+with the clock-slew row taken out of ``signoff/pending`` beforehand, 51 min)::
+
+    PASS  lock, size, structure, design, equiv, parasitics, electrical, slack, placement,
+          corners, crossings, grid, exceptions, constrained, sdc, bench, gatesim, power,
+          routing, macros, coverage, lvs, ir, rtl, mutants, drc, levels, goals
+          slack   setup/func/SS +0.025827 ns; hold/func/FF +0.004897 ns; hold/shift/SS +0.015168 ns
+          ir      drop/VDD 1.8423 %, drop/VSS 1.9249 % (at most 2)
+          mutants 26 of 30 caught; survivors 0, 10, 15, 20; control survivor 98
+          drc     470 of 2,346 windows, 0 markers in the judged rules
+    FAIL  clocks       slew/func/TT: 64.976 ps (at most 60), g_input[3].u_reader.delay_line[5][10]$_DFF_P_/CLK;
+                       4 of 5733 pins over (and the same in shift)
+    figures: setup_slack_ns=0.025827 hold_slack_ns=0.004897 power_mw=460.64
+    SIGNOFF FAIL qrd_top (not signed off): 28 passed; failed: clocks
+
+The split took the output port's clock pins under the limit, and the mutant
+check ran to its end this time, beside the rtl check, on 47 GB of memory and
+64 GB of swap. The one miss left is a leaf of input reader 3's gated delay
+clock: 11 loads on a BUFx16f in SLVT, 68.4 ps at SS, within the 60 um under
+which the flow does not split a net. A Vt swap cannot help (the driver is
+SLVT already), so its fix needs a new tree and route; the row is back in
+``signoff/pending``.
+
+Own checks on r13::
+
+    check_top_floorplan: PASS (3500 checks)
+    PASS: SLVT is 6.3% of 31766 cells, at most 28%
+    Tile to tile: 2736 connections, longest 8.688 um
+    Tile to strip: 423 connections, longest 155.022 um
+    FAIL: 463 channel crossings miss the rule (straight, at most 1.5 channel widths)
+    clk: 77843 registers, insertion 473.3 to 559.6 ps, skew 86.3 ps        (func and shift, SS)
+    axi_clk: 114 registers, insertion 519.6 to 532.7 ps, skew 13.1 ps
+    Tile clock pins: 283.3 to 291.1 ps, spread 7.8 ps
+    clk: 77843 registers, insertion 312.0 to 392.9 ps, skew 80.9 ps        (func and shift, FF)
+    axi_clk: 114 registers, insertion 315.0 to 319.8 ps, skew 4.8 ps
+    Tile clock pins: 215.1 to 228.8 ps, spread 13.6 ps
+    PASS: clock tree in mode func at SS, func at FF, shift at SS, shift at FF
+    flat func SS setup: WNS 8.6 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 118.7 ps
+    flat func FF hold: WNS 4.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 22.9 ps
+    flat shift SS setup: WNS 2398.3 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 2508.4 ps
+    flat shift FF hold: WNS 4.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 22.9 ps
+    SCAN PASS qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts
+    SCAN PASS qrd_top: 12 chains, 77957 flops on them, every chain flushed 256 shifts
+
+The channel misses are those of r12 (202 jogs, 261 long strip nets), since
+the placement and the routing of the signal nets across the channels are
+alike.
+
+.. image:: pictures/r13_qrd_top_routed.png
    :width: 400

@@ -9,23 +9,23 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r12_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r13_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The routed top (run r12): the strip with its banks along the north edge, the
+The routed top (run r13): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
 **Status.** Not signed off. The tile is signed off: `signoff run` on the
 routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
-SIGNOFF PASS. The top is routed to GDS (run r12, commit c65a4c1) against the
+SIGNOFF PASS. The top is routed to GDS (run r13, commit 99ee541) against the
 routed tile's views. Its complete sign-off run (every check, recorded in
-`runs/signoff.csv`) ends in SIGNOFF FAIL with 23 checks passed: clock-pin slew
-at the typical corner is open (26 pins, worst 95.1 ps against 60), the mutant
-check could not read the RTL for lack of memory beside the `rtl` check (it
-passes in CI), and four checks fail only on rows of `signoff/pending` written
-for r11's misses, which r12 fixed (signal slew, shift-mode hold, IR drop,
-DRC); those rows are gone since. Each open item is listed with its cause in
-`signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed on
-a clean checkout of adf04cd (25 min 31 s).
+`runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed and one
+failed: clock-pin slew at the typical corner, 4 pins of one leaf of an input
+reader's gated clock at 65.0 ps against 60. Timing, signal slew, IR drop,
+DRC, LVS, gate-level simulation, equivalence and the mutant check pass. The
+open items are listed with their causes in `signoff/pending`. The RTL is
+frozen (`runs/rtl_freeze.rst`). CI passed on a clean checkout of adf04cd
+(25 min 31 s); the commits after it change the flow after placement, the own
+checks and documents, none of which CI runs.
 
 ## Targets and measured results
 
@@ -36,27 +36,27 @@ paths through the banks are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +17.8 ps at SS (sign-off); flat over all 16 tiles (own check) +9.1 ps at SS in `func`, +2,398.9 ps in `shift` | r09 at 76a960c; r12 at c65a4c1 |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r12 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.2 ps at FF in `func` and +28.4 ps at SS in `shift` (sign-off); flat at FF +2.0 ps in `func` and +5.2 ps in `shift` (own check PASS) | r09, r12 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +25.8 ps at SS (sign-off); flat over all 16 tiles (own check) +8.6 ps at SS in `func`, +2,398.3 ps in `shift` | r09 at 76a960c; r13 at 99ee541 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r13 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +4.9 ps at FF in `func` and +15.2 ps at SS in `shift` (sign-off); flat at FF +4.9 ps in `func` and in `shift` (own check PASS) | r09, r13 |
 | Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r12 |
-| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 465.5 to 558.5 ps at SS and 302.5 to 393.9 ps at FF, `axi_clk` 496.2 to 509.0 ps at SS | r09, r12 |
-| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 93.0 ps at SS and 91.4 ps at FF over 77,843 registers, `axi_clk` 12.8 ps (own check PASS) | r09, r12 |
-| Tile clock-pin spread | 15 ps | 8.0 ps at SS, 14.0 ps at FF (own check PASS) | r12 |
-| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 95.1 ps on 26 pins of the output port's gated tree (open) | r09, r12 |
-| Signal slew | at most 320 ps | tile PASS; top PASS, worst 306 ps | r09, r12 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r12 |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r13 |
+| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 473.3 to 559.6 ps at SS and 312.0 to 392.9 ps at FF, `axi_clk` 519.6 to 532.7 ps at SS | r09, r13 |
+| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 86.3 ps at SS and 80.9 ps at FF over 77,843 registers, `axi_clk` 13.1 ps (own check PASS) | r09, r13 |
+| Tile clock-pin spread | 15 ps | 7.8 ps at SS, 13.6 ps at FF (own check PASS) | r13 |
+| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 65.0 ps on 4 pins of input reader 3's gated delay clock (open; r12 had 95.1 ps on 26 pins) | r09, r13 |
+| Signal slew | at most 320 ps | tile PASS; top PASS, worst 304 ps | r09, r13 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r13 |
 | Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 44,297 placed | r09 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,550 placed without taps, the 24 macros aside (`size` PASS) | r12 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,766 placed without taps, the 24 macros aside (`size` PASS) | r13 |
 | Tile utilization | 58% | 58.2% (own check FAIL, 0.2 points over) | r09 |
-| SLVT share | at most 28% a level | tile 5.2%, top 6.3% (own checks) | r09, r12 |
-| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r12 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 261 strip-to-tile nets up to 155 um (own check FAIL) | r12 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r12 |
-| Power | (reported) | tile 24.4 mW, top 460.5 mW on the workload (sign-off `power`) | r09, r12 |
-| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r12, CI |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the clean-checkout CI run of 7ad4678; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | CI, r09 |
+| SLVT share | at most 28% a level | tile 5.2%, top 6.3% (own checks) | r09, r13 |
+| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r13 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 261 strip-to-tile nets up to 155 um (own check FAIL) | r13 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r13 |
+| Power | (reported) | tile 24.4 mW, top 460.6 mW on the workload (sign-off `power`) | r09, r13 |
+| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r13, CI |
+| Mutants | 85% caught | top 26 of 30 (86.7%) in r13's sign-off run and in the clean-checkout CI run of adf04cd; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | r13, CI, r09 |
 
 ## Layout of the repository
 
@@ -109,21 +109,19 @@ Closed: specification, interface and review table (`doc/`); reference model
 and cases; full RTL at INTERLEAVE 6, now frozen; the testbench with twelve
 passing runs; constraints by mode; scan stitching at both levels, with a scan
 flush of both final netlists (the tile's 4 chains of 4,514 flops, the top's
-12 chains of 77,957 flops, r12); clock trees at both levels, with the own
-clock-tree check passing in both modes at SS and FF over both levels (r12);
+12 chains of 77,957 flops, r13); clock trees at both levels, with the own
+clock-tree check passing in both modes at SS and FF over both levels (r13);
 routing and GDS at both levels; the tile's views, one corner a session; the
-tile's sign-off (SIGNOFF PASS, r09); at the top (r12), timing, signal slew,
-IR drop, DRC, LVS, gate-level simulation and equivalence pass in sign-off;
-the four-state reset simulation (`make verify-fourstate`); flat timing over
-the 16 tiles (`make check-flat-timing`, PASS in both modes at SS and FF,
-r12); coverage and mutants in CI.
+tile's sign-off (SIGNOFF PASS, r09); at the top (r13), every sign-off check
+but clock-pin slew; the four-state reset simulation (`make
+verify-fourstate`); flat timing over the 16 tiles (`make check-flat-timing`,
+PASS in both modes at SS and FF on r12 and r13); coverage and
+mutants in CI.
 
 Open, with their causes in `signoff/pending` and the run records
-(`runs/r12_r13_top.rst`): clock-pin slew at TT on the output port's gated
-tree (26 pins, 95.1 ps against 60); the mutant check inside a complete
-sign-off run of the top, whose Yosys read ran out of memory beside the `rtl`
-check's (it passes alone in CI); the tile's utilization (58.2% against 58%);
-the channel rule, with 202 tile-to-tile nets that jog by 0.096 to 0.336 um
-on their M4 crossings and 261 strip-to-tile nets longer than 1.5 channel
-widths. The top's ECO can only swap threshold flavors, since its detailed
-route re-routes every net.
+(`runs/r12_r13_top.rst`): clock-pin slew at TT on one leaf of input reader
+3's gated delay clock (4 pins, 65.0 ps against 60); the tile's utilization
+(58.2% against 58%); the channel rule, with 202 tile-to-tile nets that jog by
+0.096 to 0.336 um on their M4 crossings and 261 strip-to-tile nets longer
+than 1.5 channel widths. The top's ECO can only swap threshold flavors,
+since its detailed route re-routes every net.
