@@ -23,9 +23,8 @@ failed: clock-pin slew at the typical corner, 4 pins of one leaf of an input
 reader's gated clock at 65.0 ps against 60. Timing, signal slew, IR drop,
 DRC, LVS, gate-level simulation, equivalence and the mutant check pass. The
 open items are listed with their causes in `signoff/pending`. The RTL is
-frozen (`runs/rtl_freeze.rst`). CI passed on a clean checkout of adf04cd
-(25 min 31 s); the commits after it change the flow after placement, the own
-checks and documents, none of which CI runs.
+frozen (`runs/rtl_freeze.rst`). CI passed on a clean checkout of 77c191d
+(19 min 48 s); the commit after it changes this line only.
 
 ## Targets and measured results
 
