@@ -76,9 +76,19 @@ handoff: tile-final tile-views top-final
 	cp constraints/qrd_top*.sdc $(HANDOFF)/qrd_top/
 	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST.md5
 
+# The model check must also fail on each of the model's deliberate faults
 ci-model:
 	python3 model/check_model.py
 	python3 tests/gen_cases.py --check
+	@faults=$$(cd model && python3 -c 'import qrd_model; print(*qrd_model.BREAKS)') && [ -n "$$faults" ] || \
+	  { echo "model check: no list of deliberate faults"; exit 1; }; \
+	for fault in $$faults; do \
+	  out=$$(python3 model/check_model.py --break $$fault 2>&1); status=$$?; \
+	  if [ $$status -ne 1 ] || ! echo "$$out" | grep -q '^model check FAILED in [1-9]'; then \
+	    echo "model check FAIL: on the model broken on $$fault it exits $$status without failing a check"; \
+	    exit 1; fi; \
+	  echo "model check fails, as it must, on the model broken on $$fault"; \
+	done
 
 ci-bench:
 	signoff run signoff/qrd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
@@ -107,12 +117,13 @@ ci-flow: ci-tile-early
 	$(MAKE) --no-print-directory ci-tile-views
 	$(MAKE) --no-print-directory ci-top-early
 
-# The bench and then coverage share one job slot, so that CI's memory stays
+# The bench, coverage and the result-order check share one job slot, so that CI's memory stays
 # within that of the mutant check (about 32 GB) plus one simulation and one
 # layout stage.
 ci-verify:
 	$(MAKE) --no-print-directory ci-bench
 	$(MAKE) --no-print-directory ci-coverage
+	$(MAKE) --no-print-directory verify-order
 
 ci:
 	$(MAKE) --no-print-directory -k -j 4 ci-model ci-verify ci-mutants ci-flow

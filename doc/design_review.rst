@@ -146,7 +146,8 @@ the following cases held for it. The plan was corrected for every one.
        into the other group's output slot.
      - serious
      - The output slot travels with every row and every result.
-     - ``mixed_modes``
+     - ``mixed_modes``, with the result-order check (``make verify-order``),
+       which fails on a strip that ignores the results' slot
    * - R14
      - The block shift was taken from the largest entry alone. For a weak
        matrix (largest entry 16) with sigma 2048 in the same units the shift
@@ -155,7 +156,8 @@ the following cases held for it. The plan was corrected for every one.
      - moderate
      - The block shift is chosen from the larger of the largest entry and
        the aligned sigma, which gives a shift of 4 here.
-     - ``special``
+     - ``special``; the model check against floating point, which fails on
+       the model's ``shift`` fault
    * - R15
      - A quantized Gram matrix can have a pivot that rounds to zero or
        below. The reciprocal square root has no value there, so model and
@@ -163,7 +165,7 @@ the following cases held for it. The plan was corrected for every one.
      - serious
      - A pivot of zero or less gives a zero rotation, a zero row of R and
        of the inverse, and m = 0 for the later rows at that diagonal.
-     - ``special``
+     - ``special``; the model check, which fails on the ``pivot`` fault
    * - R16
      - R's exponent wrapped at both ends of the 6-bit field. At e = -32 with
        a largest entry of 255 the shift of 7 gives X_R = -35, read as +29,
@@ -172,4 +174,5 @@ the following cases held for it. The plan was corrected for every one.
      - The left shift is limited so that X_R >= -32 at the low end. At the
        high end the exponent is held at 31 and the mantissas are realigned
        and saturated.
-     - ``special``
+     - ``special``; the model check over every input exponent, which fails
+       on the ``wrap`` fault

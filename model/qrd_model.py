@@ -25,7 +25,7 @@ TABLE_FIRST = 64
 TABLE_LAST = 256
 
 # Deliberate faults for the model check only
-BREAKS = ("ties", "zero", "pivot", "wrap", "sigma")
+BREAKS = ("ties", "zero", "pivot", "wrap", "sigma", "shift")
 broken = set()
 
 
@@ -211,7 +211,7 @@ def block_shift(mode, largest, exponent, sigma_mant, sigma_exp):
     low = -16
     high = min(15, exponent + 36)
     limit = 1 << 15
-    if mode == CHOLESKY:
+    if mode == CHOLESKY or "shift" in broken:
         scale = Fraction(largest)
     else:
         scale = max(Fraction(largest), sigma_mant * Fraction(2) ** (sigma_exp - exponent))

@@ -1,11 +1,21 @@
-# Four-state reset run and scan flush simulations
+# Four-state reset run, result-order check and scan flush simulations
 
 VERIFY_WORK ?= build/verify
 
-.PHONY: verify-fourstate verify-scan-tile verify-scan-top
+.PHONY: verify-fourstate verify-order verify-order-naive verify-scan-tile verify-scan-top
 
 verify-fourstate:
 	tests/fourstate/run.sh $(VERIFY_WORK)/fourstate
+
+# Results of a Cholesky group overtake those of the QR group before it, and
+# each lands in its own group's slot (tests/order/run.sh)
+verify-order:
+	tests/order/run.sh $(VERIFY_WORK)/order
+
+# The same check on a strip that ignores the results' slot: it must fail
+verify-order-naive:
+	python3 tests/order/naive_strip.py $(VERIFY_WORK)/order_naive/rtl
+	! ORDER_RTL=$(CURDIR)/$(VERIFY_WORK)/order_naive/rtl tests/order/run.sh $(VERIFY_WORK)/order_naive
 
 # Each level's netlist is written from its latest saved database, or from
 # SCAN_TILE_ODB or SCAN_TOP_ODB when given (a frozen run's database)

@@ -63,7 +63,7 @@ paths through the banks are estimates.
 |---|---|
 | `rtl/` | SystemVerilog: `qrd_pkg`, the tile (`rtl/tile`), the strip (`rtl/top`), wrappers (`rtl/common`) and the SRAM models (`rtl/models`) |
 | `model/` | the bit-exact reference model and its numerical check |
-| `tests/` | `gen_cases.py` and its cases (`tests/cases`), the four-state reset simulation (`tests/fourstate`), the scan flush (`tests/scan`) |
+| `tests/` | `gen_cases.py` and its cases (`tests/cases`), the four-state reset simulation (`tests/fourstate`), the result-order check (`tests/order`), the scan flush (`tests/scan`) |
 | `tb/` | the self-checking top-level testbench (twelve runs) |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | the Tcl flow library and each level's floorplan, pins, power grid, scan, clock tree, routing and ECO scripts |
@@ -83,9 +83,13 @@ KLayout and Python 3 with NumPy.
 
     .ci/run
 
-It runs `make ci`: the model check and the cases' regeneration check; the
-testbench through `signoff run --only lock,design,bench` at both levels and
-then `signoff run --only coverage` at both levels; the mutant check at the
+It runs `make ci`: the model check, which must also fail on each of the
+model's deliberate faults, and the cases' regeneration check; the testbench
+through `signoff run --only lock,design,bench` at both levels, then
+`signoff run --only coverage` at both levels, then the result-order check
+(`make verify-order`: the bench with a checker bound into the slot tracker,
+whose `mixed_modes` run must show Cholesky results overtaking a QR group and
+landing in their own slots); the mutant check at the
 top (`signoff run --only mutants`); the tile flow through placement with the
 own checks and `signoff run --early`, the tile's views of its placed
 database, and the top through placement with its floorplan check and
