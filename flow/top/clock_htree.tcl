@@ -341,15 +341,35 @@ proc clock_trim {clock window master parasitics} {
   }
 }
 
+# A load cell that the tree builder added for balancing: a buffer or inverter whose
+# output drives nothing. It is a passive load, moved with the clock pins around it.
+proc clock_dummy_load {inst} {
+  if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Clock nets whose register loads spread too far for one buffer
 # The tree builder's leaves on the output port's gated clock took loads along up to 130 um of
 # the north edge, where the port's registers sit by their pins, and a trim of such a leaf
 # drove all of them: on run r12, 26 clock pins reached 95.1 ps of slew at TT against 60 ps.
-# Each such net whose loads are all registers and whose loads' bounding box has a half
+# Each such net whose loads are all registers (or dummy loads) and whose loads' bounding box has a half
 # perimeter over LIMIT um is split, in order along x, into groups whose bounding box has a
 # half perimeter of at most SPAN um and at most COUNT loads. Each group gets a buffer of its
 # own at the group's centre, driven by the net, so every load of the net gains the same
 # stage.
+# On run r13 the nets with a dummy load were left whole: a leaf of input reader 3's delay
+# clock spread over 98 um with 10 clock pins and one dummy load, and its far pins reached
+# 65.0 ps at TT.
 proc clock_split_leaves {clock limit span count master_name} {
   set block [ord::get_db_block]
   set nets {}
@@ -363,7 +383,8 @@ proc clock_split_leaves {clock limit span count master_name} {
     set registers_only 1
     foreach iterm [clock_loads $net] {
       set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || [regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+      if {[$master isBlock] || ([regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]
+                                && ![clock_dummy_load [$iterm getInst]])} {
         set registers_only 0
       }
       set box [$iterm getBBox]
