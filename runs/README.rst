@@ -144,14 +144,24 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - 457.488 x 509.76 um, 31,766 own cells
      - 99ee541, routed tile r09's views
+   * - r14
+     - top, 6
+     - GDS, sign-off FAIL (port-register clock window, 14 registers at SS)
+     - +34.7 (sign-off, SS)
+     - 0
+     - +5.2 (FF); shift +25.8 (SS)
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 22,491 cells by the sign-off size count
+     - e72516a, routed tile r09's views
 
-The tile is signed off at r09. The top's open items after r13 are listed
-with their causes in ``signoff/pending`` and in ``r12_r13_top.rst``.
+The tile is signed off at r09. The top's open items after r14 are listed
+with their causes in ``signoff/pending`` and in ``r14_r15_top.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
-``r12_r13_top.rst`` and ``rtl_freeze.rst``.
+``r12_r13_top.rst``, ``r14_r15_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -1,0 +1,73 @@
+=======================================================
+r14 and r15: the top's clock leaves split again
+=======================================================
+
+Both runs rebuild the top from its clock tree on r12's placement, with the
+routed tile r09's views, to clear the last miss of r13's sign-off run
+(clock-pin slew at TT). Each changes only ``clock_split_leaves`` in
+``flow/top/clock_htree.tcl``.
+
+r14 (commit e72516a)
+--------------------
+
+Diagnosis of r13: the four pins over 60 ps at TT (64.976 ps) hung on
+``clknet_4_1__leaf_g_input[3].u_reader.delay_clk``, whose 10 clock pins spread
+from x = 319.2 to 417.5 um (98 um), driven by a BUFx16f in SLVT at its
+centre. The split had skipped it because the net also held ``clkload176``, an
+INVx8 that the tree builder adds as a dummy load, and the split took only
+nets whose loads are all registers. A census of the global-routed r13
+database found 7 such register leaves over 60 um with a dummy load (up to
+130 um). The fourth failing pin, ``u_output_port.mvo_data[43]``, was at
+62.4 ps.
+
+Change: a buffer or inverter whose output drives nothing counts as a passive
+load, so these nets are split too (each group behind a new BUFx6f at its
+centre, one stage more for every load of the net).
+
+An own OpenSTA session (typical libraries, the final database, its SPEF,
+register clock pins only) reads r13's final database as sign-off did
+(64.976 ps at ``delay_line[5][10]``), so it served to judge r14 before its
+sign-off run.
+
+Flow (12 threads)::
+
+    4_1_cts   24 clock nets split (r13: 16); 2,583 hold buffers; setup slow WNS 6.9 ps, hold fast WNS 14.8 ps
+    5_1_grt   no further split; 519 hold buffers; setup slow WNS 12.6 ps, hold fast WNS 14.8 ps
+    5_2_route 10,159 violations after the first pass, 0 at the end, 35 min 18 s
+    5_4_eco   Routed: setup slow WNS 39.3 ps, hold fast WNS 0.1 ps
+              Tile clock pins at SS: 22.2 ps spread before balancing, 8.7 ps after 14 leaf swaps
+              12 threshold swaps in all; hold fast WNS 5.2 ps
+    6_report  clock SS tile pins 294.9 ps mean, 8.7 ps spread; clk flops 482.3 ps mean, 94.5 ps spread
+    own TT session on 6_final: worst register clock pin 32.7 ps (r13: 64.976 ps)
+
+Sign-off (``make signoff-top SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record``, every
+check, with the clock-slew row taken out of ``signoff/pending`` beforehand,
+54 min; ``runs/signoff.csv`` holds its figures)::
+
+    PASS  lock, size, structure, design, equiv, parasitics, electrical, slack, placement,
+          corners, crossings, grid, exceptions, constrained, sdc, bench, gatesim, macros,
+          power, routing, coverage, ir, lvs, rtl, mutants, drc, levels, goals
+          slack   setup/func/SS +0.034704 ns; hold/func/FF +0.005223 ns; hold/shift/SS +0.025834 ns
+          ir      drop/VDD 1.8423 %, drop/VSS 1.9249 % (at most 2)
+          mutants 26 of 30 caught (86.667 %); control 19 of 20 (95 %)
+          clocks  slew/func/TT 32.719 ps (at most 60), 0 of 5733 pins over
+    FAIL  clocks  port_skew/func/SS/clk: 0.058954 ns (at most 0.050863),
+                  u_input_writer.beat_data[57]$_DFF_P_/CLK at 0.5086, mean 0.4496; 14 of 637 port registers over
+                  port_skew/func/TT/clk: 0.051032 ns, the same register; 1 of 637 over
+    figures: setup_slack_ns=0.034704 hold_slack_ns=0.0052 power_mw=460.77
+    SIGNOFF FAIL qrd_top (not signed off): 28 passed; failed: clocks
+
+The slew is fixed, and a new miss follows from the same change. In an own
+OpenSTA session at SS, the late port registers all hang on new split
+buffers: ``clk_split28`` to ``clk_split30`` (input writer ``beat_data``, behind
+``clkbuf_leaf_33_clk_regs``, whose 16 loads had spread over 120 um) and
+``clk_split40``, ``clk_split41`` and ``clk_split16`` (output port). Each split
+adds a stage to its loads, and the trims that bring early nets to the mean
+run before it. Taking those six buffers to SLVT in the same session moved the
+worst port register by only 5.2 ps, and a Vt swap is all that the routed
+database allows, so the ECO cannot close it.
+
+Own checks were not run on r14: r15 followed at once on the same build.
+
+.. image:: pictures/r14_qrd_top_routed.png
+   :width: 400
