@@ -156,12 +156,12 @@ that of global routing and DRC the detailed router's count at its end.
      - e72516a, routed tile r09's views
 
 The tile is signed off at r09. The top's open items after r14 are listed
-with their causes in ``signoff/pending`` and in ``r14_r15_top.rst``.
+with their causes in ``signoff/pending`` and in ``r14_r16_top.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
-``r12_r13_top.rst``, ``r14_r15_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r12_r13_top.rst``, ``r14_r16_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

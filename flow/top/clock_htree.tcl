@@ -366,7 +366,12 @@ proc clock_dummy_load {inst} {
 # perimeter over LIMIT um is split, in order along x, into groups whose bounding box has a
 # half perimeter of at most SPAN um and at most COUNT loads. Each group gets a buffer of its
 # own at the group's centre, driven by the net, so every load of the net gains the same
-# stage.
+# stage. A net driven by a buffer is instead split over copies of that buffer: the group
+# nearest the buffer stays on it and the buffer moves to that group's centre, and each other
+# group gets a copy at its centre on the buffer's input net, so its loads keep their number
+# of stages. On run r14, whose splits all
+# added a stage, 14 of the 637 port registers (input writer and output port) were clocked
+# 59.0 ps after the port registers' mean at SS, against 50.9 ps (5% of the period).
 # On run r13 the nets with a dummy load were left whole: a leaf of input reader 3's delay
 # clock spread over 98 um with 10 clock pins and one dummy load, and its far pins reached
 # 65.0 ps at TT.
@@ -413,6 +418,61 @@ proc clock_split_leaves {clock limit span count master_name} {
       }
     }
     lappend groups $group
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] &&
+        [[$driver findITerm A] getNet] ne "NULL"} {
+      # Cloned: the group nearest the buffer stays on it, and each other group gets a copy
+      # of the buffer at its centre, on the buffer's input net
+      lassign [$driver getLocation] dx dy
+      set dx [ord::dbu_to_microns $dx]
+      set dy [ord::dbu_to_microns $dy]
+      set nearest 0
+      set best ""
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        set group [lindex $groups $g]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set nearest $g
+        }
+      }
+      set input [[$driver findITerm A] getNet]
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        set group [lindex $groups $g]
+        set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+        if {$g == $nearest && [$driver getPlacementStatus] ne "PLACED"} {
+          continue
+        }
+        if {$g == $nearest} {
+          # The buffer itself moves to its group's centre: a trim sits where it was
+          # inserted, by its driver, and on r15's global routes a trim left 55 um from
+          # its group gave 70.9 ps of clock-pin slew at TT.
+          set width [ord::dbu_to_microns [[$driver getMaster] getWidth]]
+          $driver setLocation [ord::microns_to_dbu [expr {0.054 * round(($x - $width / 2) / 0.054)}]] \
+            [ord::microns_to_dbu [expr {0.27 * round($y / 0.27)}]]
+          $driver setPlacementStatus PLACED
+          continue
+        }
+        set clone [clock_buffer [clock_tap_name clk_clone] [[$driver getMaster] getName] $x $y $input]
+        foreach item $group {
+          set iterm [lindex $item 2]
+          $iterm disconnect
+          $iterm connect [clock_output_net $clone]
+        }
+      }
+      incr split
+      utl::info FLW 948 [format "%s: %d loads over more than %.0f um, split over %d copies of its driver %s." \
+        $name [llength $loads] $limit [llength $groups] [$driver getName]]
+      continue
+    }
     foreach group $groups {
       set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
       set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]

@@ -1,11 +1,12 @@
 =======================================================
-r14 and r15: the top's clock leaves split again
+r14 to r16: the top's clock leaves split again
 =======================================================
 
-Both runs rebuild the top from its clock tree on r12's placement, with the
+These runs rebuild the top from its clock tree on r12's placement, with the
 routed tile r09's views, to clear the last miss of r13's sign-off run
 (clock-pin slew at TT). Each changes only ``clock_split_leaves`` in
-``flow/top/clock_htree.tcl``.
+``flow/top/clock_htree.tcl``. r15 was stopped in detailed routing; r16
+follows from its global routes.
 
 r14 (commit e72516a)
 --------------------
@@ -68,6 +69,42 @@ worst port register by only 5.2 ps, and a Vt swap is all that the routed
 database allows, so the ECO cannot close it.
 
 Own checks were not run on r14: r15 followed at once on the same build.
+The own OpenSTA sessions of this record (register clock pins at TT, and
+port registers at SS, found as the registers on timed paths from input
+ports or to output ports) are scratch scripts outside the repository; they
+are not checks of the project.
 
 .. image:: pictures/r14_qrd_top_routed.png
    :width: 400
+
+r15 (stopped in detailed routing)
+---------------------------------
+
+Change: a net whose driver is a buffer is split over copies of that buffer
+instead of behind new ones. The group nearest the buffer stays on it, each
+other group gets a copy at its centre on the buffer's input net, and every
+load keeps its number of stages. Nets driven by anything else (a clock gate)
+are split as before.
+
+At global route, in the same own sessions (estimated parasitics), the port
+registers spread from 28.2 ps before to 58.7 ps after their mean at SS (r14 at
+the same stage: 75.5 ps after), but a register clock pin reached 70.9 ps of
+slew at TT (r14: 46.3 ps): ``u_output_port.mvo_data[115]`` on
+``clk_trim46_out``. A trim is inserted beside the net's driver, so the group
+kept on ``clk_trim46`` (x = 99 um) lay 30 to 55 um east of it. The run was
+stopped.
+
+r16
+---
+
+Change: the buffer that keeps a group moves to that group's centre, as the
+copies sit at theirs (buffers whose placement is fixed stay).
+
+Flow (12 threads; a CI dry run shared the machine during CTS and global
+route)::
+
+    4_1_cts   24 clock nets split, all by copies of their drivers; 2,608 hold buffers;
+              setup slow WNS 12.4 ps, hold fast WNS 14.5 ps
+    5_1_grt   no further split; 522 hold buffers; setup slow WNS 16.2 ps, hold fast WNS 14.8 ps
+    own sessions at global route: port registers 21.9 ps before to 47.0 ps after their mean
+              at SS (own metric); worst register clock pin 45.1 ps at TT

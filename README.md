@@ -127,7 +127,7 @@ PASS in both modes at SS and FF on r12 and r13); coverage and
 mutants in CI.
 
 Open, with their causes in `signoff/pending` and the run records
-(`runs/r12_r13_top.rst`, `runs/r14_r15_top.rst`): the top's port-register
+(`runs/r12_r13_top.rst`, `runs/r14_r16_top.rst`): the top's port-register
 clock window at SS and TT (r14: 59.0 ps against 50.9, from the extra stage
 that its clock-leaf splits add); the tile's utilization
 (58.2% against 58%); the channel rule, with 202 tile-to-tile nets that jog by
