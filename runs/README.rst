@@ -155,8 +155,31 @@ that of global routing and DRC the detailed router's count at its end.
      - 457.488 x 509.76 um, 22,491 cells by the sign-off size count
      - e72516a, routed tile r09's views
 
-The tile is signed off at r09. The top's open items after r14 are listed
-with their causes in ``signoff/pending`` and in ``r14_r16_top.rst``.
+   * - r15
+     - top, 6
+     - stopped in detailed routing (a trim 55 um from its kept loads, 70.9 ps clock-pin slew at global route)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 457.488 x 509.76 um
+     - working tree after e72516a
+   * - r16
+     - top, 6
+     - GDS, SIGNOFF PASS (29 checks)
+     - +24.5 (sign-off, SS)
+     - 0
+     - +5.1 (FF); shift +21.5 (SS)
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 22,491 cells by the sign-off size count
+     - bc4ffae, routed tile r09's views
+
+The tile is signed off at r09 and the top at r16. The open items after r16
+(own checks: flat timing at the strip's port budgets, the tile's utilization,
+the channel rule) are listed with their causes in ``signoff/pending`` and in
+``r14_r16_top.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,

@@ -108,3 +108,36 @@ route)::
     5_1_grt   no further split; 522 hold buffers; setup slow WNS 16.2 ps, hold fast WNS 14.8 ps
     own sessions at global route: port registers 21.9 ps before to 47.0 ps after their mean
               at SS (own metric); worst register clock pin 45.1 ps at TT
+    5_2_route 10,222 violations after the first pass, 0 at the end, 54 min 13 s
+    5_4_eco   Routed: setup slow WNS 36.9 ps, hold fast WNS 2.4 ps
+              Tile clock pins at SS: 21.6 ps spread before balancing, 9.5 ps after 14 leaf swaps
+              8 threshold swaps in all; hold fast WNS 5.1 ps
+    6_report  clock SS tile pins 295.2 ps mean, 9.5 ps spread; clk flops 479.4 ps mean, 91.0 ps spread
+    own sessions on 6_final: worst register clock pin 35.5 ps at TT; port registers 28.6 ps
+              before to 42.9 ps after their mean at SS (own metric)
+
+Sign-off (``make signoff-top SIGNOFF_JOBS=10 SIGNOFF_RECORD=--record``, every
+check, with the port-window rows taken out of ``signoff/pending`` beforehand;
+``runs/signoff.csv`` holds its figures)::
+
+    PASS  lock, size, structure, design, equiv, parasitics, electrical, slack, placement,
+          corners, crossings, grid, exceptions, clocks, constrained, sdc, bench, gatesim,
+          macros, power, routing, coverage, ir, lvs, rtl, mutants, drc, levels, goals
+          slack   setup/func/SS +0.02452 ns (mvo_ready to the output port's clock gate);
+                  hold/func/FF +0.005061 ns; hold/shift/SS +0.021528 ns;
+                  output_hold/func/FF +0.026417 ns at mvo_data[33]
+          clocks  port_skew/func/SS/clk 0.034372 ns (at most 0.050863), 0 of 637 over;
+                  slew/func/TT 35.509 ps (at most 60), 0 of 5733 pins over
+          ir      drop/VDD 1.8414 %, drop/VSS 1.924 % (at most 2)
+          mutants 26 of 30 caught (86.667 %); control 19 of 20 (95 %)
+    figures: setup_slack_ns=0.02452 hold_slack_ns=0.00506 power_mw=460.88
+    SIGNOFF PASS qrd_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top is signed off by the sign-off command at r16, on the routed tile
+r09's views.
+
+Own checks on r16 (``make check-flat-timing check-clock-tree check-channels
+check-vt-top`` and ``make verify-scan-top``, each on the copies that the
+checks take of r16's database and of its sign-off run's netlist and
+parasitics)::
+

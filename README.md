@@ -9,24 +9,23 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r14_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r16_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The routed top (run r14): the strip with its banks along the north edge, the
+The routed top (run r16): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
-**Status.** Not signed off. The tile is signed off: `signoff run` on the
+**Status.** Both levels are signed off by the `signoff` command. The tile: `signoff run` on the
 routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
-SIGNOFF PASS. The top is routed to GDS (run r14, commit e72516a) against the
-routed tile's views. Its complete sign-off run (every check, recorded in
-`runs/signoff.csv`) ends in SIGNOFF FAIL with 28 checks passed and one
-failed: clocks, where 14 of the 637 port registers of `clk` are clocked up to
-59.0 ps after their mean at SS, against 50.9 ps (5% of the period). Clock-pin
-slew, which r13 missed, now passes (32.7 ps against 60 at TT). Timing, signal
-slew, IR drop, DRC, LVS, gate-level simulation, equivalence and the mutant
-check pass. The open items are listed with their causes in
-`signoff/pending`. The RTL is frozen (`runs/rtl_freeze.rst`). CI passed on a
-clean checkout of 77c191d (19 min 48 s); later commits add the review cases'
-checks to CI and change the layout scripts and documents.
+SIGNOFF PASS. The top, routed to GDS against the routed tile's views (run
+r16, commit bc4ffae): `signoff run` with every check (recorded in
+`runs/signoff.csv`) ends in SIGNOFF PASS with 29 checks passed. Three of the
+project's own checks still fail on r16 and are open in `signoff/pending`
+with their causes: flat timing over the 16 tiles (port budgets at the strip's
+matrix-view ports, by up to 10.4 ps; the crossings between tiles pass), the
+tile's utilization and the channel rule. The RTL is frozen
+(`runs/rtl_freeze.rst`). CI passed on a clean checkout of f80b133 (26 min
+12 s, beside a layout run); the commits after it change the top's clock-tree
+script, which CI does not run, and documents.
 
 ## Targets and measured results
 
@@ -37,18 +36,18 @@ paths through the banks are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +34.7 ps at SS (sign-off, r14); flat over all 16 tiles (own check, r13) +8.6 ps at SS in `func`, +2,398.3 ps in `shift` | r09 at 76a960c; r13 at 99ee541; r14 at e72516a |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r14 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.2 ps at FF in `func` and +25.8 ps at SS in `shift` (sign-off, r14); flat at FF +4.9 ps in `func` and in `shift` (own check PASS, r13) | r09, r13, r14 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +24.5 ps at SS (sign-off PASS); flat over all 16 tiles (own check) -2.3 ps at SS in `func` at one input port's budget (FAIL, open; across tiles +142.9 ps), +2,387.4 ps in `shift` | r09 at 76a960c; r16 at bc4ffae |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r16 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.1 ps at FF in `func` and +21.5 ps at SS in `shift` (sign-off PASS); flat at FF (own check): -10.4 ps in `func` and -5.7 ps in `shift` at output ports' budgets (FAIL, open), +26.2 ps across tiles | r09, r16 |
 | Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r14 |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r16 |
 | Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 473.3 to 559.6 ps at SS and 312.0 to 392.9 ps at FF, `axi_clk` 519.6 to 532.7 ps at SS | r09, r13 |
 | Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 86.3 ps at SS and 80.9 ps at FF over 77,843 registers, `axi_clk` 13.1 ps (own check PASS) | r09, r13 |
-| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 59.0 ps at SS on 14 of 637 `clk` port registers, 51.0 ps at TT on 1 (open; r13 34.9 ps) | r14 |
+| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 34.4 ps at SS, 36.0 at TT, 38.5 at FF (PASS; r14 59.0 ps at SS) | r16 |
 | Tile clock-pin spread | 15 ps | 7.8 ps at SS, 13.6 ps at FF (own check PASS) | r13 |
-| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 32.7 ps (PASS; r13 had 65.0 ps on 4 pins, r12 95.1 ps on 26) | r09, r14 |
-| Signal slew | at most 320 ps | tile PASS; top PASS, worst 303.6 ps | r09, r14 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r14 |
+| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 35.5 ps (PASS; r13 had 65.0 ps on 4 pins, r12 95.1 ps on 26) | r09, r16 |
+| Signal slew | at most 320 ps | tile PASS; top PASS, worst 300.7 ps | r09, r16 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r16 |
 | Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 44,297 placed | r09 |
 | Top's own cells | about 14,000 (ceiling 28,000) | 31,766 placed without taps, the 24 macros aside (`size` PASS) | r13 |
 | Tile utilization | 58% | 58.2% (own check FAIL, 0.2 points over) | r09 |
@@ -56,9 +55,9 @@ paths through the banks are estimates.
 | Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r13 |
 | Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 261 strip-to-tile nets up to 155 um (own check FAIL) | r13 |
 | Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r13 |
-| Power | (reported) | tile 24.4 mW, top 460.8 mW on the workload (sign-off `power`) | r09, r14 |
+| Power | (reported) | tile 24.4 mW, top 460.9 mW on the workload (sign-off `power`) | r09, r16 |
 | Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r13, CI |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off runs of r13 and r14 and in the clean-checkout CI run of adf04cd; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | r13, CI, r09 |
+| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off runs of r13, r14 and r16, and the check passed in the clean-checkout CI run of f80b133; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | r13, CI, r09 |
 
 ## Layout of the repository
 
@@ -114,23 +113,19 @@ check the longest, 47 min).
 Closed: specification, interface and review table (`doc/`); reference model
 and cases; full RTL at INTERLEAVE 6, now frozen; the testbench with twelve
 passing runs; constraints by mode; scan stitching at both levels, with a scan
-flush of both final netlists (the tile's 4 chains of 4,514 flops, the top's
-12 chains of 77,957 flops, r13); clock trees at both levels, with the own
-clock-tree check passing in both modes at SS and FF over both levels (r13);
-routing and GDS at both levels; the tile's views, one corner a session; the
-tile's sign-off (SIGNOFF PASS, r09); at the top (r14), every sign-off check
-but the port registers' clock window; the review cases R13 to R16, each
-shown by a check that fails on a design or model without the rule
+flush of both final netlists; clock trees at both levels; routing and GDS at
+both levels; the tile's views, one corner a session; sign-off of both levels
+(SIGNOFF PASS: the tile at r09, the top at r16); the review cases R13 to R16,
+each shown by a check that fails on a design or model without the rule
 (`runs/review_cases.rst`); the four-state reset simulation (`make
-verify-fourstate`); flat timing over the 16 tiles (`make check-flat-timing`,
-PASS in both modes at SS and FF on r12 and r13); coverage and
-mutants in CI.
+verify-fourstate`); coverage and mutants in CI.
 
 Open, with their causes in `signoff/pending` and the run records
-(`runs/r12_r13_top.rst`, `runs/r14_r16_top.rst`): the top's port-register
-clock window at SS and TT (r14: 59.0 ps against 50.9, from the extra stage
-that its clock-leaf splits add); the tile's utilization
-(58.2% against 58%); the channel rule, with 202 tile-to-tile nets that jog by
-0.096 to 0.336 um on their M4 crossings and 261 strip-to-tile nets longer
-than 1.5 channel widths. The top's ECO can only swap threshold flavors,
-since its detailed route re-routes every net.
+(`runs/r14_r16_top.rst`): flat timing over the 16 tiles (`make
+check-flat-timing`) on r16, which fails at the strip's port budgets (func
+setup -2.3 ps at `mvo_ready`, func hold -10.4 ps at 85 `mvo_data` outputs,
+shift hold -5.7 ps at 13) while every path across tiles passes; the tile's
+utilization (58.2% against 58%); the channel rule, with tile-to-tile nets
+that jog on their M4 crossings and strip-to-tile nets longer than 1.5
+channel widths. The top's ECO can only swap threshold flavors, since its
+detailed route re-routes every net.
