@@ -141,3 +141,39 @@ check-vt-top`` and ``make verify-scan-top``, each on the copies that the
 checks take of r16's database and of its sign-off run's netlist and
 parasitics)::
 
+    PASS: SLVT is 6.3% of 31776 cells, at most 28%
+    Tile to tile: 2736 connections, longest 8.688 um
+    Tile to strip: 423 connections, longest 154.343 um
+    FAIL: 466 channel crossings miss the rule (straight, at most 1.5 channel widths)
+    clk: 77843 registers, insertion 444.9 to 543.6 ps, skew 98.7 ps        (func and shift, SS)
+    axi_clk: 114 registers, insertion 496.2 to 508.8 ps, skew 12.5 ps
+    Tile clock pins: 284.6 to 294.6 ps, spread 10.0 ps
+    clk: 77843 registers, insertion 296.9 to 396.1 ps, skew 99.2 ps        (func and shift, FF)
+    axi_clk: 114 registers, insertion 301.5 to 305.6 ps, skew 4.1 ps
+    Tile clock pins: 217.2 to 231.9 ps, spread 14.7 ps
+    PASS: clock tree in mode func at SS, func at FF, shift at SS, shift at FF
+    flat func SS setup: WNS -2.3 ps, TNS -2.3 ps, 1 failing endpoints, worst across tiles 142.9 ps
+    flat func FF hold: WNS -10.4 ps, TNS -237.2 ps, 85 failing endpoints, worst across tiles 26.2 ps
+    flat shift SS setup: WNS 2387.4 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 2532.7 ps
+    flat shift FF hold: WNS -5.7 ps, TNS -32.3 ps, 13 failing endpoints, worst across tiles 26.2 ps
+    SCAN PASS qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts
+    SCAN PASS qrd_top: 12 chains, 77957 flops on them, every chain flushed 256 shifts
+
+The flat misses are all at the strip's ports: ``mvo_ready`` to the output
+port's clock gate (setup), and the ``mvo_data`` outputs (hold, for example
+``mvo_data[33]`` required at 322.1 ps and reached at 311.7 ps at FF). The
+flat check sets its port budgets from the mean clock arrival of all
+registers, the tiles' flops included, where sign-off, which times the tiles
+by their views, passes the same ports (setup +24.5 ps, output hold
++26.4 ps). The check passed on r13; r16's output-port registers sit up to
+28.6 ps before the port registers' mean at SS, and what moved these paths
+between r13 and r16 was not diagnosed. The ECO cannot add hold delay without
+a new route, so the miss is open in ``signoff/pending``.
+
+The clock-tree check passes with little room: 98.7 ps of skew at SS and
+99.2 ps at FF against 100, and 14.7 ps of tile clock-pin spread at FF
+against 15. The channel misses are those of r13 (202 jogs of 0.096 um and one
+of 0.336 um on the M4 crossings, 263 strip-to-tile nets longer than 11.952 um).
+
+.. image:: pictures/r16_qrd_top_routed.png
+   :width: 400

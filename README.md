@@ -41,22 +41,22 @@ paths through the banks are estimates.
 | Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.1 ps at FF in `func` and +21.5 ps at SS in `shift` (sign-off PASS); flat at FF (own check): -10.4 ps in `func` and -5.7 ps in `shift` at output ports' budgets (FAIL, open), +26.2 ps across tiles | r09, r16 |
 | Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
 | Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r16 |
-| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 473.3 to 559.6 ps at SS and 312.0 to 392.9 ps at FF, `axi_clk` 519.6 to 532.7 ps at SS | r09, r13 |
-| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 86.3 ps at SS and 80.9 ps at FF over 77,843 registers, `axi_clk` 13.1 ps (own check PASS) | r09, r13 |
+| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 444.9 to 543.6 ps at SS and 296.9 to 396.1 ps at FF, `axi_clk` 496.2 to 508.8 ps at SS | r09, r16 |
+| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 98.7 ps at SS and 99.2 ps at FF over 77,843 registers, `axi_clk` 12.5 ps (own check PASS) | r09, r16 |
 | Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 34.4 ps at SS, 36.0 at TT, 38.5 at FF (PASS; r14 59.0 ps at SS) | r16 |
-| Tile clock-pin spread | 15 ps | 7.8 ps at SS, 13.6 ps at FF (own check PASS) | r13 |
+| Tile clock-pin spread | 15 ps | 10.0 ps at SS, 14.7 ps at FF (own check PASS) | r16 |
 | Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 35.5 ps (PASS; r13 had 65.0 ps on 4 pins, r12 95.1 ps on 26) | r09, r16 |
 | Signal slew | at most 320 ps | tile PASS; top PASS, worst 300.7 ps | r09, r16 |
 | IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r16 |
 | Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 44,297 placed | r09 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,766 placed without taps, the 24 macros aside (`size` PASS) | r13 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,776 cells without taps at r16's final (own SLVT count), the 24 macros aside; `size` PASS (22,491 cells, buffers and ties aside) | r16 |
 | Tile utilization | 58% | 58.2% (own check FAIL, 0.2 points over) | r09 |
-| SLVT share | at most 28% a level | tile 5.2%, top 6.3% (own checks) | r09, r13 |
-| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r13 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 202 jog 0.096 to 0.336 um; 261 strip-to-tile nets up to 155 um (own check FAIL) | r13 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r13 |
+| SLVT share | at most 28% a level | tile 5.2%, top 6.3% (own checks) | r09, r16 |
+| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r16 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 203 jog 0.096 to 0.336 um; 263 strip-to-tile nets up to 154.3 um (own check FAIL) | r16 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r16 |
 | Power | (reported) | tile 24.4 mW, top 460.9 mW on the workload (sign-off `power`) | r09, r16 |
-| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r13, CI |
+| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r16, CI |
 | Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off runs of r13, r14 and r16, and the check passed in the clean-checkout CI run of f80b133; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | r13, CI, r09 |
 
 ## Layout of the repository
