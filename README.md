@@ -23,9 +23,8 @@ project's own checks still fail on r16 and are open in `signoff/pending`
 with their causes: flat timing over the 16 tiles (port budgets at the strip's
 matrix-view ports, by up to 10.4 ps; the crossings between tiles pass), the
 tile's utilization and the channel rule. The RTL is frozen
-(`runs/rtl_freeze.rst`). CI passed on a clean checkout of f80b133 (26 min
-12 s, beside a layout run); the commits after it change the top's clock-tree
-script, which CI does not run, and documents.
+(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 12fcc49 (21 min
+45 s); the commits after it change documents and the texts of open items.
 
 ## Targets and measured results
 
