@@ -79,3 +79,9 @@ macro_mw = { fakeram_256x64 = 4.0, fakeram7_128x64 = 4.0 }
 [[goal]]
 figure = "bench_matrix_interval_cycles"
 max = 12.0
+
+# Outline at RTL freeze: the routed tile at 58% utilization, 4x4 under the
+# north strip with 8 um channels (457.488 x 509.76 um at 58.2%, 458.2 x 510.5 um at 58.0%)
+[[goal]]
+figure = "die_area_um2"
+max = 234000.0
