@@ -23,47 +23,53 @@ if {![info exists ::tile_abstract_view]} {
 set_load 4 [all_outputs]
 
 # Neighbour budgets
-# Every port connects a register at this tile's pin to a register at a
-# neighbour's pin, about 150 ps at SS on either side. The outside share of
+# Every port but the scan enable connects a register at this tile's pin to a
+# register at a neighbour's pin, about 150 ps at SS on either side. The outside share of
 # each budget (40% of the period) covers the neighbour's clock-to-output,
 # its pin path and the 8 um channel with room to spare, and leaves the
 # tile's own side 60% of the period less uncertainty.
-# For hold, a neighbour launches up to 60 ps before this tile's mean clock
-# arrival and captures up to 60 ps after it (port register window, tree
-# mismatch between tile clock pins, derate on the unshared tree). The
-# neighbour's clock-to-output is not credited, so each tile pads its own
-# port paths.
+# Hold is budgeted once for each path. An output must not change before
+# this tile's mean clock edge plus the hold uncertainty, which the port
+# register's clock-to-output (about 35 ps at FF through SDFHx1's QN and its
+# inverter) gives without padding. An input is taken to change 22 ps before
+# the mean edge. The 30 ps between the two cover the mismatch between tile
+# clock pins (15 ps) and the derate on the top tree that two neighbours do
+# not share (15 ps). The scan enable is the one output without a port
+# register: it passes through the tile, so its own wire and buffers must
+# span the 22 ps, and the flow's hold repair pads them (the enable is held
+# constant in both timed modes, so this path is timed for the flow only).
 set outside [at_mean_arrival clk]
 set share [expr {0.4 * $period}]
-set window 60
+set launch_early 22
+set capture_late 0
 
 # Rows, north in and south out
 set_input_delay {*}$outside -max $share [get_ports row_in_*]
-set_input_delay {*}$outside -min -$window [get_ports row_in_*]
+set_input_delay {*}$outside -min -$launch_early [get_ports row_in_*]
 set_output_delay {*}$outside -max $share [get_ports row_out_*]
-set_output_delay {*}$outside -min -$window [get_ports row_out_*]
+set_output_delay {*}$outside -min $capture_late [get_ports row_out_*]
 
 # Rotations, eastbound and westbound
 set_input_delay {*}$outside -max $share [get_ports {rot_in_w_* rot_in_e_*}]
-set_input_delay {*}$outside -min -$window [get_ports {rot_in_w_* rot_in_e_*}]
+set_input_delay {*}$outside -min -$launch_early [get_ports {rot_in_w_* rot_in_e_*}]
 set_output_delay {*}$outside -max $share [get_ports {rot_out_e_* rot_out_w_*}]
-set_output_delay {*}$outside -min -$window [get_ports {rot_out_e_* rot_out_w_*}]
+set_output_delay {*}$outside -min $capture_late [get_ports {rot_out_e_* rot_out_w_*}]
 
 # Results, south in and north out
 set_input_delay {*}$outside -max $share [get_ports res_in_*]
-set_input_delay {*}$outside -min -$window [get_ports res_in_*]
+set_input_delay {*}$outside -min -$launch_early [get_ports res_in_*]
 set_output_delay {*}$outside -max $share [get_ports res_out_*]
-set_output_delay {*}$outside -min -$window [get_ports res_out_*]
+set_output_delay {*}$outside -min $capture_late [get_ports res_out_*]
 
 # Reset, registered and passed south
 set_input_delay {*}$outside -max $share [get_ports rst_in]
-set_input_delay {*}$outside -min -$window [get_ports rst_in]
+set_input_delay {*}$outside -min -$launch_early [get_ports rst_in]
 set_output_delay {*}$outside -max $share [get_ports rst_out]
-set_output_delay {*}$outside -min -$window [get_ports rst_out]
+set_output_delay {*}$outside -min $capture_late [get_ports rst_out]
 
 # Diagonal select
 set_input_delay {*}$outside -max $share [get_ports diagonal]
-set_input_delay {*}$outside -min -$window [get_ports diagonal]
+set_input_delay {*}$outside -min -$launch_early [get_ports diagonal]
 
 # The top level ties diagonal high or low on each tile, so it never
 # switches. Its paths into the datapath muxes keep a bound of two periods
@@ -75,15 +81,6 @@ set_false_path -hold -from [get_ports diagonal]
 # The enable stays free here, so that the flow repairs hold on the shift
 # paths and every scan path is also timed at the core clock.
 set_input_delay {*}$outside -max $share [get_ports {scan_in_n* scan_in_s* scan_en_in}]
-set_input_delay {*}$outside -min -$window [get_ports {scan_in_n* scan_in_s* scan_en_in}]
+set_input_delay {*}$outside -min -$launch_early [get_ports {scan_in_n* scan_in_s* scan_en_in}]
 set_output_delay {*}$outside -max $share [get_ports {scan_out_n* scan_out_s* scan_en_out}]
-set_output_delay {*}$outside -min -$window [get_ports {scan_out_n* scan_out_s*}]
-
-# The scan enable passes through the tile without a register. The tile
-# below takes it as changing up to 60 ps before its own mean clock edge, and
-# 30 ps of that cover the clock pin mismatch between the two tiles and the
-# derate on their unshared trees. The other 30 ps go to this tile, whose
-# output may change up to 30 ps before its own mean edge. Without them the
-# pass-through needs 68 ps at FF for hold and at most 172 ps at SS for
-# setup, which one buffered wire does not meet at both corners.
-set_output_delay {*}$outside -min 30 [get_ports scan_en_out]
+set_output_delay {*}$outside -min $capture_late [get_ports {scan_out_n* scan_out_s* scan_en_out}]

@@ -176,3 +176,66 @@ the following cases held for it. The plan was corrected for every one.
        and saturated.
      - ``special``; the model check over every input exponent, which fails
        on the ``wrap`` fault
+   * - R17
+     - R9's fix counted the tile-to-tile hold window at both ends of every
+       neighbour path. Tile A padded its outputs so that they changed no
+       earlier than 60 ps after its mean edge, and tile B padded its inputs
+       as if data changed 60 ps before its own, although each tile's own
+       timing already sees where its port registers sit and the launching
+       register's clock-to-output was not credited. The routed tile of run
+       r09 carried 4,255 hold buffers (1,787 on input paths, 180 on output
+       paths), and its utilization came out at 58.2%.
+     - serious
+     - The window is counted once and covers only what lies outside both
+       tiles, 15 ps of clock-pin mismatch and 15 ps of derate on the
+       unshared top tree. Outputs hold until the mean edge plus the hold
+       uncertainty, which the port register's clock-to-output gives, and
+       inputs are taken to change 22 ps before the mean edge.
+     - the tile's hold-buffer count before and after (runs r09 and r17),
+       and flat hold over all 16 tiles at SS and FF in both modes
+
+Review of the hold budget
+=========================
+
+The change for R17 was reviewed by one reviewer who had no part in it and
+was given only the requirements and the changed sections of the
+specification and of the tile's constraints. The reviewer found no case in
+which both tiles pass their own constraints and the flat path between them
+misses hold, and recomputed the flat margin at about +5 ps at FF and 0 ps
+at SS at the specification's limits (15 ps clock-pin spread and 15 ps of
+unshared derate), before any repair margin. The other findings and what
+became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Finding
+     - Severity
+     - Disposition
+   * - The scan enable passes through each tile without a register, so the
+       outside share of 40% of the period does not hold for it. Four
+       pass-throughs of 172 ps each would miss setup at the core clock.
+     - moderate
+     - No change to the budget. The enable is held constant in both timed
+       modes (case analysis at the top and in flat timing) and changes only
+       while the tester holds the chains in shift at 200 MHz, where four
+       pass-throughs fit in the 5 ns period. The tile's budget for it only
+       drives the tile's own hold repair.
+   * - The clock-to-output credit was stated as covering port registers up
+       to 27 ps early; with the 5% early derate the break-even is 18 ps.
+     - minor
+     - Corrected in the specification.
+   * - The classification of the r09 tile's hold buffers adds up to 4,255,
+       not the 4,208 that the clock-tree stage inserted.
+     - minor
+     - The other 47 came from the tile's routed-database ECO. The text
+       gives 4,255.
+   * - The plan's split of 280 ps of top tree and 260 ps of tile differs
+       from the measured 285 to 295 ps (derated) to the tile pins.
+     - minor
+     - The specification gives the measured figures beside the plan's.
+   * - At the limits the flat margin at SS is 0 ps, and hold is a target at
+       SS too, not only at FF.
+     - moderate
+     - The flat timing check now also judges hold at SS in both modes.

@@ -749,16 +749,31 @@ within 100 ps, with each tile's port registers within 30 ps of the tile's
 mean and the tiles' clock pins within 15 ps of each other at every corner.
 
 Neighbour connections are register to register, so hold between tiles is as
-real a risk as setup. Each tile pads its own port paths, and its constraints
-take a neighbour to launch 60 ps early and capture 60 ps late:
+real a risk as setup. The hold window of a path from one tile to the next is
+counted once. Each tile's own timing already sees where its port registers
+sit against its mean clock arrival, so the window covers only what lies
+outside both tiles:
 
-* 30 ps for the neighbour's port registers, which may sit anywhere within
-  30 ps of that tile's mean,
-* 15 ps for the mismatch between the two tiles' clock pins,
+* 15 ps for the mismatch between the two tiles' clock pins, which the top
+  tree keeps within 15 ps at every corner,
 * 15 ps for the 5% early and late derates on the part of the top tree that
-  the two tiles do not share (about 150 ps).
+  the two tiles do not share (about 150 ps at SS and less at FF).
 
-Flat timing over all 16 tiles is the check on this figure.
+The launching tile keeps each output stable until its mean clock edge plus
+the 8 ps hold uncertainty (an output hold budget of 0). Its port register's
+clock-to-output, about 34 ps at FF through the scan flop's QN and the
+inverter behind it, gives that without padding for any port register clocked
+up to about 18 ps before the tile's mean, once the 5% early derate is taken
+on its clock and its clock-to-output. The capturing tile takes each input
+to change 22 ps before its own mean edge (an input hold budget of -22 ps).
+What the launching tile guarantees, 8 ps after its mean edge, less what the
+capturing tile assumes, 22 ps before its own, is the 30 ps window. For
+example, if tile B's clock pin is 15 ps later than tile A's and the unshared
+derate adds another 15 ps, B's mean edge falls 30 ps after A's. A's outputs
+then change no earlier than 22 ps before B's mean edge, which is what B's
+constraints assume. The capturing tile and flat timing each still apply the
+8 ps hold uncertainty. Flat timing over all 16 tiles, at FF in both modes, is
+the check on these figures.
 
 Each reset enters a two-stage synchronizer of its own domain, behind a
 wrapper, whose output is registered once more, so the domain's reset asserts
