@@ -20,3 +20,10 @@ export CTS_CLUSTER_DIAMETER = 20
 export TOP_HTREE_LEAF ?= BUFx12f_ASAP7_75t_SL
 export TOP_TILE_INSERTION_PS ?=
 export TOP_SRAM_CLOCK_LEAD_PS ?= 50
+
+# Balance, trims and splits
+# The strip aims 30 ps after the tiles' mean on global routes, which the extracted
+# layouts of r12 and r16 read as 16 and 22 ps too slow for the strip against the tiles.
+export TOP_STRIP_CLOCK_LATE_PS ?= 30
+export TOP_CLOCK_DELAY_TAP = BUFx8_ASAP7_75t_SL
+export TOP_CLOCK_TRIM = BUFx6f_ASAP7_75t_SL

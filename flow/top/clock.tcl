@@ -37,8 +37,8 @@ estimate_parasitics -placement
 # Skew within the strip's tree, then strip, tiles and AXI flops to one latency
 # A trim buffer takes all the loads of its leaf net. BUFx4f gave 68.7 ps of clock-pin slew
 # at TT on run r10 (60 ps at most), so the trims are BUFx6f.
-clock_trim clk 25.0 BUFx6f_ASAP7_75t_L -placement
-clock_split_leaves clk 60.0 40.0 16 BUFx6f_ASAP7_75t_L
+clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -placement
+clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
 clock_balance -placement
 set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]
@@ -105,11 +105,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   lappend taps [list $inst $output [get_property $pin arrival_min_rise]]
 }
+# Each SRAM gets a leaf driver of its own beside its clock pin: a copy of the chosen tap,
+# on the tap's input net, so that the SRAM keeps the tap's arrival. On run r13 input bank
+# 3's clock pin hung on a tap 103 um away and saw 182 ps of slew at SS.
+set sram_leaves 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni {fakeram_256x64 fakeram7_128x64}} {
     continue
   }
-  set pin_box [[$inst findITerm clk] getBBox]
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
   set best ""
   foreach candidate $taps {
     lassign $candidate tap output arrival
@@ -117,14 +122,29 @@ foreach inst [[ord::get_db_block] getInsts] {
     set distance [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
     set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
     if {$best eq "" || $cost < [lindex $best 0]} {
-      set best [list $cost $output $arrival $distance]
+      set best [list $cost $tap $arrival $distance]
     }
   }
-  lassign $best cost output arrival distance
-  [$inst findITerm clk] connect $output
-  utl::info FLW 924 [format "%s clock on %s, %.1f ps at FF (aim %.1f), %.1f um away." \
-    [$inst getName] [$output getName] $arrival $target $distance]
+  lassign $best cost tap arrival distance
+
+  # Leaf beside the pin, on the side away from the macro, clear of its 1.08 um row halo
+  set macro_box [$inst getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set macro_x [ord::dbu_to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]
+  set side [expr {$pin_x < $macro_x ? -1 : 1}]
+  set x [expr {$pin_x + $side * 2.6}]
+  set leaf [clock_buffer [clock_tap_name clk_sram_leaf] [[$tap getMaster] getName] $x $pin_y \
+    [[$tap findITerm A] getNet]]
+  $clock_pin connect [clock_output_net $leaf]
+  incr sram_leaves
+  utl::info FLW 924 [format "%s clock from %s, a copy of %s (%.1f ps at FF, aim %.1f, %.1f um away)." \
+    [$inst getName] [$leaf getName] [$tap getName] $arrival $target $distance]
 }
+if {$sram_leaves != 8} {
+  utl::error FLW 927 "$sram_leaves SRAM clock leaves built, 8 expected."
+}
+detailed_placement
 estimate_parasitics -placement
 
 # Port budgets follow the built tree

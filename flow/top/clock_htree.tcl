@@ -247,27 +247,36 @@ proc clock_refresh {parasitics} {
 
 # Strip, tiles and AXI flops brought to one mean latency at SS
 # A buffer is added in front of whichever side is early, or taken from in front of the
-# late side, until the means meet within half a buffer (about 12 ps). The tiles' flops
+# late side, until the means meet within half a buffer (about 9 ps). The tiles' flops
 # are clocked later than their clock pins by the tile's own tree.
+# The strip aims TOP_STRIP_CLOCK_LATE_PS after the tiles. On global routes the strip's
+# tree reads slower and the H-tree faster than once extracted, and a balance that met
+# there left the strip 8.3 ps (r12) and 29.9 ps (r16) ahead of the tiles at SS in the
+# final layout, and 34 and 47 ps ahead at FF, where its output ports then missed hold
+# against the tiles' mean.
+# The delay taps are SLVT, as are the H-tree and the tiles' trees, so that the strip's
+# latency scales from SS to FF as the tiles' does. The LVT taps of r16 ran 17 ps further
+# ahead at FF than at SS.
 proc clock_balance {parasitics} {
   set block [ord::get_db_block]
   set tile_pins [get_pins u_tile_*/clk]
   set strip_pins [clock_register_pins clk]
   set axi_pins [clock_register_pins axi_clk]
-  set tile_insertion [clock_tile_insertion]
+  set tile_insertion [expr {[clock_tile_insertion] + $::env(TOP_STRIP_CLOCK_LATE_PS)}]
   set port_net [clock_output_net [$block findInst clk_port_buffer]]
   set trunk [$block findInst clk_htree_trunk]
+  set tap $::env(TOP_CLOCK_DELAY_TAP)
 
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 16} {incr step} {
     clock_refresh $parasitics
     set tiles_mean [expr {[clock_mean $tile_pins max] + $tile_insertion}]
     set strip_mean [clock_mean $strip_pins max]
     set gap [expr {$tiles_mean - $strip_mean}]
-    utl::info FLW 922 [format "Tile flops %.1f ps, strip flops %.1f ps at SS." $tiles_mean $strip_mean]
-    if {abs($gap) < 12.0} {
+    utl::info FLW 922 [format "Tile flops %.1f ps (with the strip's lag), strip flops %.1f ps at SS." $tiles_mean $strip_mean]
+    if {abs($gap) < 9.0} {
       break
     }
-    for {set count [expr {max(1, round(abs($gap) / 24.0))}]} {$count > 0} {incr count -1} {
+    for {set count [expr {max(1, round(abs($gap) / 18.0))}]} {$count > 0} {incr count -1} {
       set htree_taps [clock_taps clk_htree_delay]
       set strip_taps [clock_taps clk_strip_delay]
       if {$gap > 0 && [llength $htree_taps]} {
@@ -279,30 +288,30 @@ proc clock_balance {parasitics} {
             lappend loads $load
           }
         }
-        clock_delay_tap $port_net $loads BUFx8_ASAP7_75t_L [clock_tap_name clk_strip_delay]
+        clock_delay_tap $port_net $loads $tap [clock_tap_name clk_strip_delay]
       } elseif {[llength $strip_taps]} {
         clock_remove_tap [lindex $strip_taps 0]
       } else {
         set input [[$trunk findITerm A] getNet]
-        clock_delay_tap $input [list [$trunk findITerm A]] BUFx8_ASAP7_75t_L [clock_tap_name clk_htree_delay]
+        clock_delay_tap $input [list [$trunk findITerm A]] $tap [clock_tap_name clk_htree_delay]
       }
     }
   }
 
   set axi_net [[$block findBTerm axi_clk] getNet]
-  for {set step 0} {$step < 12} {incr step} {
+  for {set step 0} {$step < 16} {incr step} {
     clock_refresh $parasitics
     set strip_mean [clock_mean $strip_pins max]
     set axi_mean [clock_mean $axi_pins max]
     set gap [expr {$strip_mean - $axi_mean}]
     utl::info FLW 923 [format "Strip flops %.1f ps, AXI flops %.1f ps at SS." $strip_mean $axi_mean]
-    if {abs($gap) < 12.0} {
+    if {abs($gap) < 9.0} {
       break
     }
-    for {set count [expr {max(1, round(abs($gap) / 24.0))}]} {$count > 0} {incr count -1} {
+    for {set count [expr {max(1, round(abs($gap) / 18.0))}]} {$count > 0} {incr count -1} {
       set axi_taps [clock_taps axi_clk_delay]
       if {$gap > 0} {
-        clock_delay_tap $axi_net [clock_loads $axi_net] BUFx8_ASAP7_75t_L [clock_tap_name axi_clk_delay]
+        clock_delay_tap $axi_net [clock_loads $axi_net] $tap [clock_tap_name axi_clk_delay]
       } elseif {[llength $axi_taps]} {
         clock_remove_tap [lindex $axi_taps 0]
       }

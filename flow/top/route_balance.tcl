@@ -5,8 +5,8 @@
 
 source [file join [file dirname [info script]] clock_htree.tcl]
 
-clock_trim clk 25.0 BUFx6f_ASAP7_75t_L -global_routing
-clock_split_leaves clk 60.0 40.0 16 BUFx6f_ASAP7_75t_L
+clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -global_routing
+clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
 clock_balance -global_routing
 detailed_placement
 
