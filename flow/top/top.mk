@@ -67,7 +67,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(T
   $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_release.tcl scan_swap.tcl) \
   $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_TILE_TIMING)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_DIR)/place.mk \
-  $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/scan.tcl
+  $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/scan.tcl $(TOP_FLOW_DIR)/place_ports.tcl
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_DIR)/clock.mk $(TOP_SDC) \
   $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
@@ -123,8 +123,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
 
 # Timing ECO on the routed database, with extracted parasitics. It writes 5_4_eco.odb,
 # which the final stage reads as 5_route.odb.
-# TOP_ECO_REPAIR = 0 extracts and reports only (see eco.tcl).
-TOP_ECO_REPAIR ?= 0
+# TOP_ECO_REPAIR = 0 extracts, reports and swaps threshold flavors only (see eco.tcl).
+TOP_ECO_REPAIR ?= 1
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)
