@@ -19,76 +19,224 @@ foreach corner {slow fast} {
 eco_report "Routed"
 
 set block [ord::get_db_block]
-set missed [expr {[worst_slack -min] < 0 || [worst_slack -max] < 0}]
-# With TOP_ECO_REPAIR = 0 the stage only reports and swaps threshold flavors. On run r10 the
-# repair's detailed route did not stay incremental: after 5 hold buffers it
-# assigned tracks to every net again and reported 45,475 violations at 10% of
-# its first pass, where the first route had 9,952 after the whole pass, so it
-# was stopped. Until the route of an ECO is confined to its nets, a miss here
-# stands for sign-off to judge.
-if {$missed && $::env(TOP_ECO_REPAIR) eq "0"} {
-  utl::warn FLW 932 "Timing missed after routing; the ECO's repair is off (TOP_ECO_REPAIR = 0)."
-  set missed 0
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Trigger and margins of the repair
+# The repair runs when hold or setup slack is under its trigger (TOP_ECO_HOLD_TRIGGER,
+# TOP_ECO_SETUP_TRIGGER, 0 ps: a miss), and repairs to its margin (TOP_ECO_HOLD_MARGIN 5 ps,
+# TOP_ECO_SETUP_MARGIN 0 ps). A database that meets timing is not routed again: the
+# threshold swaps below give the last picoseconds of hold without routing. The triggers
+# can be raised for a run, so that the repair has work to do on a database that meets
+# timing.
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
-if {$missed} {
-  # Cells before the repair, to find what it adds, moves or resizes
-  set before {}
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+set hold_margin [eco_setting TOP_ECO_HOLD_MARGIN 5]
+set setup_margin [eco_setting TOP_ECO_SETUP_MARGIN 0]
+set hold_trigger [eco_setting TOP_ECO_HOLD_TRIGGER 0]
+set setup_trigger [eco_setting TOP_ECO_SETUP_TRIGGER 0]
+set repair [expr {[worst_slack -min] < $hold_trigger || [worst_slack -max] < $setup_trigger}]
+if {$repair && $::env(TOP_ECO_REPAIR) eq "0"} {
+  if {[worst_slack -min] < 0 || [worst_slack -max] < 0} {
+    utl::warn FLW 932 "Timing missed after routing; the ECO's repair is off (TOP_ECO_REPAIR = 0)."
   }
+  set repair 0
+}
 
-  remove_fillers
-  global_route -start_incremental
+# Cell outline without its threshold flavor, since a swap of flavor keeps outline and pins
+proc eco_footprint {inst} {
+  return [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] ""]
+}
 
-  # Hold with the extracted parasitics, then setup. The margins are small: the parasitics
-  # are the final ones.
-  repair_timing -hold -hold_margin 5 -verbose
-  repair_timing -setup -setup_margin 0 -verbose
+proc eco_placement {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [eco_footprint $inst]]
+}
 
-  # Only new and resized cells move in legalization.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      lassign [dict get $before [$inst getName]] location master
-      if {$master eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+proc eco_connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
     }
   }
-  detailed_placement
+  return $nets
+}
+
+proc eco_destroy_wire {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Detailed route of the opened nets
+# On a routed database the router can stop with DRT-1231 at a pin that has no access
+# point, on a net that the ECO did not touch. The named nets lose their wires and the
+# route runs again.
+proc eco_detailed_route {block} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+      return
+    }
+    if {![string match *DRT-1231* $message]} {
+      error $message
+    }
+    set opened 0
+    foreach word [split [string map {( " " ) " " , " " "'" " "} $message]] {
+      set word [string trimright $word .]
+      if {[string first / $word] < 0} {
+        continue
+      }
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        eco_destroy_wire [$iterm getNet]
+        incr opened
+      }
+    }
+    if {$opened == 0} {
+      error "No pin read from the router's message: $message"
+    }
+    utl::warn FLW 950 "Detailed route attempt $attempt stopped with DRT-1231; $opened nets opened, route again."
+  }
+  utl::error FLW 951 "Detailed route stopped with DRT-1231 three times."
+}
+
+if {$repair} {
+  remove_fillers
+
+  set placed {}
+  foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [eco_placement $inst]
+  }
+  set connected {}
+  foreach net [eco_signal_nets $block] {
+    dict set connected [$net getName] [eco_connections $net]
+  }
+
+  global_route -start_incremental
+
+  # Hold at the extracted parasitics, then setup
+  log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+
+  # Endpoints left under the hold margin
+  # repair_timing -hold can leave a few (RSZ-0064). Each gets a buffer in front of its pin
+  # when its setup slack can pay for the buffer's delay.
+  set mended 0
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
+    lappend endpoints [get_full_name [get_property $path endpoint]]
+  }
+  foreach endpoint $endpoints {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+    if {[llength $pin] != 1} {
+      utl::warn FLW 952 "Hold endpoint $endpoint left under the margin: not a cell pin"
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $setup_margin + 30} {
+      utl::warn FLW 953 [format "Hold endpoint %s left under the margin: setup slack %.1f ps" $endpoint $setup_slack]
+      continue
+    }
+    # insert_buffer appends a number to both names.
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+      -buffer_name eco_hold -net_name eco_hold_net]
+    utl::info FLW 954 "Buffer [get_full_name $buffer] ahead of $endpoint"
+    incr mended
+  }
+
+  # Legalize with only new and resized cells free
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [eco_placement $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  check_placement -verbose
 
-  # Nets of every new, moved or resized cell are routed again.
-  set changed {}
+  # Nets to route again
+  # A net is opened when its pins changed or one of its cells moved or took another outline.
+  set added 0
+  set resized 0
+  set moved 0
+  set moved_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    if {![dict exists $placed $name]} {
+      incr added
+      utl::info FLW 956 "Added $name [[$inst getMaster] getName]"
+    } elseif {[lindex [dict get $placed $name] 2] ne [eco_footprint $inst]} {
+      incr resized
+      utl::info FLW 957 "Resized $name to [[$inst getMaster] getName]"
+    } elseif {[dict get $placed $name] ne [eco_placement $inst]} {
+      incr moved
+    } else {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set changed [$net getName] $net
+    dict set moved_cells $name 1
+  }
+  set opened 0
+  foreach net [eco_signal_nets $block] {
+    set name [$net getName]
+    set changed [expr {![dict exists $connected $name] || [dict get $connected $name] ne [eco_connections $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
       }
     }
-  }
-  dict for {name net} $changed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$changed} {
+      eco_destroy_wire $net
+      incr opened
     }
   }
-  utl::info FLW 931 "ECO: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $changed] nets to route again."
-  global_route -end_incremental
+  utl::info FLW 931 "ECO: $added cells added ($mended by insert_buffer), $resized resized, $moved moved, $opened nets to route again."
+  log_cmd global_route -end_incremental
 
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  eco_detailed_route $block
+
+  # Antennas of the rerouted nets
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    if {![repair_antennas]} {
+      break
+    }
+    eco_detailed_route $block
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+  if {![design_is_routed]} {
+    utl::error FLW 955 "The ECO left unrouted nets."
+  }
+
   filler_placement $::env(FILL_CELLS)
+  check_placement
   global_connect
 
   # No extraction here: it would drop the new routes' min-area patches from the database
   # that this session writes. Sign-off extracts the result.
+  eco_report "After the repair"
 }
 
 # Threshold-voltage swaps on the routed database
