@@ -13,7 +13,9 @@ FLAT_TILE ?= $(CURDIR)/build/signoff/tile_full
 FLAT_CLOCKS ?= propagated
 
 CHECKS_MODES = func shift
-CHECKS_CORNERS = SS FF
+# Setup at SS, hold at SS and FF
+CHECKS_FLAT_RUNS = SS:setup SS:hold FF:hold
+CHECKS_CLOCK_CORNERS = SS TT FF
 CHECKS_INPUTS = $(CHECKS_WORK)/inputs
 CHECKS_OPENROAD = timeout $(CHECKS_TIMEOUT) openroad -no_init -no_splash -threads $(CHECKS_THREADS) -exit
 CHECKS_STA = timeout $(CHECKS_TIMEOUT) sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit
@@ -29,37 +31,49 @@ checks-flat-inputs:
 	  source=$$([ $$level = top ] && echo $(FLAT_TOP) || echo $(FLAT_TILE)); \
 	  mkdir -p $(CHECKS_INPUTS)/flat_$$level/layout $(CHECKS_INPUTS)/flat_$$level/parasitics && \
 	  cp $$source/layout/final.v $(CHECKS_INPUTS)/flat_$$level/layout/ && \
-	  cp $$source/parasitics/SS.spef $$source/parasitics/FF.spef $(CHECKS_INPUTS)/flat_$$level/parasitics/ || exit 1; \
+	  cp $$source/parasitics/SS.spef $$source/parasitics/TT.spef $$source/parasitics/FF.spef $(CHECKS_INPUTS)/flat_$$level/parasitics/ || exit 1; \
 	done
 
-# Every mode and corner runs, and the target fails after the last if any
-# session failed.
-check-flat-timing: checks-flat-inputs
-	mkdir -p $(CHECKS_WORK)/flat
+# One session for each mode, corner and check, so that make -j runs them side by
+# side. A session that fails leaves its status behind, every session runs, and
+# the summary target fails after reading them all.
+FLAT_SESSIONS = $(foreach mode,$(CHECKS_MODES),$(foreach run,$(CHECKS_FLAT_RUNS),$(mode)_$(subst :,_,$(run))))
+CLOCK_SESSIONS = $(foreach mode,$(CHECKS_MODES),$(foreach corner,$(CHECKS_CLOCK_CORNERS),$(mode)_$(corner)))
+
+check-flat-timing: $(addprefix check-flat-,$(FLAT_SESSIONS))
 	status=0; \
-	for mode in $(CHECKS_MODES); do \
-	  for corner in $(CHECKS_CORNERS); do \
-	    FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
-	    FLAT_CORNER=$$corner FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_THREADS=$(CHECKS_THREADS) \
-	    FLAT_REPORTS=$(CHECKS_WORK)/flat \
-	      $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_WORK)/flat/$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^(flat|FAIL|PASS)' $(CHECKS_WORK)/flat/$${mode}_$${corner}.log; \
-	  done; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -E '^(flat|FAIL|PASS)' $(CHECKS_WORK)/flat/$$session.log; \
+	  [ "$$(cat $(CHECKS_WORK)/flat/$$session.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
 
-check-clock-tree: checks-flat-inputs
-	mkdir -p $(CHECKS_WORK)/clock
+check-flat-%: checks-flat-inputs
+	mkdir -p $(CHECKS_WORK)/flat
+	rm -f $(CHECKS_WORK)/flat/$*.status
+	session=$*; mode=$${session%%_*}; rest=$${session#*_}; corner=$${rest%_*}; check=$${rest#*_}; \
+	FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
+	FLAT_CORNER=$$corner FLAT_CHECK=$$check FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_THREADS=$(CHECKS_THREADS) \
+	FLAT_REPORTS=$(CHECKS_WORK)/flat \
+	  $(CHECKS_STA) scripts/flat_timing.tcl > $(CHECKS_WORK)/flat/$*.log 2>&1; \
+	echo $$? > $(CHECKS_WORK)/flat/$*.status
+
+check-clock-tree: $(addprefix check-clock-,$(CLOCK_SESSIONS))
 	status=0; \
-	for mode in $(CHECKS_MODES); do \
-	  for corner in $(CHECKS_CORNERS); do \
-	    FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
-	    FLAT_CORNER=$$corner FLAT_THREADS=$(CHECKS_THREADS) FLAT_REPORTS=$(CHECKS_WORK)/clock \
-	      $(CHECKS_STA) scripts/clock_tree_check.tcl > $(CHECKS_WORK)/clock/$${mode}_$${corner}.log 2>&1 || status=1; \
-	    grep -E '^(clk|axi_clk|Tile clock|FAIL|PASS)' $(CHECKS_WORK)/clock/$${mode}_$${corner}.log; \
-	  done; \
+	for session in $(CLOCK_SESSIONS); do \
+	  grep -E '^(clk|axi_clk|Tile clock|FAIL|PASS)' $(CHECKS_WORK)/clock/$$session.log; \
+	  [ "$$(cat $(CHECKS_WORK)/clock/$$session.status)" = 0 ] || status=1; \
 	done; \
 	exit $$status
+
+check-clock-%: checks-flat-inputs
+	mkdir -p $(CHECKS_WORK)/clock
+	rm -f $(CHECKS_WORK)/clock/$*.status
+	session=$*; mode=$${session%_*}; corner=$${session#*_}; \
+	FLAT_TOP=$(CHECKS_INPUTS)/flat_top FLAT_TILE=$(CHECKS_INPUTS)/flat_tile FLAT_MODE=$$mode \
+	FLAT_CORNER=$$corner FLAT_THREADS=$(CHECKS_THREADS) FLAT_REPORTS=$(CHECKS_WORK)/clock \
+	  $(CHECKS_STA) scripts/clock_tree_check.tcl > $(CHECKS_WORK)/clock/$*.log 2>&1; \
+	echo $$? > $(CHECKS_WORK)/clock/$*.status
 
 check-channels:
 	mkdir -p $(CHECKS_INPUTS)

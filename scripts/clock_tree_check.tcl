@@ -1,10 +1,11 @@
 # Insertion delay, skew and tile clock-pin spread over the flat design, one mode and corner a session
 # Usage, from the project root, with the inputs of scripts/flat_timing.tcl:
-#   FLAT_TOP=OUT FLAT_TILE=OUT FLAT_MODE=func|shift FLAT_CORNER=SS|FF sta -exit scripts/clock_tree_check.tcl
+#   FLAT_TOP=OUT FLAT_TILE=OUT FLAT_MODE=func|shift FLAT_CORNER=SS|TT|FF sta -exit scripts/clock_tree_check.tcl
 
 set insertion_limit 595.0
 set skew_limit 100.0
 set spread_limit 15.0
+set macro_slew_limit 60.0
 
 set flat_load_only 1
 set ::env(FLAT_CLOCKS) propagated
@@ -121,6 +122,31 @@ if {[dict size $tile_arrivals] == [llength $tiles]} {
     [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $spread]
   if {$spread > $spread_limit} {
     lappend failures [format "tile clock pins spread %.1f ps, plan %.0f ps" $spread $spread_limit]
+  }
+}
+
+# SRAM clock pins
+# Each bank's clock pin must see a clock edge and a slew within the clock-pin limit
+# that sign-off applies to registers at TT, here at every corner.
+set macro_pins {}
+foreach pin [get_pins -quiet -hierarchical */clk] {
+  if {[[[$pin instance] cell] name] in $macros} {
+    lappend macro_pins $pin
+  }
+}
+if {[llength $macro_pins] != 8} {
+  lappend failures "[llength $macro_pins] SRAM clock pins found, 8 expected"
+}
+foreach pin $macro_pins {
+  set late [rising_arrival $pin max]
+  set slew [get_property $pin slew_max]
+  if {$late eq ""} {
+    lappend failures "no clock arrival at [get_full_name $pin]"
+    continue
+  }
+  note [format "  %s %.1f ps, slew %.1f ps" [get_full_name $pin] $late $slew]
+  if {$slew > $macro_slew_limit} {
+    lappend failures [format "%s slew %.1f ps, limit %.0f ps" [get_full_name $pin] $slew $macro_slew_limit]
   }
 }
 

@@ -1,6 +1,6 @@
 # Flat timing of qrd_top with its 16 tiles read as netlists, one mode and corner a session
 # Usage, from the project root:
-#   FLAT_TOP=OUT FLAT_TILE=OUT FLAT_MODE=func|shift FLAT_CORNER=SS|FF sta -exit scripts/flat_timing.tcl
+#   FLAT_TOP=OUT FLAT_TILE=OUT FLAT_MODE=func|shift FLAT_CORNER=SS|TT|FF [FLAT_CHECK=setup|hold] sta -exit scripts/flat_timing.tcl
 # OUT is a sign-off run's folder, with layout/final.v and parasitics/CORNER.spef.
 
 proc fail {message} {
@@ -43,8 +43,8 @@ set sdc_files {
 if {![dict exists $sdc_files $mode]} {
   fail "mode $mode is neither func nor shift"
 }
-if {$corner ni {SS FF}} {
-  fail "corner $corner is neither SS nor FF"
+if {$corner ni {SS TT FF}} {
+  fail "corner $corner is not SS, TT or FF"
 }
 if {$clocks ni {propagated ideal}} {
   fail "FLAT_CLOCKS is $clocks, not propagated or ideal"
@@ -238,9 +238,12 @@ if {$unclocked} {
 }
 
 # Slack
-# Setup is judged at SS and hold at FF.
-set path_delay [dict get {SS max FF min} $corner]
-set check [dict get {max setup min hold} $path_delay]
+# Setup is judged at SS and hold at FF unless FLAT_CHECK names the check.
+set check [setting FLAT_CHECK [dict get {SS setup TT setup FF hold} $corner]]
+if {$check ni {setup hold}} {
+  fail "FLAT_CHECK is $check, not setup or hold"
+}
+set path_delay [dict get {setup max hold min} $check]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd $path_delay]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd $path_delay]]
 set failing [sta::endpoint_violation_count $path_delay]
@@ -258,7 +261,7 @@ foreach path_end [find_timing_paths -path_delay $path_delay -through $boundary -
 
 # Reports
 file mkdir $reports
-set report [file join $reports ${mode}_${corner}.rpt]
+set report [file join $reports ${mode}_${corner}_${check}.rpt]
 set handle [open $report w]
 puts $handle "Flat $check, mode $mode, corner $corner, $clocks clocks"
 puts $handle "Top: $top_netlist $top_spef"
@@ -283,7 +286,7 @@ report_checks -path_delay $path_delay -through $boundary -group_path_count 3 -en
 set summary [format "flat %s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoints, worst across tiles %s ps" \
   $mode $corner $check $worst $total $failing \
   [expr {$crossing_worst eq "none" ? "none" : [format %.1f $crossing_worst]}]]
-set handle [open [file join $reports ${mode}_${corner}.txt] w]
+set handle [open [file join $reports ${mode}_${corner}_${check}.txt] w]
 puts $handle $summary
 close $handle
 puts $summary
