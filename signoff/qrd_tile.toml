@@ -15,36 +15,31 @@ sdc = ["constraints/qrd_tile.sdc"]
 name = "shift"
 sdc = ["constraints/qrd_tile.sdc", "constraints/qrd_tile_scan.sdc"]
 
-# The scan enable's pass-through: the tile below budgets 60 ps for it, 30 of
-# which are the clock mismatch between tiles (see the constraints)
-[[timing.port]]
-name = "scan_en_out"
-output_ns = [0.03, 0.4069]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4.0
-
 # Neighbour ports: the other tile's flop launches and captures, so 40% of the
-# period is left outside and the 60 ps inter-tile hold window goes in -min
+# period is left outside. Hold is budgeted once for each path between tiles:
+# inputs change 22 ps before the mean clock edge, outputs are held to it
+# (see the constraints). The scan enable's pass-through takes the same output
+# budget.
 [[timing.port]]
 name = "diagonal"
 modes = ["shift"]
-input_ns = [-0.06, 0.4069]
+input_ns = [-0.022, 0.4069]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [-0.06, 0.4069]
-output_ns = [-0.06, 0.4069]
+input_ns = [-0.022, 0.4069]
+output_ns = [0.0, 0.4069]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [-0.06, 2.0]
-output_ns = [-0.06, 2.0]
+input_ns = [-0.022, 2.0]
+output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

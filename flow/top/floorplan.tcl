@@ -13,8 +13,8 @@
 #   die height   H = E + 4 P + S, rounded up to 2.16 um (8 rows, 45 M4 tracks)
 #
 # The strip sits one channel above tile row 0. The core stands 0.432 um in from the west and
-# east edges and 0.54 um (two rows) from the north and south edges. With T = 77.76 um:
-# P = 85.728 um (7.968 um channels), W = 345.168 um and H = 397.44 um, and the rounding
+# east edges and 0.54 um (two rows) from the north and south edges. With T = 105.84 um:
+# P = 113.808 um (7.968 um channels), W = 457.488 um and H = 509.76 um, and the rounding
 # gives the strip 49.536 um.
 
 proc qrd_microns {dbu} {
