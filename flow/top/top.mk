@@ -63,7 +63,7 @@ TOP_RTL = $(TOP_ROOT)/rtl/qrd_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.
   $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(TOP_ROOT)/flow/lib/qrd_clock_gate_asap7.v
 TOP_SDC = $(TOP_ROOT)/constraints/qrd_top.sdc $(TOP_FLOW_DIR)/flow.sdc
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk
-TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/setup.tcl \
+TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/setup.tcl \
   $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_release.tcl scan_swap.tcl) \
   $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_TILE_TIMING)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_DIR)/place.mk \
@@ -103,7 +103,13 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.md5 | $(TOP_TILE_TIMING)
 	@awk '/ cells$$/ { print "qrd_top synthesis: " $$1 " cells, macros included"; exit }' \
 	  $(TOP_WORK)/reports/asap7/qrd_top/base/synth_stat.txt
 
+$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc: $(TOP_RESULTS)/1_synth.odb
+
+# The synthesized database holds the tile's LEF master, so it is written again from the
+# netlist with the current tile views before each floorplan. A new tile outline or pin
+# would otherwise reach the floorplan from the views of an earlier tile.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.md5
+	$(TOP_ORFS) do-1_synth
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.md5
