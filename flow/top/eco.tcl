@@ -21,6 +21,61 @@ eco_report "Routed"
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Output hold against the tiles' flops
+# Sign-off counts the port budgets from the mean clock arrival of the strip's registers,
+# flat timing from that of every clk register, of which the tiles hold 14 in 15. The
+# strip's tree, with its RVT clock gates, slows more from FF to SS than the H-tree and the
+# tiles' trees, so the balance at SS leaves the tiles' mean later than the strip's
+# reference at FF, and an output can then meet its hold budget against the strip and
+# change before the tiles' mean. The clk outputs' hold budget is raised by that gap here,
+# for repair only. The tile's mean latency at FF is the middle of its view's min and max
+# clock-tree paths (141.8 ps on the views of tile r18, against a mean of 140.1 ps over its
+# 4,514 registers).
+source [file join [file dirname [info script]] clock_htree.tcl]
+proc eco_view_middle {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach side {min max} {
+    if {![regexp "${side}_clock_tree_path\[^\"\]*values\\(\"\\s*(\[-0-9.eE\]+)" $text -> value]} {
+      utl::error FLW 960 "No ${side}_clock_tree_path in $file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set references {}
+set handle [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^set_output_delay \S+ -clock \[get_clocks \{clk\}\] -min -add_delay -reference_pin \[get_pins \{(.+)\}\] \[get_ports \{(.+)\}\]$} $line -> pin port]} {
+    dict lappend references $pin $port
+  }
+}
+close $handle
+if {![dict size $references]} {
+  utl::error FLW 961 "No clk output hold budget read from 5_1_grt.sdc"
+}
+set tiles_fast [expr {[clock_mean [get_pins u_tile_*/clk] min] + [eco_view_middle $::env(QRD_TILE_LIB_FAST)]}]
+set padded 0
+dict for {pin ports} $references {
+  set reference [get_pins -quiet [string map {[ \\[ ] \\]} $pin]]
+  set outputs [get_ports -quiet $ports]
+  if {[llength $reference] != 1 || [llength $outputs] != [llength $ports]} {
+    utl::error FLW 964 "Reference $pin or [llength $ports] outputs not found"
+  }
+  set gap [expr {$tiles_fast - [get_property $reference arrival_min_rise]}]
+  utl::info FLW 962 [format "Tiles' flops %.1f ps, reference %s %.1f ps at FF: gap %.1f ps for %d outputs." \
+    $tiles_fast $pin [get_property $reference arrival_min_rise] $gap [llength $ports]]
+  if {$gap > 0} {
+    set_output_delay [expr {-$gap}] -clock clk -min -add_delay -reference_pin $reference $outputs
+    incr padded [llength $ports]
+  }
+}
+utl::info FLW 963 "$padded clk outputs take the tiles' mean as their hold reference."
+eco_report "With the outputs' hold against the tiles"
+
 # Trigger and margins of the repair
 # The repair runs when hold or setup slack is under its trigger (TOP_ECO_HOLD_TRIGGER,
 # TOP_ECO_SETUP_TRIGGER, 0 ps: a miss), and repairs to its margin (TOP_ECO_HOLD_MARGIN 5 ps,
