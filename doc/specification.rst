@@ -681,41 +681,188 @@ register reports D.
 Floorplan
 =========
 
-The die holds the strip along the north edge and the 4x4 tile grid below it,
-with 8 um channels between tiles and between the strip and the first tile
-row.
+The die holds the control strip along the north edge and the 4x4 tile grid
+below it, with all 16 tiles upright. Every size follows from the routed tile
+and the input bank, which the top's floorplan script reads from their LEF
+views. A new tile outline therefore moves the die without an edit.
 
-A tile holds 26,000 cells of about 0.105 um2, 2,730 um2. Scan, the clock
-tree and repair add about a fifth, which gives 3,280 um2, and at 58%
-utilization that needs 5,650 um2, a square of about 75 um. The die is then
-4 x 75 + 3 x 8 + 2 x 5 = 334 um wide, with 5 um margins at the sides, and
-50 + 8 + 4 x 75 + 3 x 8 + 2 x 8 = 398 um tall, with 8 um margins at the
-north and south edges. The first synthesis fixes these figures.
+The tile is square, and its side is a multiple of 2.16 um. That step is the
+least common multiple of the row height (0.27 um), the site width
+(0.054 um) and the M4 and M5 track pitch (0.048 um), and the 0.036 um pitch
+of M1 to M3 divides it too. Rows, sites and tracks then repeat from one
+tile to the next. The core stands 1.08 um (four rows, 20 sites) in from each
+edge, which gives a tile of side T a core of side T - 2.16 um, and
+utilization is counted on the core. We take the step whose routed
+utilization comes nearest the 58% target. The routed tile of run r17 holds
+6,190.8 um2 of cells and taps, which gives:
 
-The strip is 50 um tall, because the 42 um input macros stand upright with
-4 um keep-outs above and below them. It is cut into four column slices of
-83 um, each above its tile column. A slice holds its input bank
-(16.72 x 42 um) and its output bank (16.72 x 21.6 um) at its two ends, with
-their pin edges (all pins are on M4) facing the slice logic between them and
-room for the hold buffers that those pins need. The sequencer and the issue
-port sit at the centre and the AXI4-Lite block at the west end. Lane j of
-both matrix-view ports lies above slice j.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
 
-Tile pins on the north and south edges are on M5 and those on the east and
-west edges on M4, and each pin faces its partner across the channel. Every
-tile-to-tile net therefore crosses its channel straight and is 8 um long,
-against the requirement's limit of 1.5 x 8 = 12 um. The tile routes on M1 to
-M6, and the top routes signals on M1 to M7 and keeps M8 and M9 for power.
+   * - Tile side
+     - Core side
+     - Core area
+     - Utilization
+   * - 103.68 um
+     - 101.52 um
+     - 10,306.3 um2
+     - 60.07%
+   * - 105.84 um
+     - 103.68 um
+     - 10,749.5 um2
+     - 57.59%
+   * - 108.00 um
+     - 105.84 um
+     - 11,202.1 um2
+     - 55.26%
+
+The tile is therefore 105.84 um (49 steps) with a 103.68 um core. Its
+routed database in run r18 holds 6,193.1 um2 of cells and taps, 57.61% of
+the core.
+
+The top places the tiles on a pitch of T + 8 um rounded down to the 0.048 um
+track pitch, so that every tile pin lands on a top-level M4 or M5 track and
+no channel is wider than 8 um. The grid stands 4.992 um in from the west,
+south and east edges, which leaves room for the tie cells on the open edges
+of the array. The strip needs 42 + 2 x 1.08 + 4 = 48.16 um for the upright
+input bank, its 1.08 um row halo above and below, and a 4 um band under the
+north edge for the port registers. The die width is rounded up to 0.432 um
+(8 sites, 9 M5 tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Figure
+     - Derivation
+     - Value
+   * - Tile pitch
+     - 105.84 + 8 = 113.84, rounded down to 2,371 tracks
+     - 113.808 um
+   * - Channel
+     - 113.808 - 105.84
+     - 7.968 um
+   * - Die width
+     - 2 x 4.992 + 3 x 113.808 + 105.84 = 457.248, rounded up
+     - 457.488 um
+   * - Die height
+     - 4.992 + 4 x 113.808 + 48.16 = 508.384, rounded up
+     - 509.76 um
+   * - Strip
+     - 509.76 - (4.992 + 4 x 113.808)
+     - 49.536 um
+   * - East margin
+     - 457.488 - (4.992 + 3 x 113.808 + 105.84)
+     - 5.232 um
+   * - Die area
+     - 457.488 x 509.76, against the outline goal of 234,000 um2 at most
+     - 233,209 um2
+
+Every channel is 7.968 um wide, including the one between tile row 0 and the
+strip. Tile (i, j), with i the tile row from the north and j the column from
+the west, has its lower left corner at (4.992 + 113.808 j,
+4.992 + 113.808 (3 - i)) um. The core stands 0.432 um in from the west and
+east edges and 0.54 um (two rows) from the north and south edges, and rows
+keep a 1.08 um halo around every macro. In the vertical channels between tile
+columns, rows are kept only in the band of about 4.8 um at the middle of each
+tile row, between the eastbound and westbound rotation pins, where the H-tree
+buffers and the tie cells of the diagonal pins stand. Elsewhere in those
+channels the rows are cut, because their rails' M2-to-M5 via stacks at the
+M5 straps put M4 pads on the rotation pins' tracks and made those nets jog.
+
+The strip is cut into four column slices, each above its tile column and
+bounded by the middles of the channels beside it (114.816, 113.808, 113.808
+and 115.056 um wide). Slice j holds output bank j (``fakeram7_128x64``,
+128 words of 64 bits, 16.72 x 21.6 um) at its west end, above the west edge
+of tile column j, and input bank j (``fakeram_256x64``, 256 words of 64 bits,
+16.72 x 42 um) at its east end, above the column's east edge. Both macros
+have all their signal pins on M4 along their west edge. The output bank is
+mirrored (MY), and the two pin edges face the 72.4 um of slice logic between
+them, with room for the hold buffers that those pins need. Both banks stand
+on y = 461.328 um, the 1.08 um halo above the strip's foot rounded up to a
+track, which leaves 6.432 um between the input bank and the north edge. The
+AXI4-Lite block sits at the west end, beside its pins.
+
+The strip's cells that drive or take a north pin of tile row 0 are moved to
+the nearest free site right above that pin, in the channel under the strip,
+and fixed there before timing repair, because global placement left them as
+far as 154 um away. A net that also reaches another tile, a port or more than
+three cells first gets a buffer of its own for each tile, which keeps the
+part crossing the channel short.
+
+Tile pins are 0.024 um wide and 0.192 um deep, on tracks, and the north and
+south pins keep 0.1 um clear of the tile's M5 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Tile edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - ``clk`` at the middle, ``rst_in`` about 1 um west of it and
+       ``scan_en_in`` about 1 um east, one scan pin in each quarter of the
+       width, ``row_in_*`` (52) over the west half and ``res_out_*`` (50)
+       over the east half
+   * - South
+     - M5
+     - ``rst_out``, ``scan_en_out``, the scan pins, ``row_out_*`` and
+       ``res_in_*``, each below its north partner
+   * - West
+     - M4
+     - ``diagonal`` at the middle, ``rot_in_w_*`` (60) over the north half
+       and ``rot_out_w_*`` (60) over the south half
+   * - East
+     - M4
+     - ``rot_out_e_*`` and ``rot_in_e_*``, each beside its west partner
+
+Each pin lies at the same coordinate as its partner on the opposite edge.
+Every tile-to-tile net is then a straight wire across its channel, 7.968 um
+long against the limit of 1.5 channel widths, 1.5 x 7.968 = 11.952 um.
+
+Top-level pins have the same size and lie on the M5 tracks of the north edge
+or the M4 tracks of the west edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 78
+
+   * - Edge
+     - Layer
+     - Pins
+   * - North
+     - M5
+     - ``clk`` at the centre (x = 228.732 um), with ``iss_*``, ``rst_n``,
+       ``scan_en`` and ``scan_mode`` in the 9 um west of it and the
+       matrix-view valid, ready, exponent and address pins in the 9 um east.
+       ``axi_clk`` is at x = 2.412 um. Slice j has the ends of scan chains
+       2j, 2j + 1 and 8 + j at its west end, then lane j of ``mvo_data`` over
+       the output bank and lane j of ``mvi_data`` over the input bank
+       (595 pins in all)
+   * - West
+     - M4
+     - AXI4-Lite channels AW, W, B, AR and R from the north, then
+       ``axi_rst_n``, spread over the height of the strip (107 pins in all)
+
+The tile routes signals on M2 to M6 and its clock on M4 to M6, and M1 holds
+only cell pins and rails. The top routes signals on M2 to M7, with the clock
+again from M4, and keeps M8 and M9 for power.
 
 Power
 -----
 
-The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on
-M6. The top's M8 and M9 mesh covers the die and drops to the tiles' M6 pins
-and to the strip's M5 and M6 grid, which crosses the SRAMs' M4 supply
-stripes. The 3% static IR drop limit is shared out as 1.0% in the tile and
-2.0% in the top, because the two drops add. Each SRAM counts at 4 mW or
-more.
+The tile has M1 and M2 rails and M5 and M6 strap pairs at a 5.4 um pitch,
+with its supply pins on M6. The top has the same rails and M5 and M6 straps,
+M7 straps at a 10.8 um pitch and an M8 and M9 mesh at 21.6 um, with its supply
+pins on M9. The M7 straps drop onto the tiles' M6 pins, and the M5 straps
+onto the SRAMs' M4 supply stripes. In the channel above each tile the M5
+straps are kept off the columns of the tile's north and south pins, and those
+between the columns feed the channel's rails. The 3% static IR drop limit is
+shared out as 1.0% in the tile and 2.0% in the top, because the two drops
+add. Each SRAM counts at 4 mW or more.
 
 
 Clocks, resets and modes
