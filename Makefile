@@ -59,22 +59,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
 
-# Hand-off views of both levels: GDS, LEF, Liberty per corner, netlist,
-# SPEF and constraints, copied from the final results
-HANDOFF = build/handoff
-handoff: tile-final tile-views top-final
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/qrd_tile $(HANDOFF)/qrd_top
-	cp $(TILE_RESULTS)/6_final.gds $(HANDOFF)/qrd_tile/qrd_tile.gds
-	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/qrd_tile/qrd_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/qrd_tile/qrd_tile.spef
-	cp $(TILE_ABSTRACT)/qrd_tile.lef $(TILE_ABSTRACT)/qrd_tile_slow.lib $(TILE_ABSTRACT)/qrd_tile_fast.lib \
-	  $(TILE_ABSTRACT)/qrd_tile_typ.lib $(HANDOFF)/qrd_tile/
-	cp constraints/qrd_tile.sdc constraints/qrd_tile_scan.sdc $(HANDOFF)/qrd_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/qrd_top/qrd_top.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/qrd_top/qrd_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/qrd_top/qrd_top.spef
-	cp constraints/qrd_top*.sdc $(HANDOFF)/qrd_top/
-	cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MANIFEST.md5
+# Hand-off views of both levels, with the clock insertion delay
+include flow/handoff.mk
 
 # The model check must also fail on each of the model's deliberate faults
 ci-model:

@@ -3,105 +3,513 @@ Scoria-QRD integration notes
 =============================
 
 Scoria-QRD goes into the factorization slot beside the core's vector register
-file as one hard macro, ``qrd_top``, with the register-file ports on its north
-edge and the AXI4-Lite port on its west edge. These notes cover what the
-core's integrator needs beyond *Scoria-QRD interface*.
+file as one hard macro, ``qrd_top``, which holds the 16 tiles of the array
+and the control strip with its eight SRAM banks. The register-file ports and
+both clocks are on the north edge, toward the register file, and the
+AXI4-Lite port is on the west edge. Every port has a register at the pin.
+What is seen at the ports is specified in *Scoria-QRD interface*, and these
+notes give what the core's integrator needs beyond it.
+
+Each measured figure names the run that gave it. The hand-off comes from
+the final runs, r18 of the tile ``qrd_tile`` and r19 of the top, and every
+figure below is measured on their final results. The tile is signed off at
+r18. The top is not signed off: its sign-off run of r19 fails one item (see
+`Open items`_).
+
+The tile's hold budget between tiles is given under `Tile views`_.
 
 
-Views
-=====
+Outline
+=======
 
-The Makefile builds the hand-off views from a clean checkout.
+The macro is 457.488 um wide and 509.76 um tall. The strip runs along the
+north edge, and the 4x4 tile grid lies below it on a pitch of 113.808 um,
+with 7.968 um channels between the tiles and between the grid and the strip.
+The tiles are placed upright as ``u_tile_<i><j>``, tile row i counted from
+the north and column j from the west, and the lower left corner of
+``u_tile_ij`` is at (4.992 + 113.808 j, 4.992 + 113.808 (3 - i)) um. The eight
+SRAMs stand at the two ends of each column's slice of the strip, on
+y = 461.328 um. *Scoria-QRD specification*, Floorplan, derives these sizes
+from the tile.
+
+The top routes signals on M2 to M7, its clock tree from M4 up, and its supply
+on M8 and M9. The LEF obstructs M1 to M9 from x = 0 to 457.091 um over the
+full height (r19), so the core routes nothing across the slot.
+
+
+Pins
+====
+
+Every signal pin is 0.024 um wide and 0.192 um deep, on a routing track at
+the die edge. North pins are on M5 and west pins on M4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
-
-   * - View
-     - Content
-   * - GDS
-     - the top with its 16 tile instances and eight SRAM macros
-   * - LEF
-     - the top's abstract, with pins and obstructions
-   * - Liberty
-     - the top at the slow and the fast corner, one view each
-   * - Netlist
-     - the top's final netlist, with the tiles and SRAMs as cells
-   * - SPEF
-     - the top's parasitics at each corner
-   * - SDC
-     - the ``func`` and ``shift`` modes
-   * - Clock arrivals
-     - the measured insertion delay from each clock pin at each corner
-
-Timing that rests on the SRAMs is an estimate. Both macros have only a
-typical view (0.7 V, 25 C, 218 ps from clock to read data, 50 ps setup and
-hold), which we time with a 10% derate.
-
-
-Pins and port timing
-====================
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 86
+   :widths: 10 8 46 36
 
    * - Edge
+     - Layer
      - Pins
+     - Position (x or y, um)
    * - North
-     - ``clk`` and ``axi_clk`` at the middle, ``rst_n``, ``iss_*`` at the
-       centre, ``mvi_*`` and ``mvo_*`` with lane j above tile column j,
-       ``scan_*``
+     - M5
+     - ``clk``
+     - x = 228.732, the middle of the edge
+   * - North
+     - M5
+     - ``iss_*``, ``rst_n``, ``scan_en``, ``scan_mode``
+     - x = 219.744 to 228.232, west of ``clk``
+   * - North
+     - M5
+     - ``mvi_valid``, ``mvi_ready``, ``mvi_exp``, ``mvo_valid``,
+       ``mvo_ready``, ``mvo_addr``, ``mvo_exp``
+     - x = 229.232 to 237.744, east of ``clk``
+   * - North
+     - M5
+     - ``axi_clk``
+     - x = 2.412, above the AXI4-Lite block
+   * - North
+     - M5
+     - ``scan_in``, ``scan_out``, ``mvo_data``, ``mvi_data``, by slice
+     - see the next table
    * - West
-     - ``s_axi_*``, ``axi_rst_n``
+     - M4
+     - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``, ``s_axi_ar*``,
+       ``s_axi_r*`` from the north, then ``axi_rst_n``
+     - y = 461.224 to 508.76, beside the strip
 
-The issue and matrix-view ports meet the abutting register file with an
-input budget of 407 ps and an output budget of 458 ps, counted from the mean
-clock arrival at the port registers, with a BUFx4 driver and a 4 fF load.
-The AXI4-Lite ports allow 1,119 ps each way, because the fabric is far, with
-an 8 fF load. Every port has a register at the pin.
+Each tile column has a slice of the strip above it, and the slice's pins
+follow its banks: lane j (bits 64j + 63 to 64j) of ``mvo_data`` lies over
+output bank j and the same lane of ``mvi_data`` over input bank j. Each
+stretch holds its pins evenly spaced, a lane from its lowest bit at the west
+end.
 
-The core supplies ``clk`` and ``axi_clk`` edge-aligned at the pins. From
-either pin to any flop, tiles included, the insertion delay is at most
-595 ps at the slow corner, and the skew over all registers of a clock is
-within 100 ps. The core balances the slot against its other slots with the
-measured arrivals delivered with the views. In the ``shift`` mode both clocks
-run at 5 ns.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 30 30
 
-The reset inputs may change at any time, with both clocks running, and must
-stay low for the minimum lengths in *Scoria-QRD interface*, Resets.
+   * - Slice
+     - Scan chains 2j, 2j + 1, 8 + j
+     - ``mvo_data`` lane j
+     - ``mvi_data`` lane j
+   * - 0
+     - x = 4.0 to 7.0
+     - 7.0 to 60.9
+     - 60.9 to 114.8
+   * - 1
+     - 114.8 to 117.8
+     - 117.8 to 168.8
+     - 168.8 to 219.7
+   * - 2
+     - 237.7 to 240.7
+     - 240.7 to 291.6
+     - 291.6 to 342.4
+   * - 3
+     - 342.4 to 345.4
+     - 345.4 to 401.5
+     - 401.5 to 457.5
+
+The supply pins are 21 ``VDD`` and 21 ``VSS`` stripes on M9, 1.6 um wide on
+a 21.6 um pitch, from y = 0.531 to 509.229 um, as `Supplies and IR drop`_
+describes.
+
+
+Port timing
+===========
+
+The budgets below are those of the constraints that sign-off applies. A
+budget counts from the clock arrival at one of the slot's own registers,
+the reference, and assumes that the core's register at the other end of the
+port gets its clock edge at that same moment. The reference is the strip
+register whose arrival, midway between early and late, lies nearest the mean
+over the strip's registers of that clock. The tiles' flops and the SRAMs are
+left out of the mean, because sign-off times them by their views.
+
+An input budget is the time from the reference edge to the input's last
+change at the pin. An output budget is the time that the core keeps for
+itself, from the pin to its capturing register, before the next reference
+edge. With the minimum of 0 ps an input may change from the reference edge
+on, and an output changes no earlier than 8 ps (the hold uncertainty) after
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 10 38
+
+   * - Ports and mode
+     - Input (max)
+     - Output (max)
+     - Min
+     - Assumed outside
+   * - ``iss_*``, ``mvi_*``, ``mvo_*`` in ``func``, on ``clk``
+     - 407 ps
+     - 458 ps
+     - 0 ps
+     - BUFx4_ASAP7_75t_R driver, 4 fF load
+   * - ``s_axi_*`` in ``func``, on ``axi_clk``
+     - 1,119 ps
+     - 1,119 ps
+     - 0 ps
+     - BUFx4_ASAP7_75t_R driver, 8 fF load
+   * - ``scan_in``, ``scan_out`` in ``func``, chain 8 on ``axi_clk`` and the
+       others on ``clk``
+     - 407 ps
+     - 458 ps
+     - 0 ps
+     - BUFx4_ASAP7_75t_R driver, 8 fF load
+   * - every port in ``shift`` but the clocks, ``scan_en`` and
+       ``scan_mode``, the resets included
+     - 2,000 ps
+     - 2,000 ps
+     - 0 ps
+     - BUFx4_ASAP7_75t_R driver, 8 fF load
+
+For example, if the reference register of ``clk`` gets its edge 450 ps after
+the ``clk`` pin, an ``mvi_data`` bit must be stable at its pin by
+450 + 407 = 857 ps after the edge at the pin, and may change again from
+450 ps on. The reference register's arrival lies close to the mean of the
+``reference`` rows of the insertion-delay table (below). For tile r18 and
+top r19 that mean is 472.5 ps at SS, 369.1 ps at TT and 316.3 ps at FF for
+``clk``, and 494.9, 382.9 and 323.9 ps for ``axi_clk``.
+
+In ``func`` the reset inputs have no budget. Each reaches only the first
+stage of its synchronizer, its path from the pin is held within one ``clk``
+period (1,017.25 ps) with clock latency ignored, and it has no hold check.
+``scan_en`` and ``scan_mode`` are held constant in each mode and are not
+timed.
+
+Sign-off of r19 meets these budgets. Its worst setup slack is +27.2 ps at
+SS, from ``mvo_ready`` to the output port's clock gate, and its worst output
+hold slack is +33.9 ps at FF, at ``mvo_data[117]``. Flat timing over the 16
+tiles, which counts the budgets from the mean of every ``clk`` register, the
+tiles' flops included, passes them too (r19).
+
+
+Clocks and insertion delay
+==========================
+
+The core supplies ``clk`` (1.01725 ns, 983.04 MHz) and ``axi_clk``
+(2.0345 ns), synchronous and edge-aligned at the pins, so every path between
+them is timed. In the ``shift`` mode both run at 5 ns (200 MHz). The top
+builds an H-tree from the ``clk`` pin whose leaf buffers, in the channels,
+drive the tiles' ``clk`` pins at the middle of their north edges, and each
+tile builds its own tree below that pin. ``axi_clk`` drives only the
+AXI4-Lite registers in the strip and is balanced to ``clk`` where the two
+domains meet.
+
+The specification's limits, at SS, are 595 ps of insertion delay from either
+clock pin to any flop, the tiles' flops included, and 100 ps of skew over
+the registers of a clock. Insertion delay is the late arrival of the clock
+edge at a register's clock pin, with the 5% late derate of the constraints,
+and skew is the latest arrival less the earliest.
+
+``scripts/insertion_delay.tcl`` measures it over both final netlists read
+flat, with the top's SPEF and a copy of the tile's SPEF for each of the 16
+instances, one mode and corner a session. Every figure counts from the clock
+pin. The constraints drive each clock pin through a BUFx4, in place of the
+core's clock buffer, which sets the pin's slew. OpenSTA keeps the top's and
+the tile's halves of each tile port's net apart, so the short wire from a
+leaf buffer to a tile's ``clk`` pin is left out. ``make handoff`` runs it at
+SS, TT and FF in both modes and writes ``insertion_delay.txt`` and
+``insertion_delay.csv``, with these rows for each mode and corner:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Clock
+     - Sinks
+     - Registers counted
+   * - ``clk``
+     - registers
+     - every flop of the clock, the 16 tiles' and the strip's
+   * - ``clk``
+     - tiles, strip
+     - the same, split into the tiles' flops and the strip's registers
+   * - ``clk``
+     - srams
+     - the eight SRAMs' clock pins
+   * - ``clk``, ``axi_clk``
+     - reference
+     - the strip's registers, midway between early and late arrival, whose
+       mean the port budgets count from
+   * - ``axi_clk``
+     - registers
+     - the AXI4-Lite registers
+
+The figures below are those of the hand-off built from the final results of
+tile r18 and top r19, before either level's sign-off run. ``shift`` gives
+the same figures as ``func``.
+
+.. list-table:: Insertion delay, tile r18 and top r19: min / mean / max (ps)
+   :header-rows: 1
+   :widths: 14 14 12 20 20 20
+
+   * - Clock
+     - Sinks
+     - Count
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - registers
+     - 77,843
+     - 470.6 / 494.7 / 562.6
+     - 369.2 / 401.9 / 452.9
+     - 314.6 / 352.8 / 397.9
+   * - ``clk``
+     - tiles
+     - 72,224
+     - 470.6 / 493.8 / 524.5
+     - 384.6 / 402.5 / 428.9
+     - 338.0 / 353.9 / 378.2
+   * - ``clk``
+     - strip
+     - 5,619
+     - 474.3 / 506.2 / 562.6
+     - 369.2 / 394.9 / 452.9
+     - 314.6 / 338.1 / 397.9
+   * - ``clk``
+     - srams
+     - 8
+     - 411.6 / 433.8 / 456.1
+     - 319.7 / 340.4 / 358.8
+     - 272.4 / 292.5 / 309.5
+   * - ``clk``
+     - reference
+     - 5,619
+     - 442.3 / 472.5 / 525.4
+     - 344.8 / 369.1 / 423.0
+     - 294.2 / 316.3 / 371.7
+   * - ``axi_clk``
+     - registers
+     - 114
+     - 520.9 / 525.1 / 534.1
+     - 403.0 / 405.8 / 408.9
+     - 340.9 / 343.0 / 345.2
+   * - ``axi_clk``
+     - reference
+     - 114
+     - 491.3 / 494.9 / 502.2
+     - 380.5 / 382.9 / 385.2
+     - 322.1 / 323.9 / 325.9
+
+At SS the latest register is 32.4 ps inside the 595 ps limit, and the skew of
+``clk`` over its 77,843 registers is 92.0 ps (83.7 ps at TT and 83.3 ps at
+FF) against 100 ps. The skew of ``axi_clk`` is 13.3 ps at SS. The SRAMs'
+clock pins get the edge 60.9 ps ahead of the registers' mean at SS. These
+SRAM rows rest on the SRAMs' typical view, so they are estimates.
+
+The tiles' ``clk`` pins lie within 6.1 ps of each other at SS and 7.5 ps
+at FF, against the plan's 15 ps (r19).
+Inside the tile, from an ideal clock pin, the tree takes 193.3 to 231.9 ps
+at SS (mean 209.9 ps), 152.5 to 181.5 ps at TT and 129.5 to 153.8 ps at FF,
+as the sessions that wrote r18's views measured it.
+
+
+Supplies and IR drop
+====================
+
+The slot has one supply, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at SS
+and 0.77 V at FF). Its pins are the M9 stripes of the top's mesh, 1.6 um wide
+on a 21.6 um pitch with ``VDD`` and ``VSS`` alternating. The M8 and M9 mesh
+covers the die, and M7 straps carry it down to the tiles' M6 supply pins and
+to the strip's M5 and M6 grid, which meets the SRAMs' M4 supply stripes.
+
+The static IR-drop limit of 3% per rail is counted from the slot's M9 pins,
+and it is shared out in full between the levels, 2.0% to the top and 1.0% to
+each tile, since the drops add. The top leaves none of it to the core. The
+core's own grid must deliver the nominal supply at the M9 pins, and its drop
+up to them is outside the slot's 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 50 20
+
+   * - Level
+     - Budget
+     - Measured (sign-off, static)
+     - Run
+   * - Top
+     - 2.0%
+     - 1.84% on ``VDD``, 1.92% on ``VSS``
+     - r19
+   * - Tile
+     - 1.0%
+     - 0.40%
+     - r18
+
+The top's figures count every SRAM at 4 mW or more, so they are estimates.
 
 
 Power
 =====
 
-The supply enters on the M8 and M9 mesh over the whole die. The slot's static
-IR drop is within 3% per rail, of which 2.0% is spent in the top and 1.0% in
-each tile, with every SRAM counted at 4 mW.
+Sign-off gives the power on the sustained QR workload of the testbench (one
+matrix every 12 cycles) at the signed-off period.
+The slot takes 460.1 mW (r19), and a tile's own sign-off run gives 24.3 mW
+(r18).
+The SRAMs' share comes from their typical view alone, so the slot's figure
+is an estimate.
 
 
-Tile abstract
-=============
+Resets
+======
 
-The tile ``qrd_tile`` is hardened once, about 75 um square, and placed 16
-times as ``u_tile_<i><j>`` (tile row i from the north, column j from the
-west), every copy in the same orientation. Its views are a LEF, a GDS and
-Liberty at the slow and the fast corner. Each Liberty view is written in a
-session with only its own corner loaded, because with several corners loaded
-the fast view takes the slow clock-to-output and hides hold misses at the
-top.
+Both resets are asynchronous, active-low inputs, and both clocks must run
+while either is low, because every register resets synchronously. Each goes
+through a synchronizer of its own domain, so it asserts and releases on a
+clock edge, and no port accepts a transfer while the logic behind it is in
+reset. *Scoria-QRD interface*, Resets, gives the effects in full and derives
+the minimum lengths.
 
-The tile routes on M1 to M6 and has its supply pins on M6. Its ``clk`` pin
-is at the middle of the north edge. Pins on the north and south edges are on
-M5 and those on the east and west edges on M4, and each pin lies at the same
-coordinate as its partner on the facing edge of the neighbour: ``row_out``
-under ``row_in``, ``res_in`` under ``res_out``, ``rst_out`` under
-``rst_in``, ``rot_out_e`` level with ``rot_in_w``, and ``rot_in_e`` level
-with ``rot_out_w``. Every tile-to-tile net then crosses its 8 um channel
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low
+     - Alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - clears the core domain. Every batch issued and every beat and result
+       in flight is lost. SIGMA and the sticky STATUS bits are kept, and the
+       AXI4-Lite port keeps working.
+   * - ``axi_rst_n``
+     - 4 ``axi_clk`` cycles
+     - clears SIGMA and the sticky bits, and a transfer in flight gets no
+       response. Batches already issued run to completion with their SIGMA
+       copy.
+
+The two resets may overlap and end in either order. In the ``shift`` mode
+``scan_mode`` makes each reset input bypass its synchronizer, so that the
+tester drives it directly.
+
+
+Scan
+====
+
+In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks
+run at 5 ns (200 MHz). There are 12 chains, and none mixes the two clocks.
+Their ends are all on the north edge (see `Pins`_).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 16 56
+
+   * - Chain
+     - Clock
+     - Flops
+     - Path
+   * - 0 to 7
+     - ``clk``
+     - 9,028 each
+     - ``scan_in[2j + x]`` runs south through the four tiles of column j
+       and back north through them to ``scan_out[2j + x]``
+   * - 8
+     - ``axi_clk``
+     - 114
+     - the AXI4-Lite registers
+   * - 9 to 11
+     - ``clk``
+     - 1,873 each
+     - the strip's core-domain registers, in three stripes from west to
+       east
+
+The slot has 77,957 flops, 4,514 in each tile and 5,733 in the strip (tile
+r18, top r19), and the stitching puts every one on a chain. Each tile has
+four chains of 1,128 or 1,129 flops, and the loop of chain 2j + x takes the
+south and the north chain x of every tile in column j, 2,257 flops a tile.
+The strip's 5,619 ``clk`` flops are cut into three chains of 1,873. The
+longest chain therefore takes 9,028 shifts, 45.1 us at 200 MHz.
+
+The scan flush of the tile's final netlist passes on its four chains (r18).
+The top's flush passed on all 12 chains of r16 and was run again on r19
+(see ``runs/r17_r19_closure.rst``). Sign-off's ``shift`` mode has +18.8 ps
+of hold at SS (r19).
+
+
+Hand-off views
+==============
+
+``make handoff HANDOFF_RUN='tile r18, top r19'`` builds both levels if
+needed and collects their views in ``build/handoff``. Its ``MANIFEST``
+names the runs and the commit, lists every file with its checksum, and says
+which views rest on the SRAMs' typical view. Nothing of it is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Level
+     - Files
+   * - ``qrd_top``
+     - GDS with the 16 tiles and the eight SRAMs (the kit has no layout of
+       the SRAMs, so their cells are empty), netlist with the tiles and SRAMs
+       as cells, LEF, Liberty at slow, typ and fast, SPEF at each corner, SDC
+       of ``func`` (``qrd_top.sdc``) and ``shift`` (``qrd_top_scan.sdc``)
+   * - ``qrd_tile``
+     - LEF with pins and obstructions, GDS, netlist, SPEF at each corner,
+       Liberty at slow, typ and fast, SDC of ``func`` and ``shift``
+   * - Both
+     - the insertion-delay table (text and CSV), and the sessions' logs in
+       ``work/``
+
+The corners slow, typ and fast are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and
+FF (0.77 V, 0 C). ASAP7 has one set of extraction rules, so each level's SPEF
+is the same file at every corner. Each Liberty view is written in a session
+with only its own corner loaded, because with several corners loaded the
+fast view takes the slow delays and hides hold misses at the top. The views
+are written from the ``func`` constraints without driving cells, so no arc
+counts the core's clock buffer. The top's Liberty times the tiles through
+their own views and leaves out the paths inside them, so flat timing over
+the 16 tiles stays the check of the slot as a whole. Every SDC sources the
+sign-off command's ``sdc.tcl``, which sets the port budgets from the mean
+clock arrival of the layout that it times.
+
+
+Tile views
+==========
+
+The tile is 105.84 um square and routes signals on M2 to M6, with its
+supply pins on M6. Its ``clk`` pin is at the middle of the north edge. Pins
+on the north and south edges are on M5 and those on the east and west edges
+on M4, and each pin lies at the same coordinate as its partner on the facing
+edge of the neighbour, so every tile-to-tile net crosses its channel
 straight.
 
-A tile's own constraints take its neighbours to launch 60 ps early and to
-capture 60 ps late, as derived in *Scoria-QRD specification*, Clocks,
-resets and modes, so each tile pads its own port paths. The top's Liberty
-leaves out paths inside the tiles, so sign-off of the slot also needs flat
-timing across all 16 tiles.
+Every tile port but the scan enable and the tied ``diagonal`` connects a
+register at the tile's pin to one at a neighbour's pin. The tile's
+constraints count each port from the tile's own mean clock arrival. They give
+the outside 40% of the period (406.9 ps) for setup, take each input to change
+22 ps before the mean edge (an input hold budget of -22 ps), and hold each
+output to the mean edge (an output hold budget of 0). *Scoria-QRD
+specification*, Clocks, resets and modes, derives this window, which counts
+the clock-pin mismatch and the unshared derate once for each path.
+
+
+Estimates
+=========
+
+Both SRAM macros have only a typical view (0.7 V, 25 C, 218 ps from clock to
+read data, 50 ps setup and hold), which serves every corner with a 10%
+derate. These figures rest on it and are estimates:
+
+* the top's Liberty at every corner,
+* the ``srams`` rows of the insertion-delay table,
+* every timing figure of the top through the banks,
+* the top's IR drop and the slot's power.
+
+
+Open items
+==========
+
+* The top is not signed off. On r19 the sign-off check ``clocks`` fails by
+  0.5 ps at FF: three input-writer port registers are 51.36 ps after the clk
+  port registers' mean, against 50.86 ps. They hang on one clock net that
+  the tree builder stretched over 104 um. SS (48.7 ps) and TT (49.9 ps) pass.
+* Six of the 2,736 tile-to-tile nets bend by 0.096 um on their crossing
+  (r19), so the channel rule is not met on those six.
+* The top's ECO stage swaps threshold flavors only. Its repair with an
+  incremental route stopped on r19 with DRT-1231 at a pin of a net that it
+  had not opened.
