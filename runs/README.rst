@@ -175,16 +175,57 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - 457.488 x 509.76 um, 22,491 cells by the sign-off size count
      - bc4ffae, routed tile r09's views
+   * - r17
+     - tile, 6
+     - ECO (stopped with the session)
+     - +15.6 (flow, SS, before the ECO)
+     - 0
+     - +4.96 (flow, FF, before the ECO)
+     - 0
+     - not reached
+     - 6,190.8 um2 routed, 57.59%
+     - 03b9ef6
+   * - r18
+     - tile, 6
+     - GDS, SIGNOFF PASS (26 checks)
+     - +19.1 (sign-off, SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 6,193.1 um2, 57.61%, 3,335 hold buffers
+     - 03b9ef6 (tile files as at 87cd15e)
+   * - r19
+     - top, 6
+     - GDS, SIGNOFF FAIL (28 passed; clocks)
+     - +27.2 (sign-off, SS)
+     - 0
+     - +5.4 (FF); shift +18.8 (SS)
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 22,491 cells by the sign-off size count
+     - 87cd15e with the ECO default of 6d3212b, routed tile r18's views
+   * - r20
+     - top, 6
+     - ECO on r19's routed database, ``signoff --only clocks`` FAIL (not kept)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - port window at FF 51.18 ps (r19: 51.36 ps)
+     - 6d3212b with an ECO change that was not kept
 
-The tile is signed off at r09 and the top at r16. The open items after r16
-(own checks: flat timing at the strip's port budgets, the tile's utilization,
-the channel rule) are listed with their causes in ``signoff/pending`` and in
-``r14_r16_top.rst``.
+The tile is signed off at r18. The top's sign-off run of r19 fails one item
+by 0.5 ps (the clk port registers' window at FF); flat timing, the clock
+tree, scan flush, utilization and SLVT share pass on r18 and r19, and six
+tile-to-tile nets still bend. The open items are listed with their causes in
+``signoff/pending`` and in ``r17_r19_closure.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
-``r12_r13_top.rst``, ``r14_r16_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -1,31 +1,31 @@
 name,figure,value
 qrd_tile,bench_cycles,6123
 qrd_tile,bench_matrix_interval_cycles,12
-qrd_tile,cell_area_um2,6215.48
+qrd_tile,cell_area_um2,6148.18
 qrd_tile,core_area_um2,10749.5
 qrd_tile,die_area_um2,11202.1
 qrd_tile,excepted_endpoints,1612
 qrd_tile,exceptions,3
-qrd_tile,hold_slack_ns,0.00522
+qrd_tile,hold_slack_ns,0.00478
 qrd_tile,max_delays_ns,2.0345
 qrd_tile,period_ns,1.01725
-qrd_tile,power_mw,24.4008
-qrd_tile,setup_slack_ns,0.013464
+qrd_tile,power_mw,24.3214
+qrd_tile,setup_slack_ns,0.019108
 qrd_tile,synth_cells,40353
 qrd_tile,timed_endpoints,23127
-qrd_tile,wire_length_um,205491
+qrd_tile,wire_length_um,204099
 qrd_top,bench_cycles,6123
 qrd_top,bench_matrix_interval_cycles,12
-qrd_top,cell_area_um2,4555.65
+qrd_top,cell_area_um2,4560.64
 qrd_top,core_area_um2,232275
 qrd_top,die_area_um2,233209
 qrd_top,excepted_endpoints,8
 qrd_top,exceptions,10
-qrd_top,hold_slack_ns,0.005061
+qrd_top,hold_slack_ns,0.005446
 qrd_top,max_delays_ns,1.01725
 qrd_top,period_ns,1.01725
-qrd_top,power_mw,460.879
-qrd_top,setup_slack_ns,0.02452
+qrd_top,power_mw,460.091
+qrd_top,setup_slack_ns,0.02721
 qrd_top,synth_cells,24001
 qrd_top,timed_endpoints,30746
-qrd_top,wire_length_um,280310
+qrd_top,wire_length_um,277903

@@ -9,54 +9,58 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r16_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r19_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The routed top (run r16): the strip with its banks along the north edge, the
+The routed top (run r19): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
-**Status.** Both levels are signed off by the `signoff` command. The tile: `signoff run` on the
-routed tile (run r09, commit 76a960c, recorded in `runs/signoff.csv`) ends in
-SIGNOFF PASS. The top, routed to GDS against the routed tile's views (run
-r16, commit bc4ffae): `signoff run` with every check (recorded in
-`runs/signoff.csv`) ends in SIGNOFF PASS with 29 checks passed. Three of the
-project's own checks still fail on r16 and are open in `signoff/pending`
-with their causes: flat timing over the 16 tiles (port budgets at the strip's
-matrix-view ports, by up to 10.4 ps; the crossings between tiles pass), the
-tile's utilization and the channel rule. The RTL is frozen
-(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 12fcc49 (21 min
-45 s); the commits after it change documents and the texts of open items.
+**Status.** The design is not signed off. The tile is: `signoff run` on the
+routed tile (run r18, recorded in `runs/signoff.csv`) ends in SIGNOFF PASS
+with 26 checks passed. The top, rebuilt from synthesis on r18's views (run
+r19, commit 87cd15e with the ECO default of 6d3212b), ends in SIGNOFF FAIL
+with 28 checks passed: `clocks` fails by 0.5 ps on the clk port registers'
+window at FF (51.36 ps against 50.86 ps, three input-writer registers on one
+stretched clock net). Flat timing over the 16 tiles, the clock tree with the
+SRAM clock pins, the tile's utilization, the SLVT share, the four-state reset
+simulation and the tile's scan flush pass on r18 and r19; the channel rule
+fails on 6 of 2,736 tile-to-tile nets, which bend by 0.096 um. Both misses
+are open in `signoff/pending` with their causes. The RTL is frozen
+(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 87cd15e (22 min
+13 s).
 
 ## Targets and measured results
 
 Figures come from the signoff command on the routed databases (extracted
 parasitics, propagated clocks, slow, typical and fast corners) unless the
 row says otherwise. SRAM timing rests on typical-only views, so the top's
-paths through the banks are estimates.
+paths through the banks are estimates. Tile figures are from run r18, top
+figures from run r19 (`runs/r17_r19_closure.rst`).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +13.5 ps at SS (sign-off PASS); top +24.5 ps at SS (sign-off PASS); flat over all 16 tiles (own check) -2.3 ps at SS in `func` at one input port's budget (FAIL, open; across tiles +142.9 ps), +2,387.4 ps in `shift` | r09 at 76a960c; r16 at bc4ffae |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r16 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +5.2 ps at FF (PASS); top +5.1 ps at FF in `func` and +21.5 ps at SS in `shift` (sign-off PASS); flat at FF (own check): -10.4 ps in `func` and -5.7 ps in `shift` at output ports' budgets (FAIL, open), +26.2 ps across tiles | r09, r16 |
-| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r09 sign-off bench |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r09, r16 |
-| Insertion delay | at most 595 ps | tile 235 ps (sign-off); over both levels (own clock-tree check, `func` and `shift`): `clk` 444.9 to 543.6 ps at SS and 296.9 to 396.1 ps at FF, `axi_clk` 496.2 to 508.8 ps at SS | r09, r16 |
-| Skew | 100 ps over every register of a clock | tile 39.8 ps (sign-off); over both levels: `clk` 98.7 ps at SS and 99.2 ps at FF over 77,843 registers, `axi_clk` 12.5 ps (own check PASS) | r09, r16 |
-| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 34.4 ps at SS, 36.0 at TT, 38.5 at FF (PASS; r14 59.0 ps at SS) | r16 |
-| Tile clock-pin spread | 15 ps | 10.0 ps at SS, 14.7 ps at FF (own check PASS) | r16 |
-| Clock-pin slew | at most 60 ps at TT | tile 26.8 ps; top 35.5 ps (PASS; r13 had 65.0 ps on 4 pins, r12 95.1 ps on 26) | r09, r16 |
-| Signal slew | at most 320 ps | tile PASS; top PASS, worst 300.7 ps | r09, r16 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r09, r16 |
-| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 44,297 placed | r09 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,776 cells without taps at r16's final (own SLVT count), the 24 macros aside; `size` PASS (22,491 cells, buffers and ties aside) | r16 |
-| Tile utilization | 58% | 58.2% (own check FAIL, 0.2 points over) | r09 |
-| SLVT share | at most 28% a level | tile 5.2%, top 6.3% (own checks) | r09, r16 |
-| Outline | strip over a 4x4 grid, channels at most 8 um | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um | r16 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.688 um long; 203 jog 0.096 to 0.336 um; 263 strip-to-tile nets up to 154.3 um (own check FAIL) | r16 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r09, r16 |
-| Power | (reported) | tile 24.4 mW, top 460.9 mW on the workload (sign-off `power`) | r09, r16 |
-| Coverage | 90% of lines and branches | tile 99.65% / 99.34%, top 99.57% / 98.87% | r09, r16, CI |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off runs of r13, r14 and r16, and the check passed in the clean-checkout CI run of f80b133; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile 90%, control 100% | r13, CI, r09 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +27.2 ps at SS; flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+244.1 ps across tiles), +2,432.7 ps in `shift` | r18, r19 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r19 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.4 ps at FF in `func` and +18.8 ps at SS in `shift`; flat at FF (own check) +5.4 ps in both modes, +20.6 ps across tiles (PASS) | r18, r19 |
+| Tile hold budget | counted once between tiles (30 ps window) | 3,335 hold buffers in the tile (r09, padded at both ends: 4,255) | r18 |
+| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r19 sign-off bench |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r19 |
+| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 470.6 to 562.6 ps at SS, 369.2 to 452.9 ps at TT, 314.6 to 397.9 ps at FF; `axi_clk` 520.9 to 534.1 ps at SS | r19 |
+| Skew | 100 ps over every register of a clock | `clk` 92.0 ps at SS, 83.7 ps at TT, 83.3 ps at FF over 77,843 registers; `axi_clk` 13.3 ps (own check PASS) | r19 |
+| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 48.7 ps at SS, 49.9 ps at TT, 51.4 ps at FF (FAIL at FF, open) | r19 |
+| Tile clock-pin spread | 15 ps | 6.1 ps at SS, 6.7 ps at TT, 7.5 ps at FF (own check PASS) | r19 |
+| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 40.6 ps (PASS); SRAM clock pins at most 17.8 ps at TT and 22.9 ps at SS (own check; r16 177.9 ps) | r18, r19 |
+| Signal slew | at most 320 ps | tile PASS, worst 256.7 ps; top PASS, worst 281.5 ps | r18, r19 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r19 |
+| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 43,376 in the final layout (own SLVT count) | r18 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,762 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS (22,491 cells, buffers and ties aside) | r19 |
+| Tile utilization | 58% | 57.6% (own check PASS; r09 58.2%) | r18 |
+| SLVT share | at most 28% a level | tile 5.2%, top 6.9% (own checks) | r18, r19 |
+| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r19 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.592 um long; 6 bend by 0.096 um (own check FAIL, r16: 203); 424 strip-to-tile nets at most 3.621 um (r16: 263 over 11.952 um) | r19 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r19 |
+| Power | (reported) | tile 24.3 mW, top 460.1 mW on the workload (sign-off `power`) | r18, r19 |
+| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r19, CI |
+| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r19 and in CI; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r19, CI, r18 |
 
 ## Layout of the repository
 
@@ -101,30 +105,33 @@ free.
 `make signoff` rebuilds both levels to GDS from the committed files (each
 stage reruns only when the content of its inputs changed), writes the tile's
 views, runs `signoff run` on both levels and then the own checks
-(`make signoff-checks`). `make handoff` collects GDS, LEF, Liberty, netlist,
-SPEF and SDC of both levels in `build/handoff`. The top's rebuild from
-synthesis to GDS took 1 h 15 min on 12 threads in run r12, 43 min of it in
-detailed routing; a sign-off run of the top took 48 min on 10 (its DRC
-check the longest, 47 min).
+(`make signoff-checks`). `make handoff HANDOFF_RUN='tile r18, top r19'`
+collects the hand-off views of both levels in `build/handoff`, with a
+manifest and the insertion-delay table of `scripts/insertion_delay.tcl`
+(`doc/integration.rst`). On 10 to 12 threads the tile took 1 h 16 min from
+synthesis to its views (r18) and the top 1 h 35 min from synthesis to GDS
+(r19, 42 min of it in detailed routing, 35 min in the ECO's stopped route); a
+sign-off run took 31 min for the tile and 62 min for the top (its DRC check
+the longest).
 
 ## Closed and open
 
-Closed: specification, interface and review table (`doc/`); reference model
-and cases; full RTL at INTERLEAVE 6, now frozen; the testbench with twelve
-passing runs; constraints by mode; scan stitching at both levels, with a scan
-flush of both final netlists; clock trees at both levels; routing and GDS at
-both levels; the tile's views, one corner a session; sign-off of both levels
-(SIGNOFF PASS: the tile at r09, the top at r16); the review cases R13 to R16,
-each shown by a check that fails on a design or model without the rule
-(`runs/review_cases.rst`); the four-state reset simulation (`make
-verify-fourstate`); coverage and mutants in CI.
+Closed: specification, interface, integration notes and review table
+(`doc/`); reference model and cases; full RTL at INTERLEAVE 6, now frozen;
+the testbench with twelve passing runs; constraints by mode, with the tile's
+hold budget counted once between tiles (review R17); scan stitching at both
+levels; clock trees at both levels, with a leaf driver beside each SRAM's
+clock pin; routing and GDS at both levels; the tile's views, one corner a
+session; sign-off of the tile (SIGNOFF PASS at r18); flat timing over the 16
+tiles in both modes at SS and FF; the clock tree check with the SRAM clock
+pins; the tile's utilization; the strip-to-tile nets of the channel rule; the
+review cases R13 to R16 (`runs/review_cases.rst`); the four-state reset
+simulation; coverage and mutants in CI; the hand-off target.
 
-Open, with their causes in `signoff/pending` and the run records
-(`runs/r14_r16_top.rst`): flat timing over the 16 tiles (`make
-check-flat-timing`) on r16, which fails at the strip's port budgets (func
-setup -2.3 ps at `mvo_ready`, func hold -10.4 ps at 85 `mvo_data` outputs,
-shift hold -5.7 ps at 13) while every path across tiles passes; the tile's
-utilization (58.2% against 58%); the channel rule, with tile-to-tile nets
-that jog on their M4 crossings and strip-to-tile nets longer than 1.5
-channel widths. The top's ECO can only swap threshold flavors, since its
-detailed route re-routes every net.
+Open, with their causes in `signoff/pending` and `runs/r17_r19_closure.rst`:
+the top's sign-off (`clocks`, the port-register window at FF by 0.5 ps on
+r19); six tile-to-tile nets that bend by 0.096 um; the top's scan flush was
+not run on r19 (it passed on r16). The top's ECO can insert hold buffers and
+route the opened nets incrementally, but on r19 that route stopped with
+DRT-1231 at a pin of an untouched net, so the stage swaps threshold flavors
+only by default. The 1.0 release run has not been made.
