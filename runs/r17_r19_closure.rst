@@ -165,10 +165,12 @@ check, 62 min)::
 
 The three late registers hang on ``clkbuf_leaf_32_clk_regs`` and
 ``clk_clone15``, 86 and 104 um from their driver ``clkbuf_4_5__f_clk_regs``
-at x = 70 um, whose 13-pin net the tree builder spread over that length. The
-next port register is about 21 ps earlier, so a split of that net in the
-clock stage would clear the item with room; the clock-leaf splits of r16 only
-take nets whose loads are registers.
+at x = 70 um. ``clk_clone15`` is one of the copies that the tree's own leaf
+split (since r16) places at its group's centre on the leaf buffer's input
+net, so the split that shortens a leaf net stretches the net above it, here
+to 104 um. The next port register is about 21 ps earlier, so a split that
+also bounds the net above its copies would clear the item with room; it
+needs a new clock tree and route.
 
 r20 (ECO only, on r19's routed database, not kept)
 --------------------------------------------------

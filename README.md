@@ -22,7 +22,7 @@ with 28 checks passed: `clocks` fails by 0.5 ps on the clk port registers'
 window at FF (51.36 ps against 50.86 ps, three input-writer registers on one
 stretched clock net). Flat timing over the 16 tiles, the clock tree with the
 SRAM clock pins, the tile's utilization, the SLVT share, the four-state reset
-simulation and the tile's scan flush pass on r18 and r19; the channel rule
+simulation and the scan flush of both final netlists pass on r18 and r19; the channel rule
 fails on 6 of 2,736 tile-to-tile nets, which bend by 0.096 um. Both misses
 are open in `signoff/pending` with their causes. The RTL is frozen
 (`runs/rtl_freeze.rst`). CI passed on a clean checkout of 87cd15e (22 min
@@ -130,8 +130,7 @@ simulation; coverage and mutants in CI; the hand-off target.
 
 Open, with their causes in `signoff/pending` and `runs/r17_r19_closure.rst`:
 the top's sign-off (`clocks`, the port-register window at FF by 0.5 ps on
-r19); six tile-to-tile nets that bend by 0.096 um; the top's scan flush was
-not run on r19 (it passed on r16). The top's ECO can insert hold buffers and
+r19); six tile-to-tile nets that bend by 0.096 um. The top's ECO can insert hold buffers and
 route the opened nets incrementally, but on r19 that route stopped with
 DRT-1231 at a pin of an untouched net, so the stage swaps threshold flavors
 only by default. The 1.0 release run has not been made.
