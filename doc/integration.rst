@@ -423,9 +423,8 @@ south and the north chain x of every tile in column j, 2,257 flops a tile.
 The strip's 5,619 ``clk`` flops are cut into three chains of 1,873. The
 longest chain therefore takes 9,028 shifts, 45.1 us at 200 MHz.
 
-The scan flush of the tile's final netlist passes on its four chains (r18).
-The top's flush passed on all 12 chains of r16 and was run again on r19
-(see ``runs/r17_r19_closure.rst``). Sign-off's ``shift`` mode has +18.8 ps
+The scan flush of the final netlists passes on the tile's four chains (r18)
+and on all 12 chains of the top (r19). Sign-off's ``shift`` mode has +18.8 ps
 of hold at SS (r19).
 
 

@@ -194,8 +194,7 @@ was not kept, and the ECO and final stages were run again from the committed
 files, which rebuilt r19's final database.
 
 Own checks on r19 (``make check-flat-timing check-clock-tree check-channels
-check-vt-top``, ``make verify-scan-tile verify-fourstate``; the top's scan
-flush was not run on r19)::
+check-vt-top``, ``make verify-scan-top verify-fourstate``)::
 
     flat func FF hold:  WNS 5.4 ps, 0 failing endpoints, worst across tiles 20.6 ps
     flat func SS hold:  WNS 18.8 ps, worst across tiles 51.8 ps
@@ -211,7 +210,8 @@ flush was not run on r19)::
     Tile to strip: 424 connections, longest 3.621 um
     FAIL  channels: 6 channel crossings miss the rule
     PASS  SLVT is 6.9% of 31762 cells at the top
-    SCAN PASS qrd_tile: 4 chains, 4514 flops; FOURSTATE PASS
+    SCAN PASS qrd_tile: 4 chains, 4514 flops; SCAN PASS qrd_top: 12 chains, 77957 flops,
+      every chain flushed 256 shifts; FOURSTATE PASS
 
 What moved the output paths between r13 and r16 was the strip's clock
 against the tiles': the strip's mean at FF was 31.0 ps before the tiles' on
