@@ -124,9 +124,10 @@ levels; clock trees at both levels, with a leaf driver beside each SRAM's
 clock pin; routing and GDS at both levels; the tile's views, one corner a
 session; sign-off of the tile (SIGNOFF PASS at r18); flat timing over the 16
 tiles in both modes at SS and FF; the clock tree check with the SRAM clock
-pins; the tile's utilization; the strip-to-tile nets of the channel rule; the
-the scan flush of both final netlists (r18, r19); the review cases R13 to R16 (`runs/review_cases.rst`); the four-state reset
-simulation; coverage and mutants in CI; the hand-off target.
+pins; the tile's utilization; the strip-to-tile nets of the channel rule;
+the scan flush of both final netlists (r18, r19); the review cases R13 to
+R16 (`runs/review_cases.rst`); the four-state reset simulation; coverage
+and mutants in CI; the hand-off target.
 
 Open, with their causes in `signoff/pending` and `runs/r17_r19_closure.rst`:
 the top's sign-off (`clocks`, the port-register window at FF by 0.5 ps on
