@@ -15,7 +15,7 @@ The routed top (run r19): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
 **Status.** The design is not signed off. The tile is: `signoff run` on the
-routed tile (run r18, recorded in `runs/signoff.csv`) ends in SIGNOFF PASS
+routed tile (run r18, tile files of commit 03b9ef6, sign-off configuration of 9e2bfc4, recorded in `runs/signoff.csv`) ends in SIGNOFF PASS
 with 26 checks passed. The top, rebuilt from synthesis on r18's views (run
 r19, commit 87cd15e with the ECO default of 6d3212b), ends in SIGNOFF FAIL
 with 28 checks passed: `clocks` fails by 0.5 ps on the clk port registers'
