@@ -25,8 +25,8 @@ SRAM clock pins, the tile's utilization, the SLVT share, the four-state reset
 simulation and the scan flush of both final netlists pass on r18 and r19; the channel rule
 fails on 6 of 2,736 tile-to-tile nets, which bend by 0.096 um. Both misses
 are open in `signoff/pending` with their causes. The RTL is frozen
-(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 87cd15e (22 min
-13 s).
+(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 9c4aca6 (21 min
+8 s); the commits after it change documents and records only.
 
 ## Targets and measured results
 
