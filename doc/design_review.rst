@@ -98,7 +98,8 @@ current status is recorded in runs/.
        would show only after hardening.
      - serious
      - Tile clock pins within 15 ps of each other at every corner, and the
-       tile's constraints take neighbours 60 ps early and late.
+       tile's constraints take neighbours 60 ps early and late (replaced
+       under R17 by a window counted once per path).
      - flat timing over all 16 tiles and the tile clock-pin arrival
        measurement, both after routing (not yet run)
    * - R10
