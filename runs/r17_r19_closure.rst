@@ -265,3 +265,14 @@ where they sit was not measured. The channel check's six bends lie on two pin
 names in three tiles each; their cause was not read from the routed segments.
 The tile's own records are above; r18's views were written one corner a
 session from its final database.
+
+Release mode on the closure builds
+----------------------------------
+
+``signoff run signoff/qrd_tile.toml --release -j 3`` on r18's build (not a
+clean checkout; the release run of ``make signoff`` on one has not been
+made), 52 min beside the top's::
+
+    PASS  record  17 of 17 items passed (the figures against runs/signoff.csv)
+    SIGNOFF PASS qrd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
+                 levels, goals, faults
