@@ -276,3 +276,14 @@ made), 52 min beside the top's::
     PASS  record  17 of 17 items passed (the figures against runs/signoff.csv)
     SIGNOFF PASS qrd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt,
                  levels, goals, faults
+
+``signoff run signoff/qrd_top.toml --release -j 6`` on r19's build, 97 min
+beside the tile's::
+
+    FAIL  clocks  port_skew/func/FF/clk: 0.05136 ns (at most 0.050863), the pending row's item
+    PASS  record  17 of 17 items passed; drc, mutants and the 26 other checks pass
+    SIGNOFF FAIL qrd_top (not signed off): 29 passed; failed: clocks; not applicable: frozen,
+                 antenna, rebuilt, faults
+
+In release mode the pending row does not make the item open, so the top
+fails until the port window is fixed.
