@@ -39,6 +39,7 @@ estimate_parasitics -placement
 # at TT on run r10 (60 ps at most), so the trims are BUFx6f.
 clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -placement
 clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
+clock_rehang_leaves clk 40.0 10.0
 clock_balance -placement
 set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]

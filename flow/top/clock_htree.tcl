@@ -367,6 +367,221 @@ proc clock_dummy_load {inst} {
   return 1
 }
 
+# Tree points for the copies of a split leaf
+# On run r19 a copy hung on its buffer's input net 104 um from that net's driver, which the
+# tree builder had already spread over 140 um, and three of its input writer's registers
+# were clocked 51.4 ps after the registers' mean at FF (50.9 ps allowed). A copy, and the
+# moved buffer itself, now hang on the input pin of the tree buffer that minimizes
+# |arrival - the buffer's own input arrival| + 0.5 ps per um from the group's centre, at SS
+# on the current parasitics. Only buffers of the same source and polarity count (the same
+# clock gate or port, through buffers and inverters), never one below the split buffer.
+
+# The driver of a net, or "" for a port or an undriven net
+proc clock_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# The tree's source net (a port's, or a clock gate's output) and the number of inversions
+# from it, traced up through buffers and inverters
+proc clock_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+      return [list [$net getName] $inversions]
+    }
+    if {[regexp {^(INV|CKINV)} [[$driver getMaster] getName]]} {
+      incr inversions
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return [list "" $inversions]
+    }
+    set net $input
+  }
+  return [list "" $inversions]
+}
+
+proc clock_pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    error "clock: no timing pin $name"
+  }
+  return [get_property $pin arrival_max_rise]
+}
+
+# Input pins of the clock buffers that drive a clock net: {iterm x y arrival source}
+proc clock_parent_candidates {} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^BUF} [[$inst getMaster] getName]] || [string match clk_htree* [$inst getName]]} {
+      continue
+    }
+    set output [clock_output_net $inst]
+    set input [[$inst findITerm A] getNet]
+    if {$output eq "NULL" || $input eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set iterm [$inst findITerm A]
+    set box [$iterm getBBox]
+    lappend candidates [list $iterm [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+      [clock_pin_arrival $iterm] [clock_source $input]]
+  }
+  return $candidates
+}
+
+# Nets at and below a buffer's output, through buffers and inverters
+proc clock_downstream_nets {inst} {
+  set found {}
+  set queue [list [clock_output_net $inst]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach iterm [clock_loads $net] {
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$load getMaster] getName]]} {
+        foreach other [$load getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend queue [$other getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The net that a copy of DRIVER centred at (x, y) hangs on
+proc clock_parent {candidates driver below target x y input} {
+  set source [clock_source $input]
+  set own [$driver findITerm A]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate iterm px py arrival from
+    set net [$iterm getNet]
+    if {$net eq "NULL" || $from ne $source || [dict exists $below [$net getName]]} {
+      continue
+    }
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    set cost [expr {abs($arrival - $target) + 0.5 * $distance}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $net $distance [expr {$arrival - $target}] [[$iterm getInst] getName]]
+    }
+  }
+  if {$best eq ""} {
+    return $input
+  }
+  lassign $best cost net distance offset name
+  if {$net ne $input} {
+    utl::info FLW 947 [format "%s copy at (%.1f, %.1f): on %s, at %s's input %.1f um away, %+.1f ps from its own input." \
+      [$driver getName] $x $y [$net getName] $name $distance $offset]
+  }
+  return $net
+}
+
+# Far leaves hung on a nearer net of their level
+# The tree builder's own clusters can be wide: on run r21's first tree, clkbuf_4_4__f_clk_regs
+# at x = 70 um drove four leaves at x = 153 to 160 um, whose output port registers were
+# clocked 48 ps after the clk registers' mean at SS (50.9 ps allowed), while
+# clkbuf_4_7__f_clk_regs, a driver of the same level, sat 20 um away. A leaf buffer of
+# the clock's register nets that lies more than BOUND um from the driver of its input net
+# moves to the nearest other net that drives leaves of the same source and polarity, when
+# that net's driver lies within BOUND um of the leaf and its output arrives within
+# WINDOW ps of the old driver's at SS. The farthest leaves choose first, and a driver
+# takes at most four leaves so moved. A
+# first version that chose any tree point by arrival and 0.3 ps per um moved 51 leaves,
+# some onto upper levels far away, and put port registers 73 ps after the mean.
+proc clock_rehang_leaves {clock bound window} {
+  clock_refresh -placement
+  set leaves {}
+  foreach pin [clock_register_pins $clock] {
+    set driver [clock_net_driver [[sta::sta_to_db_pin $pin] getNet]]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+        [string match clk_htree* [$driver getName]] || [$driver getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    dict set leaves [$driver getName] $driver
+  }
+  # Nets that drive leaves: {name {net driver x y arrival source}}
+  set parents {}
+  dict for {name leaf} $leaves {
+    set net [[$leaf findITerm A] getNet]
+    if {[dict exists $parents [$net getName]]} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    dict set parents [$net getName] [list $net $driver [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+      [clock_pin_arrival [$driver findITerm Y]] [clock_source $net]]
+  }
+  # The farthest leaves choose first.
+  set far {}
+  dict for {name leaf} $leaves {
+    set input [[$leaf findITerm A] getNet]
+    if {![dict exists $parents [$input getName]]} {
+      continue
+    }
+    lassign [dict get $parents [$input getName]] - driver dx dy
+    lassign [$leaf getLocation] lx ly
+    set lx [ord::dbu_to_microns $lx]
+    set ly [ord::dbu_to_microns $ly]
+    set distance [expr {abs($dx - $lx) + abs($dy - $ly)}]
+    if {$distance > $bound} {
+      lappend far [list $distance $name $lx $ly]
+    }
+  }
+  set moved 0
+  set taken {}
+  foreach item [lsort -real -decreasing -index 0 $far] {
+    lassign $item distance name lx ly
+    set leaf [dict get $leaves $name]
+    set own [$leaf findITerm A]
+    set input [$own getNet]
+    lassign [dict get $parents [$input getName]] - driver dx dy arrival source
+    set below [clock_downstream_nets $leaf]
+    set best ""
+    dict for {pname parent} $parents {
+      lassign $parent net pdriver px py parrival psource
+      if {$pname eq [$input getName] || $psource ne $source || [dict exists $below $pname]
+          || abs($parrival - $arrival) > $window
+          || ([dict exists $taken $pname] && [dict get $taken $pname] >= 4)} {
+        continue
+      }
+      set near [expr {abs($px - $lx) + abs($py - $ly)}]
+      if {$near <= $bound && ($best eq "" || $near < [lindex $best 0])} {
+        set best [list $near $pname $net $parrival $pdriver]
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 944 [format "%s: %.1f um from %s, no other driver of its level within %.0f um." \
+        $name $distance [$driver getName] $bound]
+      continue
+    }
+    lassign $best near pname net parrival pdriver
+    $own disconnect
+    $own connect $net
+    dict incr taken $pname
+    incr moved
+    utl::info FLW 946 [format "%s: %.1f um from %s, now on %s, %.1f um away (%+.1f ps at SS)." \
+      $name $distance [$driver getName] [$pdriver getName] $near [expr {$parrival - $arrival}]]
+  }
+  utl::info FLW 945 "$clock: $moved far leaves hung on a nearer driver of their level."
+  return $moved
+}
+
 # Clock nets whose register loads spread too far for one buffer
 # The tree builder's leaves on the output port's gated clock took loads along up to 130 um of
 # the north edge, where the port's registers sit by their pins, and a trim of such a leaf
@@ -391,6 +606,7 @@ proc clock_split_leaves {clock limit span count master_name} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict set nets [$net getName] $net
   }
+  set candidates [clock_parent_candidates]
   set split 0
   dict for {name net} $nets {
     set loads {}
@@ -435,8 +651,10 @@ proc clock_split_leaves {clock limit span count master_name} {
     }
     if {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] &&
         [[$driver findITerm A] getNet] ne "NULL"} {
-      # Cloned: the group nearest the buffer stays on it, and each other group gets a copy
-      # of the buffer at its centre, on the buffer's input net
+      # Cloned: the group nearest the buffer stays on it and the buffer moves to that
+      # group's centre; each other group gets a copy of the buffer at its centre. Each
+      # group, the buffer's own among them, hangs on the tree point that suits it best
+      # (clock_parent), which is the buffer's own input net only when that is near.
       lassign [$driver getLocation] dx dy
       set dx [ord::dbu_to_microns $dx]
       set dy [ord::dbu_to_microns $dy]
@@ -453,6 +671,8 @@ proc clock_split_leaves {clock limit span count master_name} {
         }
       }
       set input [[$driver findITerm A] getNet]
+      set target [clock_pin_arrival [$driver findITerm A]]
+      set below [clock_downstream_nets $driver]
       for {set g 0} {$g < [llength $groups]} {incr g} {
         set group [lindex $groups $g]
         set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 0}]] / [llength $group]}]
@@ -460,6 +680,7 @@ proc clock_split_leaves {clock limit span count master_name} {
         if {$g == $nearest && [$driver getPlacementStatus] ne "PLACED"} {
           continue
         }
+        set parent [clock_parent $candidates $driver $below $target $x $y $input]
         if {$g == $nearest} {
           # The buffer itself moves to its group's centre: a trim sits where it was
           # inserted, by its driver, and on r15's global routes a trim left 55 um from
@@ -468,9 +689,13 @@ proc clock_split_leaves {clock limit span count master_name} {
           $driver setLocation [ord::microns_to_dbu [expr {0.054 * round(($x - $width / 2) / 0.054)}]] \
             [ord::microns_to_dbu [expr {0.27 * round($y / 0.27)}]]
           $driver setPlacementStatus PLACED
+          if {$parent ne $input} {
+            [$driver findITerm A] disconnect
+            [$driver findITerm A] connect $parent
+          }
           continue
         }
-        set clone [clock_buffer [clock_tap_name clk_clone] [[$driver getMaster] getName] $x $y $input]
+        set clone [clock_buffer [clock_tap_name clk_clone] [[$driver getMaster] getName] $x $y $parent]
         foreach item $group {
           set iterm [lindex $item 2]
           $iterm disconnect

@@ -136,34 +136,50 @@ proc eco_destroy_wire {net} {
 
 # Detailed route of the opened nets
 # On a routed database the router can stop with DRT-1231 at a pin that has no access
-# point, on a net that the ECO did not touch. The named nets lose their wires and the
+# point, on a net that the ECO did not touch (r19: the scan-enable pin of a flop beside
+# the new cells, 35 minutes in). The text that detailed_route returns to Tcl holds only
+# the message's code, so the router's log lines are captured as they are written
+# (utl::teeStringBegin), each pin named in a DRT-1231 line loses its net's wires, and the
 # route runs again.
+proc eco_access_pins {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {DRT-1231\]\s+Pin\s+(\S+)\s+does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 proc eco_detailed_route {block} {
   set arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
   if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
     lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {log_cmd detailed_route {*}$arguments} message]} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
     if {![string match *DRT-1231* $message]} {
       error $message
     }
+    set pins [eco_access_pins $text]
     set opened 0
-    foreach word [split [string map {( " " ) " " , " " "'" " "} $message]] {
-      set word [string trimright $word .]
-      if {[string first / $word] < 0} {
+    foreach pin $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        utl::warn FLW 958 "DRT-1231 names $pin, which is no connected pin of the block."
         continue
       }
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        eco_destroy_wire [$iterm getNet]
-        incr opened
-      }
+      eco_destroy_wire [$iterm getNet]
+      utl::info FLW 959 "DRT-1231 at $pin: the wires of [[$iterm getNet] getName] are removed."
+      incr opened
     }
     if {$opened == 0} {
-      error "No pin read from the router's message: $message"
+      error "DRT-1231 without a pin of the block in the router's lines ([llength $pins] named)"
     }
     utl::warn FLW 950 "Detailed route attempt $attempt stopped with DRT-1231; $opened nets opened, route again."
   }

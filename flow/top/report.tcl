@@ -58,3 +58,48 @@ if {[get_cells -quiet clk_port_buffer] ne ""} {
     }
   }
 }
+
+# Registers on port paths against the clk registers' mean, the window that sign-off holds
+# to 5% of the period (at its own corners, on extracted parasitics; this is the stage's
+# estimate). Port registers: clk registers at the end of a timed path from a non-clock
+# input or at the start of one to an output.
+if {[get_cells -quiet clk_port_buffer] ne ""} {
+  set clk_pins [clock_register_pins clk]
+  set port_insts {}
+  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+                   -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    # An output port as the end (a path through the strip) names no register.
+    if {![catch {[get_property $path endpoint] instance} inst]} {
+      dict set port_insts [get_full_name $inst] 1
+    }
+  }
+  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+                   -endpoint_path_count 64 -unique_paths_to_endpoint] {
+    if {![catch {[get_property $path startpoint] instance} inst]} {
+      dict set port_insts [get_full_name $inst] 1
+    }
+  }
+  set port_pins {}
+  foreach pin $clk_pins {
+    if {[dict exists $port_insts [get_full_name [$pin instance]]]} {
+      lappend port_pins $pin
+    }
+  }
+  set window [expr {0.05 * [get_property [get_clocks clk] period]}]
+  foreach side {max min} corner {SS FF} {
+    set mean [clock_mean $clk_pins $side]
+    set offsets [lmap pin $port_pins {expr {[get_property $pin arrival_${side}_rise] - $mean}}]
+    if {![llength $offsets]} {
+      error "qrd report: no port registers found"
+    }
+    set late [lindex [lsort -real $offsets] end]
+    set worst ""
+    foreach pin $port_pins offset $offsets {
+      if {$offset == $late} {
+        set worst [get_full_name $pin]
+      }
+    }
+    puts [format "qrd report: clock %s port registers %d, %+.1f to %+.1f ps from the clk registers' mean (window %.1f), latest %s" \
+      $corner [llength $port_pins] [tcl::mathfunc::min {*}$offsets] $late $window $worst]
+  }
+}
