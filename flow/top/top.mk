@@ -73,7 +73,8 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
   $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk
-TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl $(TOP_FLOW_DIR)/top.mk
+TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl \
+  $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_TILE_VIEWS)/qrd_tile.gds $(TOP_FLOW_DIR)/report.tcl
 
 define top_stamp
@@ -128,7 +129,8 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
 
 # Timing ECO on the routed database, with extracted parasitics. It writes 5_4_eco.odb,
-# which the final stage reads as 5_route.odb.
+# which the final stage reads as 5_route.odb. straighten.tcl then draws any tile-to-tile
+# crossing that the router took off its pins' track as one straight segment.
 # TOP_ECO_REPAIR = 0 extracts, reports and swaps threshold flavors only (see eco.tcl). It is
 # the default again: on run r19 the repair's incremental route (32 hold buffers, 64 nets
 # opened) converged to 4 violations after 35 minutes and then stopped with DRT-1231 at a
@@ -137,6 +139,7 @@ TOP_ECO_REPAIR ?= 0
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco TOP_ECO_REPAIR=$(TOP_ECO_REPAIR)
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/straighten.tcl RUN_LOG_NAME_STEM=5_4_straighten
 	cp $(TOP_RESULTS)/5_4_eco.odb $@
 	$(TOP_ORFS) do-5_route.sdc
 
