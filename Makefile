@@ -40,7 +40,7 @@ signoff-top: top-final
 
 signoff-checks:
 	status=0; \
-	for check in check-flat-timing check-clock-tree check-channels check-vt-top check-tile-final; do \
+	for check in check-flat-timing check-clock-tree check-channels check-vt-top check-tile-final verify-scan-top verify-fourstate; do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; \
 	done; \
 	exit $$status

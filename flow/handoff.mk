@@ -56,8 +56,48 @@ file rename -force $$folder/.qrd_top_$$corner.lib.part $$folder/qrd_top_$$corner
 
 if {$$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $$folder/.qrd_top.lef.part
+  # The bloated shapes end at the last occupied track, which left a 0.397 um
+  # strip along the east edge of the r19 top open on every layer. The slot
+  # takes the core's routing nowhere, so the whole outline is obstructed on
+  # M1 to M9 as well.
+  set handle [open $$folder/.qrd_top.lef.part]
+  set text [read $$handle]
+  close $$handle
+  if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $$text -> width height] ||
+      ![regexp -indices {\n\s*OBS\s*\n} $$text where]} {
+    error "qrd_top.lef: no SIZE or OBS to extend"
+  }
+  set rectangles ""
+  foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+    append rectangles "    LAYER $$layer ;\n      RECT 0 0 $$width $$height ;\n"
+  }
+  set end [lindex $$where 1]
+  set text "[string range $$text 0 $$end]$$rectangles[string range $$text [expr {$$end + 1}] end]"
+  set handle [open $$folder/.qrd_top.lef.part w]
+  puts -nonewline $$handle $$text
+  close $$handle
   file rename -force $$folder/.qrd_top.lef.part $$folder/qrd_top.lef
 }
+endef
+
+# Each mode's constraints as read on the final layout, with the reference pins
+# that sign-off's sdc.tcl chooses written out, so that the core's timing can
+# read them without the sign-off command's files. One session a level and mode.
+define HANDOFF_SDC
+foreach file $$::env(HANDOFF_LIBS) {
+  read_liberty $$file
+}
+read_db $$::env(HANDOFF_ODB)
+if {![read_spef $$::env(HANDOFF_SPEF)]} {
+  error "cannot read $$::env(HANDOFF_SPEF)"
+}
+set ::clock_tree_built 1
+foreach file $$::env(HANDOFF_SDC_FILES) {
+  read_sdc $$file
+}
+set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $$::env(HANDOFF_SDC_OUT).part
+file rename -force $$::env(HANDOFF_SDC_OUT).part $$::env(HANDOFF_SDC_OUT)
 endef
 
 .PHONY: handoff handoff-folders handoff-views handoff-insertion handoff-manifest
@@ -82,7 +122,14 @@ handoff-folders:
 # The top must have been built on the very tile views that are handed off.
 # The kit has one set of extraction rules, so each level's final extraction
 # serves every corner.
+# Each mode's constraint files, in the order that sign-off reads them
+HANDOFF_SDC_tile_func = constraints/qrd_tile.sdc
+HANDOFF_SDC_tile_shift = constraints/qrd_tile.sdc constraints/qrd_tile_scan.sdc
+HANDOFF_SDC_top_func = constraints/qrd_top.sdc
+HANDOFF_SDC_top_shift = constraints/qrd_top_scan.sdc
+
 handoff-views: export HANDOFF_TOP_VIEW_TCL := $(HANDOFF_TOP_VIEW)
+handoff-views: export HANDOFF_SDC_TCL := $(HANDOFF_SDC)
 handoff-views: handoff-folders
 	for view in qrd_tile.lef qrd_tile_slow.lib qrd_tile_fast.lib qrd_tile.gds; do \
 	  cmp -s $(HANDOFF_TILE_VIEWS)/$$view $(HANDOFF_TOP_TILE_VIEWS)/$$view || \
@@ -109,6 +156,15 @@ handoff-views: handoff-folders
 	    { echo "handoff: the top's $(corner) view failed, see $(HANDOFF_WORK)/top_view_$(corner).log"; exit 1; }; \
 	  [ -s $(HANDOFF)/qrd_top/qrd_top_$(corner).lib ] || { echo "handoff: no qrd_top_$(corner).lib"; exit 1; };)
 	[ -s $(HANDOFF)/qrd_top/qrd_top.lef ] || { echo "handoff: no qrd_top.lef"; exit 1; }
+	printf '%s\n' "$$HANDOFF_SDC_TCL" > $(HANDOFF_WORK)/sdc.tcl
+	$(foreach level,tile top,$(foreach mode,func shift, \
+	  HANDOFF_LIBS="$(call handoff_cell_libs,SS) $(if $(filter top,$(level)),$(HANDOFF_SRAM_LIBS) $(HANDOFF)/qrd_tile/qrd_tile_slow.lib)" \
+	  HANDOFF_ODB=$(if $(filter top,$(level)),$(HANDOFF_WORK)/qrd_top.odb,$(HANDOFF_TILE_RESULTS)/6_final.odb) \
+	  HANDOFF_SPEF=$(HANDOFF)/qrd_$(level)/qrd_$(level)_slow.spef \
+	  HANDOFF_SDC_FILES="$(HANDOFF_SDC_$(level)_$(mode))" \
+	  HANDOFF_SDC_OUT=$(HANDOFF)/qrd_$(level)/qrd_$(level)_$(mode)_written.sdc \
+	    $(HANDOFF_OPENROAD) $(HANDOFF_WORK)/sdc.tcl > $(HANDOFF_WORK)/sdc_$(level)_$(mode).log 2>&1 || \
+	    { echo "handoff: the $(level)'s $(mode) SDC failed, see $(HANDOFF_WORK)/sdc_$(level)_$(mode).log"; exit 1; };))
 	rm $(HANDOFF_WORK)/qrd_top.odb
 
 # Insertion delay over both levels, from the files handed off, one mode and
@@ -169,6 +225,7 @@ handoff-manifest:
 	  echo "qrd_tile/qrd_tile_CORNER.lib     timing model at slow, typ and fast"; \
 	  echo "qrd_tile/qrd_tile_CORNER.spef    parasitics at slow, typ and fast"; \
 	  echo "qrd_tile/qrd_tile.sdc            func; qrd_tile_scan.sdc is read after it for shift"; \
+	  echo "qrd_tile/qrd_tile_MODE_written.sdc  func and shift as read on the final layout (write_sdc)"; \
 	  echo "qrd_top/qrd_top.lef              abstract with pins and obstructions"; \
 	  echo "qrd_top/qrd_top.gds              layout with the 16 tiles and eight SRAMs; the kit has no SRAM"; \
 	  echo "                                 layout, so the two SRAM cells are empty"; \
@@ -176,12 +233,15 @@ handoff-manifest:
 	  echo "qrd_top/qrd_top_CORNER.lib       timing model at slow, typ and fast"; \
 	  echo "qrd_top/qrd_top_CORNER.spef      parasitics at slow, typ and fast"; \
 	  echo "qrd_top/qrd_top.sdc              func; qrd_top_scan.sdc is shift, complete in itself"; \
+	  echo "qrd_top/qrd_top_MODE_written.sdc func and shift as read on the final layout (write_sdc)"; \
 	  echo "insertion_delay.txt, .csv        clock insertion delay from each clock pin, both levels flat,"; \
 	  echo "                                 at each corner in func and shift"; \
 	  echo "work/                            scripts and logs of the sessions"; \
 	  echo; \
-	  echo "Every SDC sources /opt/signoff/sdc.tcl, which sets the port budgets from the mean clock"; \
-	  echo "arrival of the layout being timed."; \
+	  echo "Every project SDC sources /opt/signoff/sdc.tcl, which sets the port budgets from the mean"; \
+	  echo "clock arrival of the layout being timed. The *_written.sdc files hold the same constraints"; \
+	  echo "as read on the final layouts at SS, with those reference pins written out, and need no"; \
+	  echo "other file."; \
 	  echo; \
 	  echo "Estimates: both SRAMs have only a typical view (0.7 V, 25 C), which serves every corner"; \
 	  echo "with the SDC's 10% derate. These rest on it: qrd_top_slow.lib, qrd_top_typ.lib and"; \
