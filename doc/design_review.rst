@@ -100,8 +100,9 @@ current status is recorded in runs/.
      - Tile clock pins within 15 ps of each other at every corner, and the
        tile's constraints take neighbours 60 ps early and late (replaced
        under R17 by a window counted once per path).
-     - flat timing over all 16 tiles and the tile clock-pin arrival
-       measurement, both after routing (not yet run)
+     - flat timing over all 16 tiles (own check, PASS on run r19: hold
+       +5.4 ps at FF in both modes) and the tile clock-pin spread (7.5 ps
+       at FF on r19)
    * - R10
      - If the first synthesis came out above 26,000 cells at D = 8, D could
        be set below the diagonal loop's depth (seven or eight stages at this
@@ -184,15 +185,15 @@ the following cases held for it. The plan was corrected for every one.
        as if data changed 60 ps before its own, although each tile's own
        timing already sees where its port registers sit and the launching
        register's clock-to-output was not credited. The routed tile of run
-       r09 carried 4,255 hold buffers (1,787 on input paths, 180 on output
-       paths), and its utilization came out at 58.2%.
+       r09 carried 4,255 hold buffers, and its utilization came out at
+       58.2%.
      - serious
      - The window is counted once and covers only what lies outside both
        tiles, 15 ps of clock-pin mismatch and 15 ps of derate on the
        unshared top tree. Outputs hold until the mean edge plus the hold
        uncertainty, which the port register's clock-to-output gives, and
        inputs are taken to change 22 ps before the mean edge.
-     - the tile's hold-buffer count before and after (runs r09 and r17),
+     - the tile's hold-buffer count before and after (runs r09 and r18),
        and flat hold over all 16 tiles at SS and FF in both modes
 
 Review of the hold budget
@@ -233,9 +234,11 @@ became of them:
      - The other 47 came from the tile's routed-database ECO. The text
        gives 4,255.
    * - The plan's split of 280 ps of top tree and 260 ps of tile differs
-       from the measured 285 to 295 ps (derated) to the tile pins.
+       from the built tree.
      - minor
-     - The specification gives the measured figures beside the plan's.
+     - The specification's clock section gives the built figures beside
+       the plan's (tile pins 279.6 ps at SS on run r19, the tile's own tree
+       209.9 ps on average on run r18).
    * - At the limits the flat margin at SS is 0 ps, and hold is a target at
        SS too, not only at FF.
      - moderate

@@ -346,7 +346,7 @@ Power
 =====
 
 Sign-off gives the power on the sustained QR workload of the testbench (one
-matrix every 12 cycles) at the signed-off period.
+matrix every 12 cycles) at the 1.01725 ns period.
 The slot takes 460.1 mW (r19), and a tile's own sign-off run gives 24.3 mW
 (r18).
 The SRAMs' share comes from their typical view alone, so the slot's figure

@@ -271,7 +271,7 @@ writes.
      - ID
      - RO
      - 0x5152_D0xx
-     - [7:0] interleave depth D (0x08 at D = 8), [31:8] 0x5152D0
+     - [7:0] interleave depth D (0x06 in this build, at D = 6, so ID reads 0x5152_D006), [31:8] 0x5152D0
    * - 0x004
      - SIGMA
      - RW

@@ -13,9 +13,11 @@ edge holds the bus interfaces, the sequencer, the normalizer and eight SRAM
 banks.
 
 The design has two levels. The tile ``qrd_tile`` is hardened once and placed
-16 times, and the top ``qrd_top`` holds the strip and the array. We plan
-about 26,000 cells per tile and 14,000 of the top's own, about 430,000
-placed cells in all. The ports and registers are specified in *Scoria-QRD
+16 times, and the top ``qrd_top`` holds the strip and the array. The
+requirements estimated about 26,000 cells per tile and 14,000 of the top's
+own, about 430,000 placed cells in all. The first synthesis gave about
+40,000 and 24,000, and the routed design holds 43,376 cells per tile (run
+r18) and 31,762 of the top's own (run r19), about 726,000 in all. The ports and registers are specified in *Scoria-QRD
 interface*. The reference model implements the arithmetic below bit for bit,
 and its reciprocal square root table is authoritative.
 
@@ -672,7 +674,7 @@ more than anything else, but not the matrix rate. It is accepted from 6 to
 12 and planned at 8. It must not be below max(L_r, L_d). After the first
 synthesis we set D within that range to the value whose tile comes nearest
 26,000 cells. A context costs the tile only about 170 cells, and the tile
-synthesized to 40,493 cells at D = 6, so D = 6, the lowest value accepted,
+synthesized to 40,353 cells at D = 6 (sign-off's count, run r18), so D = 6, the lowest value accepted,
 comes nearest. The widths that follow from D are CTX_W = max(1, ceil(log2 D)) and
 floor(32 / D) output slots (5 at D = 6, 4 at 8, 3 at 10, 2 at 12). The ID
 register reports D.
@@ -693,8 +695,8 @@ of M1 to M3 divides it too. Rows, sites and tracks then repeat from one
 tile to the next. The core stands 1.08 um (four rows, 20 sites) in from each
 edge, which gives a tile of side T a core of side T - 2.16 um, and
 utilization is counted on the core. We take the step whose routed
-utilization comes nearest the 58% target. The routed tile of run r17 holds
-6,190.8 um2 of cells and taps, which gives:
+utilization comes nearest the 58% target. The routed tile of run r18 holds
+6,193.1 um2 of cells and taps, which gives:
 
 .. list-table::
    :header-rows: 1
@@ -707,19 +709,18 @@ utilization comes nearest the 58% target. The routed tile of run r17 holds
    * - 103.68 um
      - 101.52 um
      - 10,306.3 um2
-     - 60.07%
+     - 60.09%
    * - 105.84 um
      - 103.68 um
      - 10,749.5 um2
-     - 57.59%
+     - 57.61%
    * - 108.00 um
      - 105.84 um
      - 11,202.1 um2
-     - 55.26%
+     - 55.29%
 
-The tile is therefore 105.84 um (49 steps) with a 103.68 um core. Its
-routed database in run r18 holds 6,193.1 um2 of cells and taps, 57.61% of
-the core.
+The tile is therefore 105.84 um (49 steps) with a 103.68 um core (run r17,
+with 6,190.8 um2, gave the same choice).
 
 The top places the tiles on a pitch of T + 8 um rounded down to the 0.048 um
 track pitch, so that every tile pin lands on a top-level M4 or M5 track and
@@ -889,7 +890,10 @@ and one leaf buffer in the channel north of each tile drives the tile's
 ``clk`` pin at the middle of its north edge. At the slow corner the top tree
 may take 280 ps to a tile pin and the tile 260 ps to its flops. The 540 ps
 leaves 55 ps against the 595 ps insertion limit, which covers the 5% late
-derate on the whole path (27 ps). The strip's registers are balanced to the
+derate on the whole path (27 ps). As built, the tile clock pins average
+279.6 ps at SS on run r19, the tile's own tree takes 209.9 ps on average
+(193.3 to 231.9 ps, run r18), and the latest register of the clock is
+clocked at 562.6 ps (own clock-tree check, r19). The strip's registers are balanced to the
 tiles' mean latency, and ``axi_clk`` is balanced to ``clk`` where the two
 domains meet. Skew over every register of a clock, tiles included, stays
 within 100 ps, with each tile's port registers within 30 ps of the tile's

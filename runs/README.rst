@@ -247,4 +247,4 @@ The same simulations (12 runs, a probe on each survivor's signal) found no
 saturated ``s``, no Booth digit of 2 on ``c``, no left realignment of 0 or 16,
 and no context above 5, so the four survivors of the full draw stay
 unreachable on the current RTL.
-Coverage at 997dae1: PASS (90% of lines and branches at the top).
+Coverage at 997dae1: PASS (90% of lines and branches at the top); the sign-off runs of r18 and r19 and CI pass ``coverage`` at both levels too.

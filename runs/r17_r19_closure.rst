@@ -27,8 +27,8 @@ threads. Synthesis, floorplan and placement were identical to r09. The clock
 tree stage inserted 3,278 hold buffers (r09: 4,208), and the routed database
 held 6,190.8 um2 of cells and taps, 57.59% of the 103.68 um core (r09:
 6,260.4 um2, 58.24%). On the next smaller outline (103.68 um, core
-101.52 um) the same area would be 60.07%, so the outline stays; the
-specification's floorplan section gives the steps. Before the ECO, setup at
+101.52 um) the same area would be 60.07%, so the outline stays; *Scoria-QRD
+specification*, Floorplan, gives the steps. Before the ECO, setup at
 SS was +15.6 ps and hold at FF +4.96 ps. The session ended during the ECO's
 detailed route, and r18 repeats the run on 10 threads.
 

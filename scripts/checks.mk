@@ -114,9 +114,9 @@ checks-placed-views:
 
 # Self-test: each own check on inputs that must pass and on copies with a
 # planned fault that must fail
-# The good inputs are the placed databases: the final ones miss the tile's
-# utilization target and the channel rule (both open in signoff/pending), so
-# they cannot show that a check passes what meets its target.
+# The good inputs are the placed databases: when the checks were written the
+# final ones missed the tile's utilization target and the channel rule, so
+# they could not show that a check passes what meets its target.
 CHECKS_SELFTEST_TILE_ODB ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base/3_place.odb
 CHECKS_SELFTEST_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/3_place.odb
 checks-selftest:

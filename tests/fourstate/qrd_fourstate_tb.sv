@@ -3,7 +3,7 @@
 
 module qrd_fourstate_tb;
 
-  // Clocks and minimum reset lengths from the interface specification
+  // Clocks and minimum reset lengths from Scoria-QRD interface, Resets
   localparam realtime CLK_HALF = 0.508625;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES = 4;
