@@ -100,9 +100,9 @@ current status is recorded in runs/.
      - Tile clock pins within 15 ps of each other at every corner, and the
        tile's constraints take neighbours 60 ps early and late (replaced
        under R17 by a window counted once per path).
-     - flat timing over all 16 tiles (own check, PASS on run r19: hold
-       +5.4 ps at FF in both modes) and the tile clock-pin spread (7.5 ps
-       at FF on r19)
+     - flat timing over all 16 tiles (own check, PASS on runs r19 and
+       r23: hold +5.4 and +5.1 ps at FF in both modes) and the tile
+       clock-pin spread (8.4 ps at FF on r23)
    * - R10
      - If the first synthesis came out above 26,000 cells at D = 8, D could
        be set below the diagonal loop's depth (seven or eight stages at this
@@ -237,8 +237,8 @@ became of them:
        from the built tree.
      - minor
      - The specification's clock section gives the built figures beside
-       the plan's (tile pins 279.6 ps at SS on run r19, the tile's own tree
-       209.9 ps on average on run r18).
+       the plan's (tile pins 274.1 to 279.6 ps at SS on run r23, the tile's
+       own tree 209.9 ps on average on run r18).
    * - At the limits the flat margin at SS is 0 ps, and hold is a target at
        SS too, not only at FF.
      - moderate

@@ -17,7 +17,9 @@ The design has two levels. The tile ``qrd_tile`` is hardened once and placed
 requirements estimated about 26,000 cells per tile and 14,000 of the top's
 own, about 430,000 placed cells in all. The first synthesis gave about
 40,000 and 24,000, and the routed design holds 43,376 cells per tile (run
-r18) and 31,762 of the top's own (run r19), about 726,000 in all. The ports and registers are specified in *Scoria-QRD
+r18) and 31,355 of the top's own (run r23), about 725,000 in all.
+
+The ports and registers are specified in *Scoria-QRD
 interface*. The reference model implements the arithmetic below bit for bit,
 and its reciprocal square root table is authoritative.
 
@@ -890,10 +892,10 @@ and one leaf buffer in the channel north of each tile drives the tile's
 ``clk`` pin at the middle of its north edge. At the slow corner the top tree
 may take 280 ps to a tile pin and the tile 260 ps to its flops. The 540 ps
 leaves 55 ps against the 595 ps insertion limit, which covers the 5% late
-derate on the whole path (27 ps). As built, the tile clock pins average
-279.6 ps at SS on run r19, the tile's own tree takes 209.9 ps on average
-(193.3 to 231.9 ps, run r18), and the latest register of the clock is
-clocked at 562.6 ps (own clock-tree check, r19). The strip's registers are balanced to the
+derate on the whole path (27 ps). As built, the tile clock pins get the
+edge at 274.1 to 279.6 ps at SS (own clock-tree check, run r23), the tile's
+own tree takes 209.9 ps on average (193.3 to 231.9 ps, run r18), and the
+latest register of the clock is clocked at 566.6 ps (r23). The strip's registers are balanced to the
 tiles' mean latency, and ``axi_clk`` is balanced to ``clk`` where the two
 domains meet. Skew over every register of a clock, tiles included, stays
 within 100 ps, with each tile's port registers within 30 ps of the tile's
