@@ -11,10 +11,9 @@ What is seen at the ports is specified in *Scoria-QRD interface*, and these
 notes give what the core's integrator needs beyond it.
 
 Each measured figure names the run that gave it. The hand-off comes from
-the final runs, r18 of the tile ``qrd_tile`` and r19 of the top, and every
-figure below is measured on their final results. The tile is signed off at
-r18. The top is not signed off: its sign-off run of r19 fails one item (see
-`Open items`_).
+the final runs, r18 of the tile ``qrd_tile`` and r23 of the top, and every
+figure below is measured on their final results. Both levels are signed off: the tile at r18 (26 checks) and the top at
+r23 (29 checks), with no open item in ``signoff/pending``.
 
 The tile's hold budget between tiles is given under `Tile views`_.
 
@@ -33,8 +32,10 @@ y = 461.328 um. *Scoria-QRD specification*, Floorplan, derives these sizes
 from the tile.
 
 The top routes signals on M2 to M7, its clock tree from M4 up, and its supply
-on M8 and M9. The LEF obstructs M1 to M9 from x = 0 to 457.091 um over the
-full height (r19), so the core routes nothing across the slot.
+on M8 and M9. The LEF obstructs M1 to M9 over the whole outline (the
+hand-off adds the outline to the abstract's own obstructions, which on r19
+left a 0.397 um strip along the east edge open), so the core routes nothing
+across the slot.
 
 
 Pins
@@ -169,8 +170,8 @@ the ``clk`` pin, an ``mvi_data`` bit must be stable at its pin by
 450 + 407 = 857 ps after the edge at the pin, and may change again from
 450 ps on. The reference register's arrival lies close to the mean of the
 ``reference`` rows of the insertion-delay table (below). For tile r18 and
-top r19 that mean is 472.5 ps at SS, 369.1 ps at TT and 316.3 ps at FF for
-``clk``, and 494.9, 382.9 and 323.9 ps for ``axi_clk``.
+top r23 that mean is 491.1 ps at SS, 383.4 ps at TT and 328.3 ps at FF for
+``clk``, and 514.2, 397.8 and 336.5 ps for ``axi_clk``.
 
 In ``func`` the reset inputs have no budget. Each reaches only the first
 stage of its synchronizer, its path from the pin is held within one ``clk``
@@ -178,11 +179,12 @@ period (1,017.25 ps) with clock latency ignored, and it has no hold check.
 ``scan_en`` and ``scan_mode`` are held constant in each mode and are not
 timed.
 
-Sign-off of r19 meets these budgets. Its worst setup slack is +27.2 ps at
+Sign-off of r23 meets these budgets. Its worst setup slack is +66.5 ps at
 SS, from ``mvo_ready`` to the output port's clock gate, and its worst output
-hold slack is +33.9 ps at FF, at ``mvo_data[117]``. Flat timing over the 16
+hold slack is +28.1 ps at FF, at ``mvo_data[104]``. Flat timing over the 16
 tiles, which counts the budgets from the mean of every ``clk`` register, the
-tiles' flops included, passes them too (r19).
+tiles' flops included, passes them too (r23: hold +5.1 ps at FF and setup
++18.0 ps at SS, in both modes).
 
 
 Clocks and insertion delay
@@ -238,10 +240,10 @@ SS, TT and FF in both modes and writes ``insertion_delay.txt`` and
      - the AXI4-Lite registers
 
 The figures below are those of the hand-off built from the final results of
-tile r18 and top r19, before either level's sign-off run. ``shift`` gives
-the same figures as ``func``.
+tile r18 and top r23 (``make handoff HANDOFF_RUN='tile r18, top r23'``, 51
+min). ``shift`` gives the same figures as ``func``.
 
-.. list-table:: Insertion delay, tile r18 and top r19: min / mean / max (ps)
+.. list-table:: Insertion delay, tile r18 and top r23: min / mean / max (ps)
    :header-rows: 1
    :widths: 14 14 12 20 20 20
 
@@ -254,54 +256,55 @@ the same figures as ``func``.
    * - ``clk``
      - registers
      - 77,843
-     - 470.6 / 494.7 / 562.6
-     - 369.2 / 401.9 / 452.9
-     - 314.6 / 352.8 / 397.9
+     - 473.5 / 498.3 / 566.6
+     - 382.4 / 404.7 / 451.2
+     - 324.9 / 355.1 / 393.6
    * - ``clk``
      - tiles
      - 72,224
-     - 470.6 / 493.8 / 524.5
-     - 384.6 / 402.5 / 428.9
-     - 338.0 / 353.9 / 378.2
+     - 473.5 / 496.1 / 527.0
+     - 386.5 / 404.3 / 431.1
+     - 339.3 / 355.4 / 380.4
    * - ``clk``
      - strip
      - 5,619
-     - 474.3 / 506.2 / 562.6
-     - 369.2 / 394.9 / 452.9
-     - 314.6 / 338.1 / 397.9
+     - 492.9 / 525.9 / 566.6
+     - 382.4 / 410.0 / 451.2
+     - 324.9 / 350.7 / 393.6
    * - ``clk``
      - srams
      - 8
-     - 411.6 / 433.8 / 456.1
-     - 319.7 / 340.4 / 358.8
-     - 272.4 / 292.5 / 309.5
+     - 435.0 / 455.4 / 477.5
+     - 338.5 / 357.4 / 375.5
+     - 288.7 / 307.0 / 323.7
    * - ``clk``
      - reference
      - 5,619
-     - 442.3 / 472.5 / 525.4
-     - 344.8 / 369.1 / 423.0
-     - 294.2 / 316.3 / 371.7
+     - 459.1 / 491.1 / 528.4
+     - 356.9 / 383.4 / 420.8
+     - 304.0 / 328.3 / 367.2
    * - ``axi_clk``
      - registers
      - 114
-     - 520.9 / 525.1 / 534.1
-     - 403.0 / 405.8 / 408.9
-     - 340.9 / 343.0 / 345.2
+     - 541.3 / 545.4 / 554.2
+     - 418.8 / 421.5 / 424.4
+     - 354.1 / 356.2 / 358.4
    * - ``axi_clk``
      - reference
      - 114
-     - 491.3 / 494.9 / 502.2
-     - 380.5 / 382.9 / 385.2
-     - 322.1 / 323.9 / 325.9
+     - 510.7 / 514.2 / 521.3
+     - 395.4 / 397.8 / 399.9
+     - 334.7 / 336.5 / 338.5
 
-At SS the latest register is 32.4 ps inside the 595 ps limit, and the skew of
-``clk`` over its 77,843 registers is 92.0 ps (83.7 ps at TT and 83.3 ps at
-FF) against 100 ps. The skew of ``axi_clk`` is 13.3 ps at SS. The SRAMs'
-clock pins get the edge 60.9 ps ahead of the registers' mean at SS. These
-SRAM rows rest on the SRAMs' typical view, so they are estimates.
+At SS the latest register is 28.4 ps inside the 595 ps limit, and the skew of
+``clk`` over its 77,843 registers is 93.0 ps (68.8 ps at TT and 68.7 ps at
+FF) against 100 ps. The skew of ``axi_clk`` is 13.0 ps at SS. The SRAMs'
+clock pins get the edge 42.9 ps ahead of the registers' mean at SS. These
+SRAM rows rest on the SRAMs' typical view, so they are estimates. The
+project's own clock-tree check reads the same figures (r23).
 
-The tiles' ``clk`` pins lie within 6.1 ps of each other at SS and 7.5 ps
-at FF, against the plan's 15 ps (r19).
+The tiles' ``clk`` pins lie within 5.5 ps of each other at SS, 6.8 ps at TT
+and 8.4 ps at FF, against the plan's 15 ps (r23).
 Inside the tile, from an ideal clock pin, the tree takes 193.3 to 231.9 ps
 at SS (mean 209.9 ps), 152.5 to 181.5 ps at TT and 129.5 to 153.8 ps at FF,
 as the sessions that wrote r18's views measured it.
@@ -333,7 +336,7 @@ up to them is outside the slot's 3%.
    * - Top
      - 2.0%
      - 1.84% on ``VDD``, 1.92% on ``VSS``
-     - r19
+     - r23
    * - Tile
      - 1.0%
      - 0.40%
@@ -347,7 +350,7 @@ Power
 
 Sign-off gives the power on the sustained QR workload of the testbench (one
 matrix every 12 cycles) at the 1.01725 ns period.
-The slot takes 460.1 mW (r19), and a tile's own sign-off run gives 24.3 mW
+The slot takes 459.8 mW (r23), and a tile's own sign-off run gives 24.3 mW
 (r18).
 The SRAMs' share comes from their typical view alone, so the slot's figure
 is an estimate.
@@ -417,21 +420,21 @@ Their ends are all on the north edge (see `Pins`_).
        east
 
 The slot has 77,957 flops, 4,514 in each tile and 5,733 in the strip (tile
-r18, top r19), and the stitching puts every one on a chain. Each tile has
+r18, top r23), and the stitching puts every one on a chain. Each tile has
 four chains of 1,128 or 1,129 flops, and the loop of chain 2j + x takes the
 south and the north chain x of every tile in column j, 2,257 flops a tile.
 The strip's 5,619 ``clk`` flops are cut into three chains of 1,873. The
 longest chain therefore takes 9,028 shifts, 45.1 us at 200 MHz.
 
 The scan flush of the final netlists passes on the tile's four chains (r18)
-and on all 12 chains of the top (r19). Sign-off's ``shift`` mode has +18.8 ps
-of hold at SS (r19).
+and on all 12 chains of the top (r23). Sign-off's ``shift`` mode has +24.7 ps
+of hold at SS (r23).
 
 
 Hand-off views
 ==============
 
-``make handoff HANDOFF_RUN='tile r18, top r19'`` builds both levels if
+``make handoff HANDOFF_RUN='tile r18, top r23'`` builds both levels if
 needed and collects their views in ``build/handoff``. Its ``MANIFEST``
 names the runs and the commit, lists every file with its checksum, and says
 which views rest on the SRAMs' typical view. Nothing of it is committed.
@@ -446,10 +449,13 @@ which views rest on the SRAMs' typical view. Nothing of it is committed.
      - GDS with the 16 tiles and the eight SRAMs (the kit has no layout of
        the SRAMs, so their cells are empty), netlist with the tiles and SRAMs
        as cells, LEF, Liberty at slow, typ and fast, SPEF at each corner, SDC
-       of ``func`` (``qrd_top.sdc``) and ``shift`` (``qrd_top_scan.sdc``)
+       of ``func`` (``qrd_top.sdc``) and ``shift`` (``qrd_top_scan.sdc``),
+       and both modes as read on the final layout
+       (``qrd_top_func_written.sdc``, ``qrd_top_shift_written.sdc``)
    * - ``qrd_tile``
      - LEF with pins and obstructions, GDS, netlist, SPEF at each corner,
-       Liberty at slow, typ and fast, SDC of ``func`` and ``shift``
+       Liberty at slow, typ and fast, SDC of ``func`` and ``shift``, and
+       both modes as read on the final layout (``*_written.sdc``)
    * - Both
      - the insertion-delay table (text and CSV), and the sessions' logs in
        ``work/``
@@ -462,9 +468,11 @@ fast view takes the slow delays and hides hold misses at the top. The views
 are written from the ``func`` constraints without driving cells, so no arc
 counts the core's clock buffer. The top's Liberty times the tiles through
 their own views and leaves out the paths inside them, so flat timing over
-the 16 tiles stays the check of the slot as a whole. Every SDC sources the
-sign-off command's ``sdc.tcl``, which sets the port budgets from the mean
-clock arrival of the layout that it times.
+the 16 tiles stays the check of the slot as a whole. Every project SDC
+sources the sign-off command's ``sdc.tcl``, which sets the port budgets from
+the mean clock arrival of the layout that it times; the ``*_written.sdc``
+files hold the same constraints as read on the final layouts at SS, with the
+reference registers written out, and need no other file.
 
 
 Tile views
@@ -503,12 +511,9 @@ derate. These figures rest on it and are estimates:
 Open items
 ==========
 
-* The top is not signed off. On r19 the sign-off check ``clocks`` fails by
-  0.5 ps at FF: three input-writer port registers are 51.36 ps after the clk
-  port registers' mean, against 50.86 ps. They hang on one clock net that
-  the tree builder stretched over 104 um. SS (48.7 ps) and TT (49.9 ps) pass.
-* Six of the 2,736 tile-to-tile nets bend by 0.096 um on their crossing
-  (r19), so the channel rule is not met on those six.
-* The top's ECO stage swaps threshold flavors only. Its repair with an
-  incremental route stopped on r19 with DRT-1231 at a pin of a net that it
-  had not opened.
+* No sign-off item is open. The release run of ``make signoff`` on a clean
+  checkout has not been made yet.
+* The top's ECO stage swaps threshold flavors by default. Its repair with an
+  incremental route now opens the net of a pin that the router reports
+  without access (DRT-1231), but its one trial did not finish, so it is off.
+* The SRAM-based figures listed under `Estimates`_ stay estimates.

@@ -215,17 +215,46 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - port window at FF 51.18 ps (r19: 51.36 ps)
      - 6d3212b with an ECO change that was not kept
+   * - r21
+     - top, 6
+     - GDS; sign-off stopped twice (memory, then for r23); ``clocks`` PASS once its pending row was gone
+     - +57.0 (flow report, SS)
+     - 0
+     - +5.1 (flow report, FF)
+     - 0
+     - 0
+     - port registers -23.9 to +40.7 ps at SS, -18.7 to +34.9 ps at FF (flow report); 6 bends
+     - 74aefc5, from the clock stage, routed tile r18's views
+   * - r22
+     - top, 6
+     - detailed route, stopped (the grid origin did not reach the database)
+     - +3.2 (global route, SS)
+     - 0
+     - +14.6 (global route, FF)
+     - 0
+     - n/a
+     - route identical to r21's
+     - 74aefc5 with ``-grid_origin {1 1}`` in route.mk (not kept)
+   * - r23
+     - top, 6
+     - GDS, SIGNOFF PASS (29 checks)
+     - +66.5 (sign-off, SS)
+     - 0
+     - +5.1 (FF); shift +24.7 (SS)
+     - 0
+     - 0
+     - 457.488 x 509.76 um, 22,491 cells by the sign-off size count; all crossings straight
+     - 68c7bb3 on r21's route (ECO and final stages)
 
-The tile is signed off at r18. The top's sign-off run of r19 fails one item
-by 0.5 ps (the clk port registers' window at FF); flat timing, the clock
-tree, scan flush, utilization and SLVT share pass on r18 and r19, and six
-tile-to-tile nets still bend. The open items are listed with their causes in
-``signoff/pending`` and in ``r17_r19_closure.rst``.
+The tile is signed off at r18 and the top at r23, with ``signoff/pending``
+empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
+SLVT share and the four-state run pass on r18 and r23. The records of r21 to
+r23 are in ``r21_r23_top.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
-``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -9,24 +9,27 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r19_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r23_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The routed top (run r19): the strip with its banks along the north edge, the
+The routed top (run r23): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
-**Status.** The design is not signed off. The tile is: `signoff run` on the
-routed tile (run r18, tile files of commit 03b9ef6, sign-off configuration of 9e2bfc4, recorded in `runs/signoff.csv`) ends in SIGNOFF PASS
-with 26 checks passed. The top, rebuilt from synthesis on r18's views (run
-r19, commit 87cd15e with the ECO default of 6d3212b), ends in SIGNOFF FAIL
-with 28 checks passed: `clocks` fails by 0.5 ps on the clk port registers'
-window at FF (51.36 ps against 50.86 ps, three input-writer registers on one
-stretched clock net). Flat timing over the 16 tiles, the clock tree with the
-SRAM clock pins, the tile's utilization, the SLVT share, the four-state reset
-simulation and the scan flush of both final netlists pass on r18 and r19; the channel rule
-fails on 6 of 2,736 tile-to-tile nets, which bend by 0.096 um. Both misses
-are open in `signoff/pending` with their causes. The RTL is frozen
+**Status.** Both levels are signed off at the closure runs. `signoff run` on
+the routed tile (run r18, tile files of commit 03b9ef6, sign-off
+configuration of 9e2bfc4) ends in SIGNOFF PASS with 26 checks passed. The
+top, run r23, ends in SIGNOFF PASS with 29 checks passed (every check, 54
+min; recorded in `runs/signoff.csv`): its clock tree to routing is run r21
+at commit 74aefc5 (synthesis to placement as r19, whose inputs did not
+change), and its ECO and final stages are those of commit 68c7bb3. Flat timing over the 16
+tiles in both modes, the clock tree with the SRAM clock pins, the channel
+rule, the tile's utilization, the SLVT shares, the scan flush of both final
+netlists and the four-state reset simulation pass on r18 and r23, and
+`signoff/pending` is empty. The release run of `make signoff` on a clean
+checkout has not been made (see Release 1.0). The RTL is frozen
 (`runs/rtl_freeze.rst`). CI passed on a clean checkout of 9c4aca6 (21 min
-8 s); the commits after it change documents and records only.
+8 s); the later commits change the top's flow after placement, comments,
+documents and make targets that CI does not run, and CI has not been run
+again on them here.
 
 ## Targets and measured results
 
@@ -38,29 +41,29 @@ figures from run r19 (`runs/r17_r19_closure.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +27.2 ps at SS; flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+244.1 ps across tiles), +2,432.7 ps in `shift` | r18, r19 |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r19 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.4 ps at FF in `func` and +18.8 ps at SS in `shift`; flat at FF (own check) +5.4 ps in both modes, +20.6 ps across tiles (PASS) | r18, r19 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +66.5 ps at SS (sign-off); flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+234.1 ps across tiles), +2,468.7 ps in `shift` | r18, r23 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r23 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.1 ps at FF in `func` and +24.7 ps at SS in `shift`; flat at FF (own check) +5.1 ps in both modes, +23.1 ps across tiles (PASS) | r18, r23 |
 | Tile hold budget | counted once between tiles (30 ps window) | 3,335 hold buffers in the tile (r09, padded at both ends: 4,255) | r18 |
-| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r19 sign-off bench |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r19 |
-| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 470.6 to 562.6 ps at SS, 369.2 to 452.9 ps at TT, 314.6 to 397.9 ps at FF; `axi_clk` 520.9 to 534.1 ps at SS | r19 |
-| Skew | 100 ps over every register of a clock | `clk` 92.0 ps at SS, 83.7 ps at TT, 83.3 ps at FF over 77,843 registers; `axi_clk` 13.3 ps (own check PASS) | r19 |
-| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 48.7 ps at SS, 49.9 ps at TT, 51.4 ps at FF (FAIL at FF, open) | r19 |
-| Tile clock-pin spread | 15 ps | 6.1 ps at SS, 6.7 ps at TT, 7.5 ps at FF (own check PASS) | r19 |
-| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 40.6 ps (PASS); SRAM clock pins at most 17.8 ps at TT and 22.9 ps at SS (own check; r16 177.9 ps) | r18, r19 |
-| Signal slew | at most 320 ps | tile PASS, worst 256.7 ps; top PASS, worst 281.5 ps | r18, r19 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r19 |
+| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r23 sign-off bench |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r23 |
+| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 473.5 to 566.6 ps at SS, 382.4 to 451.2 ps at TT, 324.9 to 393.6 ps at FF; `axi_clk` 541.3 to 554.2 ps at SS | r23 |
+| Skew | 100 ps over every register of a clock | `clk` 93.0 ps at SS, 68.8 ps at TT, 68.7 ps at FF over 77,843 registers; `axi_clk` 13.0 ps at SS (own check PASS) | r23 |
+| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 37.3 ps at SS, 37.5 ps at TT, 38.9 ps at FF (`clocks` PASS; r19 failed at FF with 51.4 ps) | r23 |
+| Tile clock-pin spread | 15 ps | 5.5 ps at SS, 6.8 ps at TT, 8.4 ps at FF (own check PASS) | r23 |
+| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 55.3 ps (PASS); SRAM clock pins at most 16.9 ps at TT and 22.0 ps at SS (own check; r16 177.9 ps) | r18, r23 |
+| Signal slew | at most 320 ps | tile PASS; top PASS (`electrical`) | r18, r23 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r23 |
 | Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 43,376 in the final layout (own SLVT count) | r18 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,762 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS (22,491 cells, buffers and ties aside) | r19 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,355 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS | r23 |
 | Tile utilization | 58% | 57.6% (own check PASS; r09 58.2%) | r18 |
-| SLVT share | at most 28% a level | tile 5.2%, top 6.9% (own checks) | r18, r19 |
-| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r19 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 at most 8.592 um long; 6 bend by 0.096 um (own check FAIL, r16: 203); 424 strip-to-tile nets at most 3.621 um (r16: 263 over 11.952 um) | r19 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r19 |
-| Power | (reported) | tile 24.3 mW, top 460.1 mW on the workload (sign-off `power`) | r18, r19 |
-| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r19, CI |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r19 and in CI; its 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r19, CI, r18 |
+| SLVT share | at most 28% a level | tile 5.2%, top 7.0% (own checks) | r18, r23 |
+| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r23 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 straight, at most 8.160 um long (own check PASS; r19 and r21: 6 bent by 0.096 um); 424 strip-to-tile nets at most 3.621 um | r23 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r23 |
+| Power | (reported) | tile 24.3 mW, top 459.8 mW on the workload (sign-off `power`) | r18, r23 |
+| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r23, CI |
+| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r23 and in CI, 19 of 20 (95%) in the control draw; the full draw's 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r23, CI, r18 |
 
 ## Layout of the repository
 
@@ -105,33 +108,61 @@ free.
 `make signoff` rebuilds both levels to GDS from the committed files (each
 stage reruns only when the content of its inputs changed), writes the tile's
 views, runs `signoff run` on both levels and then the own checks
-(`make signoff-checks`). `make handoff HANDOFF_RUN='tile r18, top r19'`
+(`make signoff-checks`: flat timing, the clock tree, the channel rule, the
+SLVT shares, the tile's outline and utilization, the scan flush of both final
+netlists and the four-state reset run). The runs of the tables used
+`NUM_CORES=10` for the tile and `TOP_CORES=12` for the top; results repeat at
+a fixed thread count. `make handoff HANDOFF_RUN='tile r18, top r23'`
 collects the hand-off views of both levels in `build/handoff`, with a
-manifest and the insertion-delay table of `scripts/insertion_delay.tcl`
-(`doc/integration.rst`). On 10 to 12 threads the tile took 1 h 16 min from
-synthesis to its views (r18) and the top 1 h 35 min from synthesis to GDS
-(r19, 42 min of it in detailed routing, 35 min in the ECO's stopped route); a
-sign-off run took 31 min for the tile and 62 min for the top (its DRC check
-the longest).
+manifest, the constraints of both modes as read on the final layouts, and
+the insertion-delay table of `scripts/insertion_delay.tcl`
+(*Scoria-QRD integration notes*, Clocks and insertion delay). On 10 to 12
+threads the tile took 1 h 16 min from synthesis to its views (r18) and the
+top 1 h 35 min from synthesis to GDS (r19, 42 min of it in detailed routing);
+a sign-off run took 31 min for the tile and 62 min for the top (r19, its DRC
+check the longest).
 
 ## Closed and open
 
 Closed: specification, interface, integration notes and review table
-(`doc/`); reference model and cases; full RTL at INTERLEAVE 6, now frozen;
-the testbench with twelve passing runs; constraints by mode, with the tile's
+(`doc/`); reference model and cases; full RTL at INTERLEAVE 6, frozen; the
+testbench with twelve passing runs; constraints by mode, with the tile's
 hold budget counted once between tiles (review R17); scan stitching at both
 levels; clock trees at both levels, with a leaf driver beside each SRAM's
-clock pin; routing and GDS at both levels; the tile's views, one corner a
-session; sign-off of the tile (SIGNOFF PASS at r18); flat timing over the 16
-tiles in both modes at SS and FF; the clock tree check with the SRAM clock
-pins; the tile's utilization; the strip-to-tile nets of the channel rule;
-the scan flush of both final netlists (r18, r19); the review cases R13 to
-R16 (`runs/review_cases.rst`); the four-state reset simulation; coverage
-and mutants in CI; the hand-off target.
+clock pin and the strip's port registers within the port window; routing
+and GDS at both levels, every tile-to-tile crossing straight; the tile's
+views, one corner a session; sign-off of the tile (r18) and of the top (r23); flat
+timing over the 16 tiles; the clock-tree check with the SRAM clock pins; the
+channel rule; the tile's utilization; the scan flush of both final netlists;
+the four-state reset simulation; coverage and mutants in CI; the hand-off
+(`make handoff`, built from tile r18 and top r23).
 
-Open, with their causes in `signoff/pending` and `runs/r17_r19_closure.rst`:
-the top's sign-off (`clocks`, the port-register window at FF by 0.5 ps on
-r19); six tile-to-tile nets that bend by 0.096 um. The top's ECO can insert hold buffers and
-route the opened nets incrementally, but on r19 that route stopped with
-DRT-1231 at a pin of an untouched net, so the stage swaps threshold flavors
-only by default. The 1.0 release run has not been made.
+Open: the release run of `make signoff` on a clean checkout has not been
+made (it rebuilds both levels and signs both off, about five hours on this
+machine). The ECO's routed repair (hold buffers with an incremental route)
+is off by default: its handler of DRT-1231 now opens the net that the router
+names, but the one trial, on a copy of r19, did not finish in the session
+(`runs/r21_r23_top.rst`); r23's last hold miss (-1.1 ps at FF against the
+tiles' mean) was closed by threshold swaps. The SRAMs have only a typical
+view, so the top's paths through the banks, its IR drop and power are
+estimates.
+
+## Release 1.0
+
+Release 1.0 is to rest on the commit that carries this README's figures:
+tile r18 (SIGNOFF PASS, 26 checks) and top r23 (SIGNOFF PASS, 29 checks),
+both from the committed flow, with every own check passing and
+`signoff/pending` empty. The hand-off views of both (`make handoff
+HANDOFF_RUN='tile r18, top r23'`) were built from these databases.
+
+Not yet made: the release run itself, `make signoff` on a clean checkout
+with an empty `build/` (both levels rebuilt to GDS, both signed off, every
+own check; about five hours on 10 to 12 threads), and `signoff run
+--release` on its results. On the closure builds, `--release` passed on
+tile r18 (27 checks, record 17 of 17) and was not run on r23. Until the
+release run has been made and compared with these figures, 1.0 is not
+released. After r23 the top's flow scripts, constraints and sign-off
+configuration changed in comments and message numbers only, which reruns
+their stages on the next `make`.
+
+
