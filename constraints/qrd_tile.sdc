@@ -30,14 +30,16 @@ set_load 4 [all_outputs]
 # tile's own side 60% of the period less uncertainty.
 # Hold is budgeted once for each path. An output must not change before
 # this tile's mean clock edge plus the hold uncertainty, which the port
-# register's clock-to-output (about 35 ps at FF through SDFHx1's QN and its
+# register's clock-to-output (about 34 ps at FF through SDFHx1's QN and its
 # inverter) gives without padding. An input is taken to change 22 ps before
 # the mean edge. The 30 ps between the two cover the mismatch between tile
 # clock pins (15 ps) and the derate on the top tree that two neighbours do
 # not share (15 ps). The scan enable is the one output without a port
 # register: it passes through the tile, so its own wire and buffers must
-# span the 22 ps, and the flow's hold repair pads them (the enable is held
-# constant in both timed modes, so this path is timed for the flow only).
+# span 30 ps (the 22 ps budget plus the 8 ps hold uncertainty), and the
+# flow's hold repair pads them. The top holds the enable constant in both
+# timed modes, so the path matters only in the tile's own timing, where it
+# is the worst output hold of run r18 (+29.5 ps at FF).
 set outside [at_mean_arrival clk]
 set share [expr {0.4 * $period}]
 set launch_early 22
@@ -72,8 +74,11 @@ set_input_delay {*}$outside -max $share [get_ports diagonal]
 set_input_delay {*}$outside -min -$launch_early [get_ports diagonal]
 
 # The top level ties diagonal high or low on each tile, so it never
-# switches. Its paths into the datapath muxes keep a bound of two periods
-# in place of the neighbour budget, and need no hold check.
+# switches: qrd_top ties the 16 tiles' diagonal pins to 1'b1 or 1'b0
+# (Scoria-QRD specification, Array and tiles), and the tile's sign-off
+# configuration declares it a static crossing, which the crossings check
+# holds. Its paths into the datapath muxes keep a bound of two periods in
+# place of the neighbour budget, and need no hold check.
 set_max_delay -ignore_clock_latency [expr {2 * $period}] -from [get_ports diagonal]
 set_false_path -hold -from [get_ports diagonal]
 

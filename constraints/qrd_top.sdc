@@ -83,10 +83,17 @@ set_input_delay -clock axi_clk 0 [get_ports axi_rst_n]
 set_max_delay 1017.25 -ignore_clock_latency -from [get_ports rst_n]
 
 # The second synchronizer stage resolves whatever the first samples, so rst_n has no hold.
+# That rst_n reaches only the synchronizer's first stage is held by sign-off's crossings
+# check; in the bench's reset runs (reset_core, reset_axi, reset_min) qrd_tb_reset_window
+# checks that the readies and valids are low over each reset window that the synchronizer
+# sets.
 set_false_path -hold -from [get_ports rst_n]
 
 # axi_rst_n is asynchronous and only reaches the first stage of the AXI reset synchronizer.
+# Bounded like rst_n to one core period, half the AXI period, so that the bound holds
+# whichever clock the first stage samples on.
 set_max_delay 1017.25 -ignore_clock_latency -from [get_ports axi_rst_n]
 
-# The second AXI synchronizer stage resolves whatever the first samples.
+# The second AXI synchronizer stage resolves whatever the first samples. As for rst_n, the
+# crossings check and the bench's AXI reset window check stand behind it.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -49,6 +49,7 @@ source /opt/signoff/sdc.tcl
 
 set core_reference [at_mean_arrival clk]
 set axi_reference [at_mean_arrival axi_clk]
+# 2000 ps is 40% of the 5 ns shift period, as in the tile.
 set_input_delay {*}$core_reference -max 2000 [concat $core_inputs $core_scan_inputs]
 set_input_delay {*}$core_reference -min 0 [concat $core_inputs $core_scan_inputs]
 set_output_delay {*}$core_reference -max 2000 [concat $core_outputs $core_scan_outputs]

@@ -58,9 +58,10 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.v"]
 
-# The top level ties diagonal high or low on each tile (the plan, Array and
-# tile), so it never switches while the clock runs. Its constraints bound it
-# by a maximum delay alone, which makes it an asynchronous input here.
+# The top level ties diagonal high or low on each tile (Scoria-QRD
+# specification, Array and tiles), so it never switches while the clock
+# runs. Its constraints bound it by a maximum delay alone, which makes it an
+# asynchronous input here.
 [[crossing]]
 scheme = "static"
 from = ["diagonal"]

@@ -66,10 +66,10 @@ reason = "both resets are asynchronous board inputs and enter a two-stage synchr
 [[allow]]
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[3]"]
-reason = "ignored by the register map (the interface, Registers)"
+reason = "ignored by the register map (Scoria-QRD interface, Registers)"
 
 # Responses are OKAY (00) or SLVERR (10), so bit 0 of each is always 0.
 [[allow]]
 what = "constant_output"
 names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
-reason = "responses are OKAY or SLVERR only (the interface, Ports)"
+reason = "responses are OKAY or SLVERR only (Scoria-QRD interface, Ports)"

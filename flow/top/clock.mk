@@ -1,8 +1,9 @@
 # qrd_top clock tree settings
 
 # The stock tree builder sees only the strip's registers and clock gates. The tiles and
-# SRAMs come off the clock first. The tiles get the H-tree after it, the SRAMs a tap on
-# the register tree, and port budgets follow the built tree, so timing repair runs there.
+# SRAMs come off the clock first. The tiles get the H-tree after it, each SRAM a leaf
+# driver of its own beside its clock pin (a copy of a buffer of the register tree), and
+# port budgets follow the built tree, so timing repair runs there.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_prepare.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -22,8 +23,9 @@ export TOP_TILE_INSERTION_PS ?=
 export TOP_SRAM_CLOCK_LEAD_PS ?= 50
 
 # Balance, trims and splits
-# The strip aims 30 ps after the tiles' mean on global routes, which the extracted
-# layouts of r12 and r16 read as 16 and 22 ps too slow for the strip against the tiles.
+# The strip aims 30 ps after the tiles' mean on global routes, because the extracted
+# layouts of r12 and r16 put the strip 16 and 22 ps earlier against the tiles than global
+# routing did.
 export TOP_STRIP_CLOCK_LATE_PS ?= 30
 export TOP_CLOCK_DELAY_TAP = BUFx8_ASAP7_75t_SL
 export TOP_CLOCK_TRIM = BUFx6f_ASAP7_75t_SL

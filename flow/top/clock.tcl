@@ -1,4 +1,4 @@
-# After the tree builder: H-tree to the tiles, balancing, SRAM taps, then timing repair
+# After the tree builder: H-tree to the tiles, balancing, SRAM leaf drivers, then timing repair
 
 source [file join [file dirname [info script]] clock_htree.tcl]
 source [file join [file dirname [info script]] scan.tcl]
@@ -13,7 +13,7 @@ dict for {index flops} [top_scan_split] {
 # H-tree
 set sizes [dict create port BUFx24_ASAP7_75t_SL trunk BUFx24_ASAP7_75t_SL root BUFx24_ASAP7_75t_SL \
   branch BUFx24_ASAP7_75t_SL split BUFx24_ASAP7_75t_SL leaf $::env(TOP_HTREE_LEAF)]
-lassign [clock_htree $sizes] port_buffer trunk
+clock_htree $sizes
 
 # The long H-tree nets get three times the minimum width, which cuts their resistance, and
 # twice the spacing, which keeps the tree's wires clear of coupling. The deck forbids even
@@ -45,10 +45,10 @@ set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]
 set tile_pins [get_pins u_tile_*/clk]
 
-# SRAM taps
-# Each SRAM's clock pin joins the register tree at the nearby buffer whose output leads the
-# strip's flops by about the SRAM's hold time at FF, so that the write data needs few hold
-# buffers while the read data keeps its setup margin.
+# SRAM leaf drivers
+# Each SRAM's clock pin joins the register tree through a copy of the nearby buffer whose
+# output leads the strip's flops by about the SRAM's hold time at FF, so that the write data
+# needs few hold buffers while the read data keeps its setup margin.
 # A tap must carry the free-running clock. A clock gate's output keeps the clock's domain
 # in timing, so each candidate is traced back through the tree's buffers and inverters,
 # and a candidate behind any other cell (a clock gate) is left out. On run r10, whose

@@ -1,4 +1,4 @@
-# H-tree, delay taps and SRAM taps of the top's clock trees
+# H-tree, delay taps, trims, splits and leaf moves of the top's clock trees
 
 source [file join [file dirname [info script]] floorplan.tcl]
 
@@ -464,7 +464,6 @@ proc clock_downstream_nets {inst} {
 # The net that a copy of DRIVER centred at (x, y) hangs on
 proc clock_parent {candidates driver below target x y input} {
   set source [clock_source $input]
-  set own [$driver findITerm A]
   set best ""
   foreach candidate $candidates {
     lassign $candidate iterm px py arrival from
@@ -483,7 +482,7 @@ proc clock_parent {candidates driver below target x y input} {
   }
   lassign $best cost net distance offset name
   if {$net ne $input} {
-    utl::info FLW 947 [format "%s copy at (%.1f, %.1f): on %s, at %s's input %.1f um away, %+.1f ps from its own input." \
+    utl::info FLW 973 [format "%s copy at (%.1f, %.1f): on %s, at %s's input %.1f um away, %+.1f ps from its own input." \
       [$driver getName] $x $y [$net getName] $name $distance $offset]
   }
   return $net
@@ -566,7 +565,7 @@ proc clock_rehang_leaves {clock bound window} {
       }
     }
     if {$best eq ""} {
-      utl::info FLW 944 [format "%s: %.1f um from %s, no other driver of its level within %.0f um." \
+      utl::info FLW 970 [format "%s: %.1f um from %s, no other driver of its level within %.0f um." \
         $name $distance [$driver getName] $bound]
       continue
     }
@@ -575,10 +574,10 @@ proc clock_rehang_leaves {clock bound window} {
     $own connect $net
     dict incr taken $pname
     incr moved
-    utl::info FLW 946 [format "%s: %.1f um from %s, now on %s, %.1f um away (%+.1f ps at SS)." \
+    utl::info FLW 972 [format "%s: %.1f um from %s, now on %s, %.1f um away (%+.1f ps at SS)." \
       $name $distance [$driver getName] [$pdriver getName] $near [expr {$parrival - $arrival}]]
   }
-  utl::info FLW 945 "$clock: $moved far leaves hung on a nearer driver of their level."
+  utl::info FLW 971 "$clock: $moved far leaves hung on a nearer driver of their level."
   return $moved
 }
 
@@ -592,15 +591,15 @@ proc clock_rehang_leaves {clock bound window} {
 # own at the group's centre, driven by the net, so every load of the net gains the same
 # stage. A net driven by a buffer is instead split over copies of that buffer: the group
 # nearest the buffer stays on it and the buffer moves to that group's centre, and each other
-# group gets a copy at its centre on the buffer's input net, so its loads keep their number
-# of stages. On run r14, whose splits all
-# added a stage, 14 of the 637 port registers (input writer and output port) were clocked
+# group gets a copy at its centre, so its loads keep their number of stages. Each copy,
+# and the moved buffer, hangs on the tree point of the same source that clock_parent
+# chooses (on r16 to r19 every copy hung on the buffer's own input net). On run r14, whose
+# splits all added a stage, 14 of the 637 port registers (input writer and output port) were clocked
 # 59.0 ps after the port registers' mean at SS, against 50.9 ps (5% of the period).
 # On run r13 the nets with a dummy load were left whole: a leaf of input reader 3's delay
 # clock spread over 98 um with 10 clock pins and one dummy load, and its far pins reached
 # 65.0 ps at TT.
 proc clock_split_leaves {clock limit span count master_name} {
-  set block [ord::get_db_block]
   set nets {}
   foreach pin [clock_register_pins $clock] {
     set net [[sta::sta_to_db_pin $pin] getNet]

@@ -1,6 +1,6 @@
 # Tiles and SRAMs off the clock before the tree builder sees it
 # The builder would put them on one macro tree with the strip's registers. The tiles get
-# their own H-tree and the SRAMs a tap on the register tree afterwards (clock.tcl).
+# their own H-tree and each SRAM a leaf driver on the register tree afterwards (clock.tcl).
 
 set detached 0
 foreach inst [[ord::get_db_block] getInsts] {
