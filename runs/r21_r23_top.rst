@@ -258,7 +258,7 @@ copy of r19's routed database on 3 threads, beside the runs above::
 
 The handler now reads the pin from the router's own lines and opens its net,
 which r19's attempt could not. The trial was paused twice when the machine
-ran out of memory and was not finished in this session, so whether the second
-attempt ends clean is not known. The repair therefore stays off by default;
+ran out of memory, and stopped before its end to free the machine for a CI
+run, so whether the second attempt ends clean is not known. The repair therefore stays off by default;
 r21 and r23 needed only two threshold swaps in their ECO (hold at FF from
 -1.1 ps to +5.1 ps against the tiles' mean).
