@@ -36,8 +36,9 @@ again on them here.
 Figures come from the signoff command on the routed databases (extracted
 parasitics, propagated clocks, slow, typical and fast corners) unless the
 row says otherwise. SRAM timing rests on typical-only views, so the top's
-paths through the banks are estimates. Tile figures are from run r18, top
-figures from run r19 (`runs/r17_r19_closure.rst`).
+paths through the banks are estimates. Tile figures are from run r18
+(`runs/r17_r19_closure.rst`), top figures from run r23
+(`runs/r21_r23_top.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
