@@ -26,10 +26,9 @@ rule, the tile's utilization, the SLVT shares, the scan flush of both final
 netlists and the four-state reset simulation pass on r18 and r23, and
 `signoff/pending` is empty. The release run of `make signoff` on a clean
 checkout has not been made (see Release 1.0). The RTL is frozen
-(`runs/rtl_freeze.rst`). CI passed on a clean checkout of 9c4aca6 (21 min
-8 s); the later commits change the top's flow after placement, comments,
-documents and make targets that CI does not run, and CI has not been run
-again on them here.
+(`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on a
+clean checkout of 43c37da in 22 min 50 s; the commits after it change
+documents only.
 
 ## Targets and measured results
 
