@@ -24,9 +24,14 @@ SIGNOFF_OUT = build/signoff
 # Sign-off of both levels: each is rebuilt to GDS from committed files (the
 # stage stamps rerun only what changed), the tile's views are written and the
 # top is built on them, then the signoff command runs on each level and the
-# own checks run on the results. Every part runs, and the target fails at the
-# end if any part failed. SIGNOFF_RECORD=--record renews runs/signoff.csv.
+# own checks run on the results. The tile's sign-off needs only the tile, so
+# it runs beside the top's build, with SIGNOFF_TILE_JOBS jobs (NUM_CORES or
+# TOP_CORES plus these should not exceed the machine's cores). Every part
+# runs, and the target fails at the end if any part failed.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv; SIGNOFF_RECORD=--release
+# runs the release mode on both levels.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 3
 SIGNOFF_RECORD ?=
 .PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 
@@ -54,7 +59,8 @@ check-tile-final: $(TILE_RESULTS)/6_final.gds
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	$(MAKE) --no-print-directory signoff-tile || status=1; \
+	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final SIGNOFF_JOBS=$(SIGNOFF_TILE_JOBS) || status=1; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status
