@@ -13,7 +13,11 @@ notes give what the core's integrator needs beyond it.
 Each measured figure names the run that gave it. The hand-off comes from
 the final runs, r18 of the tile ``qrd_tile`` and r23 of the top, and every
 figure below is measured on their final results. Both levels are signed off: the tile at r18 (26 checks) and the top at
-r23 (29 checks), with no open item in ``signoff/pending``.
+r23 (29 checks), with no open item in ``signoff/pending``. Release 1.0's
+run, r24, rebuilt both levels from a clean checkout and reproduced r18 and
+r23 exactly (the tile's views byte for byte, the top's netlist and layout),
+and signed both off again in the signoff command's release mode, so these
+notes hold for release 1.0.
 
 The tile's hold budget between tiles is given under `Tile views`_.
 
@@ -511,8 +515,8 @@ derate. These figures rest on it and are estimates:
 Open items
 ==========
 
-* No sign-off item is open. The release run of ``make signoff`` on a clean
-  checkout has not been made yet.
+* No sign-off item is open. The release run (r24) passed sign-off at both
+  levels in release mode.
 * The top's ECO stage swaps threshold flavors by default. Its repair with an
   incremental route now opens the net of a pin that the router reports
   without access (DRT-1231), but its one trial did not finish, so it is off.

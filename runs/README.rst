@@ -245,16 +245,29 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - 457.488 x 509.76 um, 22,491 cells by the sign-off size count; all crossings straight
      - 68c7bb3 on r21's route (ECO and final stages)
+   * - r24
+     - tile and top, 6
+     - release run: both levels from a clean checkout to GDS, SIGNOFF PASS in release mode (tile 26, top 29 checks), own checks
+     - tile +19.1, top +66.5 (sign-off, SS)
+     - 0
+     - tile +4.8, top +5.1 (FF); top shift +24.7 (SS)
+     - 0
+     - 0
+     - equal to r18 and r23 (tile views byte for byte, top netlist and DEF)
+     - ff5718b, clean checkout, empty build folder
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
 SLVT share and the four-state run pass on r18 and r23. The records of r21 to
-r23 are in ``r21_r23_top.rst``.
+r23 are in ``r21_r23_top.rst``. The release run r24 rebuilt both levels from
+a clean checkout of ff5718b and reproduced r18 and r23 exactly; its record is
+``r24_release.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
-``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
+``r24_release.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

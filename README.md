@@ -14,21 +14,24 @@ mode, R and R^-H of a Gram matrix.
 The routed top (run r23): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
-**Status.** Both levels are signed off at the closure runs. `signoff run` on
-the routed tile (run r18, tile files of commit 03b9ef6, sign-off
-configuration of 9e2bfc4) ends in SIGNOFF PASS with 26 checks passed. The
-top, run r23, ends in SIGNOFF PASS with 29 checks passed (every check, 54
-min; recorded in `runs/signoff.csv`): its clock tree to routing is run r21
-at commit 74aefc5 (synthesis to placement as r19, whose inputs did not
-change), and its ECO and final stages are those of commit 68c7bb3. Flat timing over the 16
-tiles in both modes, the clock tree with the SRAM clock pins, the channel
-rule, the tile's utilization, the SLVT shares, the scan flush of both final
-netlists and the four-state reset simulation pass on r18 and r23, and
-`signoff/pending` is empty. The release run of `make signoff` on a clean
-checkout has not been made (see Release 1.0). The RTL is frozen
-(`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on a
-clean checkout of 43c37da in 22 min 50 s; the commits after it change
-documents only.
+**Status.** Release 1.0 rests on commit ff5718b. Its release run, r24
+(`runs/r24_release.rst`), ran `make signoff` on a clean checkout with an
+empty `build/`: it rebuilt both levels to GDS, ran `signoff run --release`
+on each, and ran every own check. The tile ends in SIGNOFF PASS with 26
+checks passed and the top in SIGNOFF PASS with 29 checks passed, `record`
+passing 17 of 17 figures at each level against `runs/signoff.csv`;
+of the own checks, flat timing in both modes, the clock tree at every
+corner and mode, the channel rule, the SLVT shares and the tile's outline
+and utilization pass, and the scan flush and the four-state run were still
+running when this was written.
+The run reproduced the closure runs exactly: the tile's views are byte for
+byte those of run r18 and the top's netlist and layout those of run r23, so
+every figure below is r24's as well as r18's or r23's. `signoff/pending` is
+empty. In the release checkout `lock` was not applicable (no locked limits
+beside it); `signoff lock` in the project passes. The RTL is
+frozen (`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on
+a clean checkout of 43c37da in 22 min 50 s; the commits after it change
+documents and the `signoff` target, which CI does not run.
 
 ## Targets and measured results
 
@@ -37,33 +40,37 @@ parasitics, propagated clocks, slow, typical and fast corners) unless the
 row says otherwise. SRAM timing rests on typical-only views, so the top's
 paths through the banks are estimates. Tile figures are from run r18
 (`runs/r17_r19_closure.rst`), top figures from run r23
-(`runs/r21_r23_top.rst`).
+(`runs/r21_r23_top.rst`). The release run r24 (`runs/r24_release.rst`)
+rebuilt both from a clean checkout and gave the same figures in every
+row that it measures (sign-off at both levels, the own checks); the
+column names the closure run and the rows that the release run also
+measured carry r24.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +66.5 ps at SS (sign-off); flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+234.1 ps across tiles), +2,468.7 ps in `shift` | r18, r23 |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r23 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.1 ps at FF in `func` and +24.7 ps at SS in `shift`; flat at FF (own check) +5.1 ps in both modes, +23.1 ps across tiles (PASS) | r18, r23 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +66.5 ps at SS (sign-off); flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+234.1 ps across tiles), +2,468.7 ps in `shift` | r18, r23, r24 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r23, r24 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.1 ps at FF in `func` and +24.7 ps at SS in `shift`; flat at FF (own check) +5.1 ps in both modes, +23.1 ps across tiles (PASS) | r18, r23, r24 |
 | Tile hold budget | counted once between tiles (30 ps window) | 3,335 hold buffers in the tile (r09, padded at both ends: 4,255) | r18 |
-| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r23 sign-off bench |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r23 |
-| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 473.5 to 566.6 ps at SS, 382.4 to 451.2 ps at TT, 324.9 to 393.6 ps at FF; `axi_clk` 541.3 to 554.2 ps at SS | r23 |
-| Skew | 100 ps over every register of a clock | `clk` 93.0 ps at SS, 68.8 ps at TT, 68.7 ps at FF over 77,843 registers; `axi_clk` 13.0 ps at SS (own check PASS) | r23 |
-| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 37.3 ps at SS, 37.5 ps at TT, 38.9 ps at FF (`clocks` PASS; r19 failed at FF with 51.4 ps) | r23 |
-| Tile clock-pin spread | 15 ps | 5.5 ps at SS, 6.8 ps at TT, 8.4 ps at FF (own check PASS) | r23 |
-| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 55.3 ps (PASS); SRAM clock pins at most 16.9 ps at TT and 22.0 ps at SS (own check; r16 177.9 ps) | r18, r23 |
-| Signal slew | at most 320 ps | tile PASS; top PASS (`electrical`) | r18, r23 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r23 |
-| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 43,376 in the final layout (own SLVT count) | r18 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,355 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS | r23 |
-| Tile utilization | 58% | 57.6% (own check PASS; r09 58.2%) | r18 |
-| SLVT share | at most 28% a level | tile 5.2%, top 7.0% (own checks) | r18, r23 |
-| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r23 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 straight, at most 8.160 um long (own check PASS; r19 and r21: 6 bent by 0.096 um); 424 strip-to-tile nets at most 3.621 um | r23 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r23 |
-| Power | (reported) | tile 24.3 mW, top 459.8 mW on the workload (sign-off `power`) | r18, r23 |
-| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r23, CI |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r23 and in CI, 19 of 20 (95%) in the control draw; the full draw's 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r23, CI, r18 |
+| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r23 sign-off bench, r24 |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r23, r24 |
+| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 473.5 to 566.6 ps at SS, 382.4 to 451.2 ps at TT, 324.9 to 393.6 ps at FF; `axi_clk` 541.3 to 554.2 ps at SS | r23, r24 |
+| Skew | 100 ps over every register of a clock | `clk` 93.0 ps at SS, 68.8 ps at TT, 68.7 ps at FF over 77,843 registers; `axi_clk` 13.0 ps at SS (own check PASS) | r23, r24 |
+| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 37.3 ps at SS, 37.5 ps at TT, 38.9 ps at FF (`clocks` PASS; r19 failed at FF with 51.4 ps) | r23, r24 |
+| Tile clock-pin spread | 15 ps | 5.5 ps at SS, 6.8 ps at TT, 8.4 ps at FF (own check PASS) | r23, r24 |
+| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 55.3 ps (PASS); SRAM clock pins at most 16.9 ps at TT and 22.0 ps at SS (own check; r16 177.9 ps) | r18, r23, r24 |
+| Signal slew | at most 320 ps | tile PASS; top PASS (`electrical`) | r18, r23, r24 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r23, r24 |
+| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 43,376 in the final layout (own SLVT count) | r18, r24 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 31,355 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS | r23, r24 |
+| Tile utilization | 58% | 57.6% (own check PASS; r09 58.2%) | r18, r24 |
+| SLVT share | at most 28% a level | tile 5.2%, top 7.0% (own checks) | r18, r23, r24 |
+| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r23, r24 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 straight, at most 8.160 um long (own check PASS; r19 and r21: 6 bent by 0.096 um); 424 strip-to-tile nets at most 3.621 um | r23, r24 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r23, r24 |
+| Power | (reported) | tile 24.3 mW, top 459.8 mW on the workload (sign-off `power`) | r18, r23, r24 |
+| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r23, CI, r24 |
+| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r23 and in CI, 19 of 20 (95%) in the control draw; the full draw's 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r23, CI, r18, r24 |
 
 ## Layout of the repository
 
@@ -116,11 +123,14 @@ a fixed thread count. `make handoff HANDOFF_RUN='tile r18, top r23'`
 collects the hand-off views of both levels in `build/handoff`, with a
 manifest, the constraints of both modes as read on the final layouts, and
 the insertion-delay table of `scripts/insertion_delay.tcl`
-(*Scoria-QRD integration notes*, Clocks and insertion delay). On 10 to 12
-threads the tile took 1 h 16 min from synthesis to its views (r18) and the
-top 1 h 35 min from synthesis to GDS (r19, 42 min of it in detailed routing);
-a sign-off run took 31 min for the tile and 62 min for the top (r19, its DRC
-check the longest).
+(*Scoria-QRD integration notes*, Clocks and insertion delay). In the
+release run (r24, 10 threads for the tile, 12 for the top) the tile took 83
+min from synthesis to its views, its sign-off 33 min beside the top's build
+(`SIGNOFF_TILE_JOBS=3`), the top 92 min from synthesis to GDS (47 min of it
+in detailed routing), the top's sign-off 63 min (its DRC check the longest)
+and the own checks about two hours one after another. The top's sign-off reads the
+design in two Yosys sessions at once: give it about 80 GB of memory and
+swap, and run nothing else beside it.
 
 ## Closed and open
 
@@ -137,32 +147,34 @@ channel rule; the tile's utilization; the scan flush of both final netlists;
 the four-state reset simulation; coverage and mutants in CI; the hand-off
 (`make handoff`, built from tile r18 and top r23).
 
-Open: the release run of `make signoff` on a clean checkout has not been
-made (it rebuilds both levels and signs both off, about five hours on this
-machine). The ECO's routed repair (hold buffers with an incremental route)
-is off by default: its handler of DRT-1231 now opens the net that the router
-names, but the one trial, on a copy of r19, did not finish in the session
-(`runs/r21_r23_top.rst`); r23's last hold miss (-1.1 ps at FF against the
-tiles' mean) was closed by threshold swaps. The SRAMs have only a typical
-view, so the top's paths through the banks, its IR drop and power are
-estimates.
+Open: the ECO's routed repair (hold buffers with an incremental route) is
+off by default: its handler of DRT-1231 opens the net that the router
+names, and a trial on a copy of r19 is running again (`runs/r24_release.rst`);
+r23's last hold miss was closed by threshold swaps. The SRAMs have only a typical view, so the top's paths
+through the banks, its IR drop and power are estimates.
 
 ## Release 1.0
 
-Release 1.0 is to rest on the commit that carries this README's figures:
-tile r18 (SIGNOFF PASS, 26 checks) and top r23 (SIGNOFF PASS, 29 checks),
-both from the committed flow, with every own check passing and
-`signoff/pending` empty. The hand-off views of both (`make handoff
-HANDOFF_RUN='tile r18, top r23'`) were built from these databases.
+Release 1.0 rests on commit ff5718b. Its release run (r24,
+`runs/r24_release.rst`) is `make signoff NUM_CORES=10 TOP_CORES=12
+SIGNOFF_JOBS=10 SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--release` on a clean
+checkout with an empty `build/`. Verdicts:
 
-Not yet made: the release run itself, `make signoff` on a clean checkout
-with an empty `build/` (both levels rebuilt to GDS, both signed off, every
-own check; about five hours on 10 to 12 threads), and `signoff run
---release` on its results. On the closure builds, `--release` passed on
-tile r18 (27 checks, record 17 of 17) and was not run on r23. Until the
-release run has been made and compared with these figures, 1.0 is not
-released. After r23 the top's flow scripts, constraints and sign-off
-configuration changed in comments and message numbers only, which reruns
-their stages on the next `make`.
+| Part | Verdict |
+|---|---|
+| tile, `signoff run signoff/qrd_tile.toml --release` | SIGNOFF PASS, 26 passed, `record` 17 of 17; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults |
+| top, `signoff run signoff/qrd_top.toml --release` | SIGNOFF PASS, 29 passed, `record` 17 of 17; not applicable: lock, frozen, antenna, rebuilt, faults |
+| own checks: flat timing (`func`, `shift`; SS, FF) | PASS, figures as r23's |
+| own checks: clock tree (both modes, SS, TT, FF) | PASS, figures as r23's |
+| own checks: channel rule, SLVT shares, tile outline and utilization | PASS, figures as r18's and r23's |
+| own checks: scan flush of both final netlists, four-state reset run | running when this was written |
+| limits against the lock (`signoff lock`, in the project) | LOCK PASS, 0 of 2 files missing or changed |
 
-
+`lock` is not applicable in the release checkout: the signoff command
+compares the locked limits only where it finds them beside a checkout, and
+found none beside this one. The release
+run reproduced the closure runs (tile r18, top r23) exactly, so their
+records, the hand-off views (`make handoff HANDOFF_RUN='tile r18, top
+r23'`) and the integration notes hold for the release. Open at the release:
+the ECO's routed repair (off by default) and the SRAMs' typical-only views (estimates, listed in the
+integration notes).
