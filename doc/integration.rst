@@ -518,6 +518,8 @@ Open items
 * No sign-off item is open. The release run (r24) passed sign-off at both
   levels in release mode.
 * The top's ECO stage swaps threshold flavors by default. Its repair with an
-  incremental route now opens the net of a pin that the router reports
-  without access (DRT-1231), but its one trial did not finish, so it is off.
+  incremental route inserts hold buffers and opens the net of a pin that the
+  router reports without access (DRT-1231), but on its trial (a copy of
+  r19) the router left four markers on that net after 64 iterations, so it
+  is off.
 * The SRAM-based figures listed under `Estimates`_ stay estimates.

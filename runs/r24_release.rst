@@ -56,11 +56,11 @@ Started 04:16:10 UTC; thread counts as in the closure runs.
      - 07:11 to 08:14
      - 63 min (``drc`` the last, at 3,779 s; ``mutants`` 3,152 s)
    * - own checks, one after another
-     - 08:14 to (running)
-     - flat timing 71 min, clock tree 36 min, channels, SLVT and the tile's outline 5 min; scan flush and four-state running at this writing
+     - 08:14 to 10:29
+     - 135 min: flat timing 65 min (six sessions), clock tree 43 min (six sessions), then the channel rule, the SLVT shares, the tile's outline, the scan flush of both netlists and the four-state run 27 min
    * - the whole run
-     - 04:16 to (running)
-     - (running)
+     - 04:16:10 to 10:29:03
+     - 6 h 13 min, exit status 0
 
 Verdicts
 --------
@@ -86,7 +86,7 @@ Top (``signoff run signoff/qrd_top.toml --release``)::
              port_skew_ns=0.038907 clock_slew_ps=55.273 ir_drop_pct=1.916
     SIGNOFF PASS qrd_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-Own checks (``make signoff-checks``)::
+Own checks (``make signoff-checks``; lines condensed from its log)::
 
     flat func SS setup:  WNS 18.0 ps, worst across tiles 234.1 ps
     flat func FF hold:   WNS 5.1 ps, worst across tiles 23.1 ps
@@ -104,7 +104,14 @@ Own checks (``make signoff-checks``)::
     PASS  SLVT is 7.0% of 31355 cells (top), 5.2% of 43376 cells (tile), at most 28%
     Utilization 57.6% (target 58%); 4 chains of 1128 and 1129 flops
     PASS  floorplan and scan targets met (tile)
-    (scan flush and four-state run: running at this writing)
+    SCAN PASS qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts
+    SCAN PASS qrd_top: 12 chains, 77957 flops on them, every chain flushed 256 shifts
+    checked 610 clk edges, 303 axi_clk edges, 606 tile checks, 2 output beats
+    FOURSTATE PASS
+
+``make signoff`` ended with exit status 0 (every part passed) after 6 h 12
+min 53 s of wall time and 31 h 58 min of processor time (GNU time; its
+largest single process held 33.2 GB resident).
 
 Against the closure runs
 ------------------------
@@ -177,8 +184,30 @@ before::
     [INFO FLW-0959] DRT-1231 at g_output\[3\].u_lane.g_half\[0\].value\[4\]$_DFF_P_/SE: the wires of net5403 are removed.
     [WARNING FLW-0950] Detailed route attempt 1 stopped with DRT-1231; 1 nets opened, route again.
 
-The second route was running at this writing (59 violations after its
-first pass). An earlier start of this trial was stopped for memory at the
+The second route ran to the router's last iteration (64) and ended with
+the same four markers that the first had left, all on net5403::
+
+    [INFO DRT-0199]   Number of violations = 4.
+    Viol/Layer          M2     M3
+    Recheck              2      2
+    Took 4292 seconds: detailed_route ... -droute_end_iter 64
+    violation type: Recheck  srcs: net:net5403  on M2 and M3 at x = 360.2 and 363.1 um, y = 503 um
+    [INFO FLW-0930] After the repair: hold fast WNS 5.0 ps TNS 0.0 ps   (before: -5.7 ps against the tiles' mean)
+    [INFO FLW-0930] After the repair: setup slow WNS 35.7 ps TNS 0.0 ps
+
+net5403 is a scan-enable leaf that the ECO did not touch: its driver
+(``place5404``) and the flop whose SE pin has no access point sit where they
+sat in r19's final database, and the ECO placed none of its 32 buffers
+within 4 um along the row and 1 um across of the flop (the cells there, read on both databases, are the same
+at the same places). The installed OpenROAD thus finds no access point, in
+an ECO session, for a pin that its own full route had reached, and does not
+close the net once it is opened. The repair itself does what the stage
+needs (32 hold buffers, only the 64 touched nets and the named one routed
+again, hold from -5.7 to +5.0 ps at FF, setup unchanged); the route is not
+clean, so ``TOP_ECO_REPAIR`` stays 0. What stands in: the ECO's threshold
+swaps and leaf swaps on the routed database, which closed r23's last hold
+miss, and timing margin taken before routing. The trial took 162 min at 4
+threads, 72 min of it in the second route. An earlier start of this trial was stopped for memory at the
 top's sign-off (above). The tile's ECO, which inserts hold buffers and
 routes only the nets it touched, ran clean in the release run (5 buffers,
 112 nets, 0 violations at its end).

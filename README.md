@@ -20,13 +20,14 @@ empty `build/`: it rebuilt both levels to GDS, ran `signoff run --release`
 on each, and ran every own check. The tile ends in SIGNOFF PASS with 26
 checks passed and the top in SIGNOFF PASS with 29 checks passed, `record`
 passing 17 of 17 figures at each level against `runs/signoff.csv`;
-of the own checks, flat timing in both modes, the clock tree at every
-corner and mode, the channel rule, the SLVT shares and the tile's outline
-and utilization pass, and the scan flush and the four-state run were still
-running when this was written.
+every own check passes (flat timing in both modes, the clock tree at every
+corner and mode, the channel rule, the SLVT shares, the tile's outline and
+utilization, the scan flush of both final netlists, the four-state reset
+run), and `make signoff` ended with exit status 0 after 6 h 13 min.
 The run reproduced the closure runs exactly: the tile's views are byte for
 byte those of run r18 and the top's netlist and layout those of run r23, so
-every figure below is r24's as well as r18's or r23's. `signoff/pending` is
+the figures below, measured on r18 and r23, are r24's as well (see the
+table's note). `signoff/pending` is
 empty. In the release checkout `lock` was not applicable (no locked limits
 beside it); `signoff lock` in the project passes. The RTL is
 frozen (`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on
@@ -128,7 +129,7 @@ release run (r24, 10 threads for the tile, 12 for the top) the tile took 83
 min from synthesis to its views, its sign-off 33 min beside the top's build
 (`SIGNOFF_TILE_JOBS=3`), the top 92 min from synthesis to GDS (47 min of it
 in detailed routing), the top's sign-off 63 min (its DRC check the longest)
-and the own checks about two hours one after another. The top's sign-off reads the
+and the own checks 135 min one after another, 6 h 13 min in all. The top's sign-off reads the
 design in two Yosys sessions at once: give it about 80 GB of memory and
 swap, and run nothing else beside it.
 
@@ -147,10 +148,13 @@ channel rule; the tile's utilization; the scan flush of both final netlists;
 the four-state reset simulation; coverage and mutants in CI; the hand-off
 (`make handoff`, built from tile r18 and top r23).
 
-Open: the ECO's routed repair (hold buffers with an incremental route) is
-off by default: its handler of DRT-1231 opens the net that the router
-names, and a trial on a copy of r19 is running again (`runs/r24_release.rst`);
-r23's last hold miss was closed by threshold swaps. The SRAMs have only a typical view, so the top's paths
+Open: the top ECO's routed repair (hold buffers with an incremental route)
+is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
+to +5.0 ps at FF), but the installed OpenROAD found no access point for a
+scan-enable pin of an untouched net (DRT-1231) and, with that net's wires
+removed, ended its 64 iterations with 4 markers on it
+(`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
+stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates.
 
 ## Release 1.0
@@ -158,7 +162,8 @@ through the banks, its IR drop and power are estimates.
 Release 1.0 rests on commit ff5718b. Its release run (r24,
 `runs/r24_release.rst`) is `make signoff NUM_CORES=10 TOP_CORES=12
 SIGNOFF_JOBS=10 SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--release` on a clean
-checkout with an empty `build/`. Verdicts:
+checkout with an empty `build/`, 6 h 13 min from synthesis to the last
+own check. Verdicts:
 
 | Part | Verdict |
 |---|---|
@@ -167,7 +172,8 @@ checkout with an empty `build/`. Verdicts:
 | own checks: flat timing (`func`, `shift`; SS, FF) | PASS, figures as r23's |
 | own checks: clock tree (both modes, SS, TT, FF) | PASS, figures as r23's |
 | own checks: channel rule, SLVT shares, tile outline and utilization | PASS, figures as r18's and r23's |
-| own checks: scan flush of both final netlists, four-state reset run | running when this was written |
+| own checks: scan flush of both final netlists, four-state reset run | PASS (tile 4 chains, top 12 chains, 256 shifts each) |
+| `make signoff` | exit status 0, 6 h 13 min |
 | limits against the lock (`signoff lock`, in the project) | LOCK PASS, 0 of 2 files missing or changed |
 
 `lock` is not applicable in the release checkout: the signoff command
