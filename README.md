@@ -31,8 +31,8 @@ table's note). `signoff/pending` is
 empty. In the release checkout `lock` was not applicable (no locked limits
 beside it); `signoff lock` in the project passes. The RTL is
 frozen (`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on
-a clean checkout of 43c37da in 22 min 50 s; the commits after it change
-documents and the `signoff` target, which CI does not run.
+a clean checkout of a313a2e in 30 min 37 s (43c37da: 22 min 50 s); the
+commits after it change documents only.
 
 ## Targets and measured results
 
@@ -146,7 +146,9 @@ views, one corner a session; sign-off of the tile (r18) and of the top (r23); fl
 timing over the 16 tiles; the clock-tree check with the SRAM clock pins; the
 channel rule; the tile's utilization; the scan flush of both final netlists;
 the four-state reset simulation; coverage and mutants in CI; the hand-off
-(`make handoff`, built from tile r18 and top r23).
+(`make handoff`, built from tile r18 and top r23); the release run r24 of
+`make signoff` on a clean checkout, which reproduced r18 and r23 and passed
+sign-off in release mode at both levels and every own check.
 
 Open: the top ECO's routed repair (hold buffers with an incremental route)
 is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
