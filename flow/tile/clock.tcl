@@ -2,6 +2,10 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
+
+# Scan chains again, by clock leaf
+source [file join [file dirname [info script]] ../lib/scan_order.tcl]
+scan_restitch_by_clock 4 $::env(TILE_SCAN_GROUP_ROWS)
 estimate_parasitics -placement
 
 # Scan enable hold
@@ -11,7 +15,11 @@ source [file join [file dirname [info script]] ../lib/scan_enable.tcl]
 scan_enable_delay scan_en_in $::env(TILE_SCAN_ENABLE_HOLD_MARGIN) \
   BUFx12_ASAP7_75t_$::env(PRIMARY_VT_TAG) BUFx2_ASAP7_75t_R fast
 
-repair_timing_helper
+# Setup, then hold by class of path
+source [file join [file dirname [info script]] ../lib/hold_repair.tcl]
+repair_timing_helper -setup
+hold_repair_by_class [dict create scan $::env(TILE_HOLD_MARGIN_SCAN) \
+  internal $::env(TILE_HOLD_MARGIN_INTERNAL) port $::env(TILE_HOLD_MARGIN_PORT)]
 detailed_placement
 global_connect
 estimate_parasitics -placement

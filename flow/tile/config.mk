@@ -81,8 +81,15 @@ export TNS_END_PERCENT = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
-export HOLD_SLACK_MARGIN = 15
+# Hold repair margins by class of path: the flow's own repair takes the least.
+export TILE_HOLD_MARGIN_PORT = 15
+export TILE_HOLD_MARGIN_INTERNAL = 15
+export TILE_HOLD_MARGIN_SCAN = 5
+export HOLD_SLACK_MARGIN = 5
 export TILE_SCAN_ENABLE_GRID = 10
+# Scan chains are stitched again after the tree, leaf by leaf, the leaves in bands of
+# 40 rows (10.8 um).
+export TILE_SCAN_GROUP_ROWS = 40
 export TILE_SCAN_ENABLE_HOLD_MARGIN = 35
 # SLVT buffers and gates cut the insertion delay at SS from 302 to 251 ps on
 # average, for about 950 cells (2.3 points of the SLVT share).
@@ -91,6 +98,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 
 # Global route
 export FASTROUTE_TCL = $(TILE_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/global_route_hold.tcl
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 0

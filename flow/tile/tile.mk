@@ -93,12 +93,12 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.md5
 	$(TILE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree, then timing and hold repair against the built tree
-$(eval $(call tile_stamp,cts,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/lib/scan_enable.tcl flow/tile/clock_prepare.tcl flow/tile/clock.tcl $(TILE_SCRIPTS),Clock tree,$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,cts,$(TILE_RESULTS)/3_place.odb $(TILE_SDC) flow/lib/scan_enable.tcl flow/lib/scan_order.tcl flow/lib/hold_repair.tcl flow/tile/clock_prepare.tcl flow/tile/clock.tcl $(TILE_SCRIPTS),Clock tree,$(TILE_DONT_USE)))
 $(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.md5
 	$(TILE_FLOW) do-cts
 
 # Global route with its repair
-$(eval $(call tile_stamp,grt,$(TILE_RESULTS)/4_cts.odb flow/tile/global_route.tcl $(TILE_SCRIPTS),Global route,$(TILE_DONT_USE)))
+$(eval $(call tile_stamp,grt,$(TILE_RESULTS)/4_cts.odb flow/tile/global_route.tcl flow/tile/global_route_hold.tcl flow/lib/hold_repair.tcl $(TILE_SCRIPTS),Global route,$(TILE_DONT_USE)))
 $(TILE_RESULTS)/5_1_grt.odb: $(TILE_STAMPS)/grt.md5
 	$(TILE_FLOW) do-5_1_grt
 
