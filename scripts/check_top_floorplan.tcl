@@ -153,14 +153,14 @@ foreach net [$block getNets] {
   set dy [um [expr {abs(([$first yMin] + [$first yMax]) - ([$second yMin] + [$second yMax])) / 2}]]
   set straight [expr {min($dx, $dy) < 1e-3}]
   set length [expr {max($dx, $dy)}]
-  if {!$straight || $length > 1.5 * $channel_max} {
+  if {!$straight || $length > 1.5 * $channel} {
     if {[incr bent] <= 5} {
       puts "  net [$net getName] crosses [format %.3f $dx] x [format %.3f $dy] um between tile pins"
     }
   }
 }
 check {$crossings > 0} "no tile-to-tile nets found"
-check {$bent == 0} "$bent of $crossings tile-to-tile nets are not straight or are longer than [expr {1.5 * $channel_max}] um"
+check {$bent == 0} "$bent of $crossings tile-to-tile nets are not straight or are longer than [format %.3f [expr {1.5 * $channel}]] um"
 
 # SRAM banks: one input and one output bank in each slice, above its tile column, pin edges
 # facing the slice logic

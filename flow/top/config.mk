@@ -50,7 +50,9 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# The die is derived from the tile and bank sizes before the rows are made.
+# The die is derived from the tile and bank sizes before the rows are made. The channel
+# between tiles is the widest that keeps the die under 225,000 um2 with the 105.84 um tile.
+export TOP_CHANNEL ?= 5.472
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 # North pins go on the vertical layer, west pins on the horizontal one.
 export FOOTPRINT_TCL = $(TOP_FLOW_DIR)/pins.tcl
@@ -71,8 +73,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_release.tcl
 
 # Routing layers
+# Clock nets route on M5 to M7. With M4 allowed, run r23 laid a leaf of the output port's
+# gated clock on 85 um of M4 and 18 um of M3, and its far clock pins' slew at TT rose to
+# 55.3 ps (r19, on M6: 40.6 ps).
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
 
 # Later stages

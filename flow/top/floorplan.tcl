@@ -3,7 +3,7 @@
 # The die is built from the hardened tile and the input bank, both read from their LEF views:
 #
 #   tile pitch   P = T + C, rounded down to the 48 nm M4 and M5 track pitch, so that every tile
-#                pin lands on a top-level track and the channel C stays at 8 um or below
+#                pin lands on a top-level track and the channel stays at C (TOP_CHANNEL) or below
 #   margin       E = 4.992 um west, south and east of the grid, for the tie cells on the open
 #                edges of the array
 #   strip        S = B + 2 h + N, with the input bank B (42 um) upright, its 1.08 um row halo h
@@ -13,9 +13,9 @@
 #   die height   H = E + 4 P + S, rounded up to 2.16 um (8 rows, 45 M4 tracks)
 #
 # The strip sits one channel above tile row 0. The core stands 0.432 um in from the west and
-# east edges and 0.54 um (two rows) from the north and south edges. With T = 105.84 um:
-# P = 113.808 um (7.968 um channels), W = 457.488 um and H = 509.76 um, and the rounding
-# gives the strip 49.536 um.
+# east edges and 0.54 um (two rows) from the north and south edges. With T = 105.84 um and
+# C = 5.472 um: P = 111.312 um, W = 450.144 um and H = 498.96 um, and the rounding gives the
+# strip 48.72 um.
 
 proc qrd_microns {dbu} {
   return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -89,7 +89,10 @@ proc qrd_banks {master_name} {
 
 proc qrd_geometry {} {
   set track 0.048
-  set channel_max 8.0
+  set channel_max $::env(TOP_CHANNEL)
+  if {$channel_max > 8.0} {
+    error "qrd floorplan: channel $channel_max um, more than 8 um"
+  }
   set margin 4.992
   set row_halo $::env(MACRO_ROWS_HALO_Y)
   set port_band 4.0
