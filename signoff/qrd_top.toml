@@ -20,6 +20,12 @@ sdc = ["constraints/qrd_top.sdc"]
 name = "shift"
 sdc = ["constraints/qrd_top_scan.sdc"]
 
+# Release 1.1 brings the die under 225,000 um2 by a smaller pitch or tile
+# (Scoria-QRD specification, Floorplan). The locked 234,000 um2 stays.
+[[goal]]
+figure = "die_area_um2"
+max = 225000.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.v"]

@@ -131,10 +131,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
 # Timing ECO on the routed database, with extracted parasitics. It writes 5_4_eco.odb,
 # which the final stage reads as 5_route.odb. straighten.tcl then draws any tile-to-tile
 # crossing that the router took off its pins' track as one straight segment.
-# TOP_ECO_REPAIR = 0 extracts, reports and swaps threshold flavors only (see eco.tcl). It is
-# the default again: on run r19 the repair's incremental route (32 hold buffers, 64 nets
-# opened) converged to 4 violations after 35 minutes and then stopped with DRT-1231 at a
-# pin of an untouched net.
+# TOP_ECO_REPAIR = 0 extracts, reports and swaps threshold flavors and leaf drivers only (see
+# eco.tcl), and is the default. With repair on a copy of run r19 (32 hold buffers, 64 nets
+# opened), the router stopped with DRT-1231 at the scan-enable pin of an untouched net, and
+# with that net's wires removed its second route still ended with 4 markers on it.
 TOP_ECO_REPAIR ?= 0
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
