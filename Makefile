@@ -20,6 +20,7 @@ include flow/top/top.mk
 SIGNOFF_OUT = build/signoff
 
 .PHONY: ci ci-verify ci-model ci-bench ci-mutants ci-fourstate ci-tile-early ci-tile-views ci-flow
+.PHONY: ci-bench-top ci-bench-tile ci-verify-top ci-verify-tile ci-top-synth
 
 # Sign-off of both levels: each is rebuilt to GDS from committed files (the
 # stage stamps rerun only what changed), the tile's views are written and the
@@ -82,8 +83,12 @@ ci-model:
 	  echo "model check fails, as it must, on the model broken on $$fault"; \
 	done
 
-ci-bench:
+ci-bench: ci-bench-top ci-bench-tile
+
+ci-bench-top:
 	signoff run signoff/qrd_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_bench
+
+ci-bench-tile:
 	signoff run signoff/qrd_tile.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_tile_bench
 
 ci-mutants:
@@ -96,26 +101,57 @@ ci-tile-early: ci-tile
 	signoff run signoff/qrd_tile.toml --early $(TILE_RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/ci_tile_early
 
 # CI times the top against views of the placed tile, so that it never waits
-# for the tile's routing
-ci-tile-views: tile-place
-	mkdir -p $(TILE_ABSTRACT)
-	for corner in slow fast typ; do \
-	  $(TILE_FLOW) run RUN_LOG_NAME_STEM=ci_abstract_$$corner CORNERS=$$corner \
-	    TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_SPEF= TILE_ABSTRACT=$(TILE_ABSTRACT) \
-	    RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl || exit 1; \
-	done
+# for the tile's routing. Each corner has its own session, so that they run
+# side by side.
+CI_TILE_VIEWS = ci-tile-view-slow ci-tile-view-fast ci-tile-view-typ
+.PHONY: $(CI_TILE_VIEWS)
+ci-tile-views: tile-place $(CI_TILE_VIEWS)
 
-ci-flow: ci-tile-early
-	$(MAKE) --no-print-directory ci-tile-views
+$(CI_TILE_VIEWS): ci-tile-view-%: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(TILE_ABSTRACT)
+	$(TILE_FLOW) run RUN_LOG_NAME_STEM=ci_abstract_$* CORNERS=$* \
+	  TILE_ODB=$(TILE_RESULTS)/3_place.odb TILE_SPEF= TILE_ABSTRACT=$(TILE_ABSTRACT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl
+
+# The top's synthesis knows the tile only as a black box, by the names of its
+# pins, and its stamp leaves the tile's views out. So CI synthesizes the top
+# on views of the tile's floorplan, beside the tile's placement, in a folder
+# of its own; the top's floorplan reads the views of the placed tile.
+TILE_SYNTH_VIEWS = $(TILE_WORK)/synth_views
+CI_SYNTH_VIEWS = ci-tile-synth-view-slow ci-tile-synth-view-fast
+.PHONY: $(CI_SYNTH_VIEWS)
+
+$(CI_SYNTH_VIEWS): ci-tile-synth-view-%: $(TILE_RESULTS)/2_floorplan.odb
+	mkdir -p $(TILE_SYNTH_VIEWS)
+	$(TILE_FLOW) run RUN_LOG_NAME_STEM=ci_synth_view_$* CORNERS=$* \
+	  TILE_ODB=$(TILE_RESULTS)/2_floorplan.odb TILE_SPEF= TILE_ABSTRACT=$(TILE_SYNTH_VIEWS) \
+	  RUN_SCRIPT=$(CURDIR)/flow/tile/abstract.tcl
+
+ci-top-synth: $(CI_SYNTH_VIEWS)
+	$(MAKE) --no-print-directory top-synth TILE_VIEW_SOURCE=$(TILE_SYNTH_VIEWS) \
+	  TOP_TILE_VIEWS=$(TOP_WORK)/synth_tile_views
+
+# The tile's early sign-off and own checks run beside its placement, and the
+# top's synthesis beside both
+ci-flow: ci-tile-early ci-tile-views ci-top-synth
 	$(MAKE) --no-print-directory ci-top-early
 
-# The bench, coverage and the result-order check share one job slot, so that CI's memory stays
-# within that of the mutant check (about 32 GB) plus one simulation and one
-# layout stage.
-ci-verify:
-	$(MAKE) --no-print-directory ci-bench
-	$(MAKE) --no-print-directory ci-coverage
+# The bench, coverage and the result-order check run in two lanes of one
+# simulation at a time, so that CI's memory stays within that of the mutant
+# check (about 32 GB) plus two simulations and the layout stages.
+ci-verify: ci-verify-top ci-verify-tile
+
+ci-verify-top:
+	$(MAKE) --no-print-directory ci-bench-top
+	$(MAKE) --no-print-directory ci-coverage-top
+
+ci-verify-tile:
+	$(MAKE) --no-print-directory ci-bench-tile
+	$(MAKE) --no-print-directory ci-coverage-tile
 	$(MAKE) --no-print-directory verify-order
 
+# Up to eight jobs: the mutant check, the two verification lanes, and the
+# tile's placement beside its checks, its early sign-off and the top's
+# synthesis
 ci:
-	$(MAKE) --no-print-directory -k -j 4 ci-model ci-verify ci-mutants ci-flow
+	$(MAKE) --no-print-directory -k -j 8 ci-model ci-verify ci-mutants ci-flow

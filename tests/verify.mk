@@ -37,10 +37,16 @@ verify-scan-top: verify-scan-tile
 # Both levels run even when the first fails, so that CI reports each one.
 COVERAGE_CORES ?= $(or $(NUM_CORES),4)
 
-.PHONY: ci-coverage
+.PHONY: ci-coverage ci-coverage-tile ci-coverage-top
 
 ci-coverage:
 	status=0; \
-	signoff run signoff/qrd_tile.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_tile_coverage || status=1; \
-	signoff run signoff/qrd_top.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_top_coverage || status=1; \
+	$(MAKE) --no-print-directory ci-coverage-tile || status=1; \
+	$(MAKE) --no-print-directory ci-coverage-top || status=1; \
 	exit $$status
+
+ci-coverage-tile:
+	signoff run signoff/qrd_tile.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_tile_coverage
+
+ci-coverage-top:
+	signoff run signoff/qrd_top.toml --only coverage -j $(COVERAGE_CORES) --out build/signoff/ci_top_coverage

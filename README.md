@@ -109,9 +109,11 @@ landing in their own slots); the mutant check at the
 top (`signoff run --only mutants`); the tile flow through placement with the
 own checks and `signoff run --early`, the tile's views of its placed
 database, and the top through placement with its floorplan check and
-`signoff run --early`. The mutant check reads the whole design in Yosys,
-which takes about 32 GB of memory, so CI needs a machine with about 40 GB
-free.
+`signoff run --early`. Up to eight jobs run side by side: the mutant check,
+the bench and coverage in two lanes (top, and tile with the result-order
+check), and the flow, whose top synthesis runs beside the tile's placement.
+The mutant check reads the whole design in Yosys, which takes about 33 GB of
+memory, so CI needs a machine with about 43 GB free.
 
 `make signoff` rebuilds both levels to GDS from the committed files (each
 stage reruns only when the content of its inputs changed), writes the tile's
