@@ -724,14 +724,21 @@ utilization comes nearest the 58% target. The routed tile of run r18 holds
 The tile is therefore 105.84 um (49 steps) with a 103.68 um core (run r17,
 with 6,190.8 um2, gave the same choice).
 
-The top places the tiles on a pitch of T + 8 um rounded down to the 0.048 um
-track pitch, so that every tile pin lands on a top-level M4 or M5 track and
-no channel is wider than 8 um. The grid stands 4.992 um in from the west,
-south and east edges, which leaves room for the tie cells on the open edges
-of the array. The strip needs 42 + 2 x 1.08 + 4 = 48.16 um for the upright
-input bank, its 1.08 um row halo above and below, and a 4 um band under the
-north edge for the port registers. The die width is rounded up to 0.432 um
-(8 sites, 9 M5 tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
+The die must stay under 225,000 um2 (the outline goal of release 1.1; the
+locked limit is 234,000 um2). With the 105.84 um tile and 8 um channels it
+would be 457.488 x 509.76 um = 233,209 um2 (release 1.0), so the channels
+are narrowed instead: the top places the tiles on a pitch of T + C rounded
+down to the 0.048 um track pitch, with C = 5.472 um, so that every tile pin
+lands on a top-level M4 or M5 track. The smaller tile of the other outline
+that was weighed for 1.1 (103.68 um with 8 um channels, die 224,926 um2)
+would need the tile's cells and taps at 5,977.6 um2 or less, which the
+area recovery does not reach (see the design review, R18, and the run
+records). The grid stands 4.992 um in from the west, south and east edges,
+which leaves room for the tie cells on the open edges of the array. The
+strip needs 42 + 2 x 1.08 + 4 = 48.16 um for the upright input bank, its
+1.08 um row halo above and below, and a 4 um band under the north edge for
+the port registers. The die width is rounded up to 0.432 um (8 sites, 9 M5
+tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
 
 .. list-table::
    :header-rows: 1
@@ -741,31 +748,42 @@ north edge for the port registers. The die width is rounded up to 0.432 um
      - Derivation
      - Value
    * - Tile pitch
-     - 105.84 + 8 = 113.84, rounded down to 2,371 tracks
-     - 113.808 um
+     - 105.84 + 5.472 = 111.312, exactly 2,319 tracks
+     - 111.312 um
    * - Channel
-     - 113.808 - 105.84
-     - 7.968 um
+     - 111.312 - 105.84
+     - 5.472 um
    * - Die width
-     - 2 x 4.992 + 3 x 113.808 + 105.84 = 457.248, rounded up
-     - 457.488 um
+     - 2 x 4.992 + 3 x 111.312 + 105.84 = 449.76, rounded up
+     - 450.144 um
    * - Die height
-     - 4.992 + 4 x 113.808 + 48.16 = 508.384, rounded up
-     - 509.76 um
+     - 4.992 + 4 x 111.312 + 48.16 = 498.4, rounded up
+     - 498.96 um
    * - Strip
-     - 509.76 - (4.992 + 4 x 113.808)
-     - 49.536 um
+     - 498.96 - (4.992 + 4 x 111.312)
+     - 48.72 um
    * - East margin
-     - 457.488 - (4.992 + 3 x 113.808 + 105.84)
-     - 5.232 um
+     - 450.144 - (4.992 + 3 x 111.312 + 105.84)
+     - 5.376 um
    * - Die area
-     - 457.488 x 509.76, against the outline goal of 234,000 um2 at most
-     - 233,209 um2
+     - 450.144 x 498.96, against the goal of 225,000 um2 at most
+     - 224,604 um2
 
-Every channel is 7.968 um wide, including the one between tile row 0 and the
+A channel of 5.472 um holds what the 7.968 um channels of release 1.0 held.
+Its rows are 3.312 um (12 rows) deep once the 1.08 um halo is kept on both
+sides. In the vertical channels the middle band of each tile row keeps 3.312
+um wide rows for the H-tree buffers (BUFx24, 1.62 um) and the tie cells of
+the diagonal pins. The channel under the strip takes the 450 cells at the
+north pins of tile row 0 (about 150 um of row a tile, against 12 rows of
+105.84 um). On the placed top of run r29 every one of the 424 nets from the
+strip to tile row 0 is at most 3.183 um long, and every tile-to-tile net runs
+straight across 5.472 um of channel, against the limit of 1.5 channel
+widths, 8.208 um.
+
+Every channel is 5.472 um wide, including the one between tile row 0 and the
 strip. Tile (i, j), with i the tile row from the north and j the column from
-the west, has its lower left corner at (4.992 + 113.808 j,
-4.992 + 113.808 (3 - i)) um. The core stands 0.432 um in from the west and
+the west, has its lower left corner at (4.992 + 111.312 j,
+4.992 + 111.312 (3 - i)) um. The core stands 0.432 um in from the west and
 east edges and 0.54 um (two rows) from the north and south edges, and rows
 keep a 1.08 um halo around every macro. In the vertical channels between tile
 columns, rows are kept only in the band of about 4.8 um at the middle of each
@@ -775,16 +793,16 @@ channels the rows are cut, because their rails' M2-to-M5 via stacks at the
 M5 straps put M4 pads on the rotation pins' tracks and made those nets jog.
 
 The strip is cut into four column slices, each above its tile column and
-bounded by the middles of the channels beside it (114.816, 113.808, 113.808
-and 115.056 um wide). Slice j holds output bank j (``fakeram7_128x64``,
+bounded by the middles of the channels beside it (113.568, 111.312, 111.312
+and 113.952 um wide). Slice j holds output bank j (``fakeram7_128x64``,
 128 words of 64 bits, 16.72 x 21.6 um) at its west end, above the west edge
 of tile column j, and input bank j (``fakeram_256x64``, 256 words of 64 bits,
 16.72 x 42 um) at its east end, above the column's east edge. Both macros
 have all their signal pins on M4 along their west edge. The output bank is
 mirrored (MY), and the two pin edges face the 72.4 um of slice logic between
 them, with room for the hold buffers that those pins need. Both banks stand
-on y = 461.328 um, the 1.08 um halo above the strip's foot rounded up to a
-track, which leaves 6.432 um between the input bank and the north edge. The
+on y = 451.344 um, the 1.08 um halo above the strip's foot rounded up to a
+track, which leaves 5.616 um between the input bank and the north edge. The
 AXI4-Lite block sits at the west end, beside its pins.
 
 The strip's cells that drive or take a north pin of tile row 0 are moved to
@@ -823,8 +841,8 @@ south pins keep 0.1 um clear of the tile's M5 straps.
      - ``rot_out_e_*`` and ``rot_in_e_*``, each beside its west partner
 
 Each pin lies at the same coordinate as its partner on the opposite edge.
-Every tile-to-tile net is then a straight wire across its channel, 7.968 um
-long against the limit of 1.5 channel widths, 1.5 x 7.968 = 11.952 um.
+Every tile-to-tile net is then a straight wire across its channel, 5.472 um
+long against the limit of 1.5 channel widths, 1.5 x 5.472 = 8.208 um.
 
 Top-level pins have the same size and lie on the M5 tracks of the north edge
 or the M4 tracks of the west edge.
@@ -838,7 +856,7 @@ or the M4 tracks of the west edge.
      - Pins
    * - North
      - M5
-     - ``clk`` at the centre (x = 228.732 um), with ``iss_*``, ``rst_n``,
+     - ``clk`` at the centre (x = 225.084 um), with ``iss_*``, ``rst_n``,
        ``scan_en`` and ``scan_mode`` in the 9 um west of it and the
        matrix-view valid, ready, exponent and address pins in the 9 um east.
        ``axi_clk`` is at x = 2.412 um. Slice j has the ends of scan chains
@@ -851,8 +869,10 @@ or the M4 tracks of the west edge.
        ``axi_rst_n``, spread over the height of the strip (107 pins in all)
 
 The tile routes signals on M2 to M6 and its clock on M4 to M6, and M1 holds
-only cell pins and rails. The top routes signals on M2 to M7, with the clock
-again from M4, and keeps M8 and M9 for power.
+only cell pins and rails. The top routes signals on M2 to M7 and its clock on
+M5 to M7, and keeps M8 and M9 for power. With the top's clock allowed on M4,
+run r23 laid a leaf of the output port's gated clock on M3 and M4, and its far
+clock pins' slew at TT came to 55.3 ps against 60 ps.
 
 Power
 -----
@@ -927,6 +947,76 @@ then change no earlier than 22 ps before B's mean edge, which is what B's
 constraints assume. The capturing tile and flat timing each still apply the
 8 ps hold uncertainty. Flat timing over all 16 tiles, at FF in both modes, is
 the check on these figures.
+
+Hold repair in the tile aims above the 8 ps uncertainty by a margin that
+covers what a path can still lose before sign-off, because the repair sees
+estimated wires and sign-off extracted ones. The margin is set for each class
+of path from the hold that paths of that class lost from the global route's
+estimate to the extracted wires of the routed tile of run r18, read at FF at
+every hold endpoint (13,838):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 14 18
+
+   * - Class
+     - Endpoints
+     - Mean loss
+     - 95%
+     - Worst
+     - Margin
+   * - Scan path (SI)
+     - 4,514
+     - 0.7 ps
+     - 2.5 ps
+     - 11.7 ps
+     - 5 ps
+   * - Pipeline stage
+     - 2,751
+     - 0.4 ps
+     - 4.4 ps
+     - 10.1 ps
+     - 5 ps
+   * - Delay line
+     - 1,540
+     - 1.2 ps
+     - 3.8 ps
+     - 9.2 ps
+     - 5 ps
+   * - Input port
+     - 227
+     - 2.3 ps
+     - 8.3 ps
+     - 14.0 ps
+     - 15 ps
+   * - Scan enable (SE)
+     - 4,549
+     - 7.2 ps
+     - 16.7 ps
+     - 30.9 ps
+     - 35 ps
+
+Inside the tile the margin covers 95% of the loss, and the ECO on the routed
+tile, which times the extracted wires, repairs the rest to 5 ps. A path from
+an input port keeps a margin over its worst loss, because its budget is the
+neighbour's side of the tile-to-tile window and its buffers stay as they
+were in release 1.0. The scan enable is padded once at the root of its tree,
+to 35 ps, over its worst loss. Hold is repaired to the least margin first and
+then to the higher ones on their own classes, with the lower classes taken
+out of the hold check for that pass only.
+
+A scan chain's shift path runs from one flop's QN to the next flop's SI with
+no logic between, so it needs hold padding wherever the next flop is clocked
+later. The tile stitches its chains by location after global placement and
+again once the tree is built, keeping each chain's flops but ordering them
+leaf net by leaf net, the leaves in bands 10.8 um tall along the chain's
+direction. Consecutive flops then share a clock net except where the chain
+moves to the next leaf. On the placement of run r18 this took the clock
+stage's hold buffers from 3,278 to 1,572, and the margins by class to 1,165
+(run r30). The tile's own clock tree is not changed, and its clock leaves stay
+the tree builder's, grouped by distance (at most 50 um across); leaves held
+to 20 or 30 um raised the tile's clock spread at SS from 39.6 ps to 44.0 and
+47.0 ps at the clock stage.
 
 Each reset enters a two-stage synchronizer of its own domain, behind a
 wrapper, whose output is registered once more, so the domain's reset asserts
