@@ -770,10 +770,11 @@ tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
      - 224,604 um2
 
 A channel of 5.472 um holds what the 7.968 um channels of release 1.0 held.
-Its rows are 3.312 um (12 rows) deep once the 1.08 um halo is kept on both
-sides. In the vertical channels the middle band of each tile row keeps 3.312
-um wide rows for the H-tree buffers (BUFx24, 1.62 um) and the tie cells of
-the diagonal pins. The channel under the strip takes the 450 cells at the
+Once the 1.08 um halo is kept on both sides, and since the pitch is not a
+whole number of rows or sites, a horizontal channel keeps 11 or 12 rows and
+the middle band of a vertical channel rows of 60 or 61 sites (3.24 or 3.294
+um), each room for one H-tree buffer (BUFx24, 30 sites) beside the tie cells
+of the diagonal pins. The channel under the strip takes the 450 cells at the
 north pins of tile row 0 (about 150 um of row a tile, against 12 rows of
 105.84 um). On the placed top of run r29 every one of the 424 nets from the
 strip to tile row 0 is at most 3.183 um long, and every tile-to-tile net runs
@@ -945,8 +946,8 @@ example, if tile B's clock pin is 15 ps later than tile A's and the unshared
 derate adds another 15 ps, B's mean edge falls 30 ps after A's. A's outputs
 then change no earlier than 22 ps before B's mean edge, which is what B's
 constraints assume. The capturing tile and flat timing each still apply the
-8 ps hold uncertainty. Flat timing over all 16 tiles, at FF in both modes, is
-the check on these figures.
+8 ps hold uncertainty. Flat timing over all 16 tiles, at SS and FF in both
+modes, is the check on these figures.
 
 Hold repair in the tile aims above the 8 ps uncertainty by a margin that
 covers what a path can still lose before sign-off, because the repair sees
@@ -989,6 +990,18 @@ every hold endpoint (13,838):
      - 8.3 ps
      - 14.0 ps
      - 15 ps
+   * - Output port
+     - 223
+     - 5.1 ps
+     - 14.6 ps
+     - 19.3 ps
+     - 15 ps
+   * - Clock gate enable
+     - 34
+     - 3.0 ps
+     - 8.7 ps
+     - 10.7 ps
+     - 15 ps
    * - Scan enable (SE)
      - 4,549
      - 7.2 ps
@@ -996,14 +1009,23 @@ every hold endpoint (13,838):
      - 30.9 ps
      - 35 ps
 
-Inside the tile the margin covers 95% of the loss, and the ECO on the routed
-tile, which times the extracted wires, repairs the rest to 5 ps. A path from
-an input port keeps a margin over its worst loss, because its budget is the
-neighbour's side of the tile-to-tile window and its buffers stay as they
-were in release 1.0. The scan enable is padded once at the root of its tree,
-to 35 ps, over its worst loss. Hold is repaired to the least margin first and
-then to the higher ones on their own classes, with the lower classes taken
-out of the hold check for that pass only.
+For paths from one flop to the next inside the tile, whether into D or SI,
+the margin covers 95% of the loss, and the ECO on the routed tile, which
+times the extracted wires, repairs the rest to 5 ps. A path from an input
+port or to an output port keeps the 15 ps of release 1.0, because its budget
+is one side of the tile-to-tile window, which the release keeps with the
+buffers that it needs. The worst input loss lies within it, and the ECO
+catches an output that loses more. The few clock gate enables keep 15 ps too.
+The scan enable is padded once at the root of its tree, to 35 ps, over its
+worst loss. An endpoint's class is that of its worst hold path, the port
+classes first, so the first flop of each chain, behind a scan input port, is
+a port path. Hold is repaired to the least margin first and then to the
+higher one on its own classes, with the other endpoints taken out of the
+hold check for that pass only. The clock stage repairs on the placement's
+wire estimate and the global route stage on the global route's, each with
+these margins. The 13,838 endpoints above were read on the chain order of
+run r18, and the loss of the scan paths that the new order still pads is
+measured again on the routed tile of run r32.
 
 A scan chain's shift path runs from one flop's QN to the next flop's SI with
 no logic between, so it needs hold padding wherever the next flop is clocked

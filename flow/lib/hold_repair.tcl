@@ -1,18 +1,23 @@
 # Hold repair with a margin for each class of path
 
-# The class of a hold endpoint comes from its worst hold path: a scan input
-# (SI) is a scan path, a path from an input port is a port path, and any
-# other is an internal path.
+# The class of a hold endpoint comes from its worst hold path: a path from an
+# input port or to an output port is a port path, one into a scan input (SI)
+# a scan path, one into a flop's D pin an internal path, and the rest (clock
+# gate enables) take the port margin too.
 proc hold_path_class {path} {
-  set end [get_full_name [get_property $path endpoint]]
-  if {[string match */SI $end]} {
-    return scan
-  }
-  set start [get_property $path startpoint]
-  if {[llength [get_ports -quiet [get_full_name $start]]]} {
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port] || [[get_property $path startpoint] is_top_level_port]} {
     return port
   }
-  return internal
+  switch -glob -- [get_full_name $end] {
+    */SI {
+      return scan
+    }
+    */D {
+      return internal
+    }
+  }
+  return other
 }
 
 # Worst hold path of every endpoint with less than margin_ps of slack

@@ -19,7 +19,8 @@ scan_enable_delay scan_en_in $::env(TILE_SCAN_ENABLE_HOLD_MARGIN) \
 source [file join [file dirname [info script]] ../lib/hold_repair.tcl]
 repair_timing_helper -setup
 hold_repair_by_class [dict create scan $::env(TILE_HOLD_MARGIN_SCAN) \
-  internal $::env(TILE_HOLD_MARGIN_INTERNAL) port $::env(TILE_HOLD_MARGIN_PORT)]
+  internal $::env(TILE_HOLD_MARGIN_INTERNAL) port $::env(TILE_HOLD_MARGIN_PORT) \
+  other $::env(TILE_HOLD_MARGIN_PORT)]
 detailed_placement
 global_connect
 estimate_parasitics -placement
