@@ -243,3 +243,118 @@ became of them:
        SS too, not only at FF.
      - moderate
      - The flat timing check now also judges hold at SS in both modes.
+
+Release 1.1: area recovery
+==========================
+
+The plan for release 1.1 (the hold buffers fixed at their cause, and a die
+of at most 225,000 um2) was read by one reviewer against the released
+design's figures before any run, and again, once the specification's
+floorplan and clock sections had changed, by another reviewer who had no
+part in them and was given only the requirements and those two sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 28 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R18
+     - The tile one grid step smaller (103.68 um) needs its cells and taps
+       at 5,977.6 um2, 215.5 um2 under release 1.0's 6,193.1 um2. The hold
+       buffers are BUFx2 (0.073 um2; the smaller hold cells are on the
+       don't-use list), so removing all 2,773 internal ones gives back at
+       most 202 um2 and leaves 58.1%.
+     - serious
+     - The other sources were measured first on the released tile: repair
+       under its 20% slew and capacitance margins adds no buffer at
+       placement and 18 at global route, and the scan enable's padding adds
+       none. The smaller tile is set aside, and the die comes to 224,604
+       um2 with the released tile and 5.472 um channels.
+     - the classification of run r25 (the rebuilt tile r18), the clock
+       stage of runs r26 to r30, the placed top of run r29 and the global
+       route of run r31
+   * - R19
+     - Utilization judged at the clock stage misses the cells that hold
+       repair adds later (57 in run r18), which a lower repair margin moves
+       past that point.
+     - serious
+     - 58% is judged on the routed tile after its ECO, by the tile's own
+       utilization check.
+     - the tile's own outline and utilization check on the routed tile of
+       run r32, and in the release run
+   * - R20
+     - Letting the RTL drop a register padded only for hold changes a
+       latency that the frozen testbench checks, and removing a port
+       register breaks the register-to-register rule between tiles.
+     - serious
+     - The RTL stays frozen in release 1.1.
+     - the bench in CI at every landing, and flat timing in the release
+       run
+   * - R21
+     - Skew is 93.0 ps of 100 at SS, mostly the tile's own 38.6 ps spread.
+       Leaves chosen by connection rather than by place can stretch a leaf
+       by 40 um (about 10 ps) and break skew and the clock-to-output credit
+       of R17.
+     - moderate
+     - Leaves stay the tree builder's, grouped by distance. Leaves held to
+       20 or 30 um raised the tile's spread at the clock stage from 39.6 ps
+       to 44.0 and 47.0 ps, and were not kept. Only the scan chains follow
+       the leaves.
+     - the tile's clock spread at SS on the routed tile (run r32), the own
+       clock-tree check at SS, TT and FF and sign-off's port window in the
+       release run
+   * - R22
+     - The classes of the hold margin left out the output ports (223
+       endpoints, up to 19.3 ps of loss) and the clock gate enables, which
+       fell to the 5 ps of internal paths although an output is one side of
+       the tile-to-tile window.
+     - moderate
+     - Paths to output ports and from input ports, the scan inputs among
+       them, are port paths at 15 ps, and the clock gate enables keep 15 ps.
+     - the tile's ECO log and sign-off's output hold on run r32
+   * - R23
+     - The scan paths' margin rests on the loss of run r18's chain order.
+       After the chains follow the leaves, the paths still padded are the
+       moves from leaf to leaf, with longer wires, and one that loses the
+       worst 11.7 ps would end at -6.7 ps before the ECO.
+     - moderate
+     - The loss is measured again on the routed tile with the new order,
+       and the ECO's hold buffers are counted.
+     - run r32 (the loss table on its routed database, the ECO's count)
+   * - R24
+     - Re-stitching could change the first and last flop of a chain, behind
+       the scan ports, which in release 1.0 carried port padding.
+     - moderate
+     - Those paths are port paths and are repaired to 15 ps.
+     - the clock stage's class counts on run r32
+   * - R25
+     - The skew and insertion figures in the specification come from the
+       floorplan of release 1.0 and leave 0.8 ps of skew and 0.4 ps of the
+       top tree's budget.
+     - moderate
+     - They are measured again on the 1.1 layout.
+     - the own clock-tree check in the release run
+   * - R26
+     - The channel's rows and sites were given as 12 rows and 3.312 um,
+       which the 111.312 um pitch does not give.
+     - minor
+     - Corrected in the specification (11 or 12 rows, 60 or 61 sites).
+     - the placed top of run r29 and its floorplan check
+   * - R27
+     - The unshared part of the top tree between tiles of columns 1 and 2 may
+       be about 160 ps at SS, which puts its 5% derate at 16 ps against the
+       15 ps of the window; the specification named only FF as the check.
+     - moderate
+     - No change to the window. Flat timing over the 16 tiles checks hold
+       at SS and FF in both modes, as the specification now says.
+     - flat timing in the release run (r23: +5.1 ps at FF, 1.0)
+   * - R28
+     - The 4 um band under the north edge for the port registers is 14 rows
+       once the rows fall on the new die, against 17 in release 1.0.
+     - minor
+     - No change. The 64 port registers of a lane use about a third of it.
+     - the placed top of run r29 (floorplan check PASS)
