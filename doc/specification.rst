@@ -953,8 +953,8 @@ Hold repair in the tile aims above the 8 ps uncertainty by a margin that
 covers what a path can still lose before sign-off, because the repair sees
 estimated wires and sign-off extracted ones. The margin is set for each class
 of path from the hold that paths of that class lost from the global route's
-estimate to the extracted wires of the routed tile of run r18, read at FF at
-every hold endpoint (13,838):
+estimate to the extracted wires of the routed tile of run r18, before its
+ECO, read at FF at every hold endpoint (13,838):
 
 .. list-table::
    :header-rows: 1

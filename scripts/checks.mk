@@ -134,3 +134,48 @@ checks-tile-floorplan:
 	$(TILE_FLOW) WORK_HOME=$(CHECKS_WORK)/selftest/tile_flow NUM_CORES=$(CHECKS_THREADS) \
 	  run RUN_LOG_NAME_STEM=check_floorplan TILE_ODB=$(CHECKS_FLOORPLAN_ODB) \
 	  RUN_SCRIPT=$(CURDIR)/scripts/tile_floorplan_check.tcl
+
+# Hold buffers by class on a routed database, at FF with the flow's own
+# constraints, and the hold that endpoints lose from the global route's
+# estimate to the extracted wires. The estimate step writes each endpoint's
+# slack, which the loss step reads.
+HOLD_WORK ?= $(CHECKS_WORK)/hold
+HOLD_TILE_RESULTS ?= $(CURDIR)/build/tile/results/asap7/qrd_tile/base
+HOLD_TILE_ODB ?= $(HOLD_TILE_RESULTS)/6_final.odb
+HOLD_TILE_SPEF ?= $(HOLD_TILE_RESULTS)/6_final.spef
+HOLD_TILE_GRT_ODB ?= $(HOLD_TILE_RESULTS)/5_1_grt.odb
+HOLD_TILE_OUT ?= $(HOLD_WORK)/tile
+HOLD_TOP_RESULTS ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base
+HOLD_TOP_ODB ?= $(HOLD_TOP_RESULTS)/6_final.odb
+HOLD_TOP_SPEF ?= $(HOLD_TOP_RESULTS)/6_final.spef
+HOLD_TOP_GRT_ODB ?= $(HOLD_TOP_RESULTS)/5_1_grt.odb
+HOLD_TOP_OUT ?= $(HOLD_WORK)/top
+HOLD_TILE_VIEWS ?= $(TOP_TILE_VIEWS)
+
+HOLD_TILE_RUN = $(TILE_FLOW) WORK_HOME=$(HOLD_TILE_OUT)/flow NUM_CORES=$(CHECKS_THREADS) CORNERS=fast \
+  run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl HOLD_SDC=$(CURDIR)/$(TILE_SDC) HOLD_OUT=$(HOLD_TILE_OUT)
+HOLD_TOP_RUN = $(TOP_ORFS) WORK_HOME=$(HOLD_TOP_OUT)/flow QRD_TILE_DIR=$(HOLD_TILE_VIEWS) \
+  NUM_CORES=$(CHECKS_THREADS) CORNERS=fast \
+  run RUN_SCRIPT=$(CURDIR)/scripts/hold_buffers.tcl HOLD_SDC=$(TOP_FLOW_DIR)/flow.sdc HOLD_OUT=$(HOLD_TOP_OUT)
+
+.PHONY: hold-buffers-tile hold-buffers-top hold-loss-tile hold-loss-top
+
+hold-buffers-tile:
+	$(HOLD_TILE_RUN) RUN_LOG_NAME_STEM=hold_buffers HOLD_STEP=buffers \
+	  HOLD_ODB=$(HOLD_TILE_ODB) HOLD_SPEF=$(HOLD_TILE_SPEF)
+
+hold-buffers-top:
+	$(HOLD_TOP_RUN) RUN_LOG_NAME_STEM=hold_buffers HOLD_STEP=buffers \
+	  HOLD_ODB=$(HOLD_TOP_ODB) HOLD_SPEF=$(HOLD_TOP_SPEF)
+
+hold-loss-tile:
+	rm -f $(HOLD_TILE_OUT)/hold_estimate.txt
+	$(HOLD_TILE_RUN) RUN_LOG_NAME_STEM=hold_estimate HOLD_STEP=estimate HOLD_ODB=$(HOLD_TILE_GRT_ODB)
+	$(HOLD_TILE_RUN) RUN_LOG_NAME_STEM=hold_loss HOLD_STEP=loss \
+	  HOLD_ODB=$(HOLD_TILE_ODB) HOLD_SPEF=$(HOLD_TILE_SPEF)
+
+hold-loss-top:
+	rm -f $(HOLD_TOP_OUT)/hold_estimate.txt
+	$(HOLD_TOP_RUN) RUN_LOG_NAME_STEM=hold_estimate HOLD_STEP=estimate HOLD_ODB=$(HOLD_TOP_GRT_ODB)
+	$(HOLD_TOP_RUN) RUN_LOG_NAME_STEM=hold_loss HOLD_STEP=loss \
+	  HOLD_ODB=$(HOLD_TOP_ODB) HOLD_SPEF=$(HOLD_TOP_SPEF)
