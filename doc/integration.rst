@@ -17,7 +17,10 @@ r23 (29 checks), with no open item in ``signoff/pending``. Release 1.0's
 run, r24, rebuilt both levels from a clean checkout and reproduced r18 and
 r23 exactly (the tile's views byte for byte, the top's netlist and layout),
 and signed both off again in the signoff command's release mode, so these
-notes hold for release 1.0.
+notes hold for release 1.0. Release 1.1, under way, keeps the ports and
+the tile but narrows the channels to 5.472 um, which makes the macro
+450.144 x 498.96 um (*Scoria-QRD specification*, Floorplan). Its hand-off
+is not built yet, and these notes give release 1.0's.
 
 The tile's hold budget between tiles is given under `Tile views`_.
 

@@ -871,9 +871,13 @@ or the M4 tracks of the west edge.
 
 The tile routes signals on M2 to M6 and its clock on M4 to M6, and M1 holds
 only cell pins and rails. The top routes signals on M2 to M7 and its clock on
-M5 to M7, and keeps M8 and M9 for power. With the top's clock allowed on M4,
-run r23 laid a leaf of the output port's gated clock on M3 and M4, and its far
-clock pins' slew at TT came to 55.3 ps against 60 ps.
+M4 to M7, and keeps M8 and M9 for power. Run r23 laid a leaf of the output
+port's gated clock, 60 um to its farthest register, on M3 and M4, and its far
+clock pins' slew at TT came to 55.3 ps against 60 ps. Holding the whole
+clock to M5 to M7 (run r31) moved the H-tree's runs along the channels from
+M4 to M6, and at global route its tile clock pins came 40 ps later and 20.7
+ps apart (8.9 ps on release 1.0's layout), against the 15 ps limit, so the
+clock keeps M4 to M7.
 
 Power
 -----

@@ -73,11 +73,11 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/pdn_release.tcl
 
 # Routing layers
-# Clock nets route on M5 to M7. With M4 allowed, run r23 laid a leaf of the output port's
-# gated clock on 85 um of M4 and 18 um of M3, and its far clock pins' slew at TT rose to
-# 55.3 ps (r19, on M6: 40.6 ps).
+# Clock nets route on M4 to M7. With M5 to M7 (run r31) the H-tree's runs along the channels
+# moved from M4 to M6, and the tile clock pins came 40 ps later and 20.7 ps apart at global
+# route (r25: 8.9 ps).
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 
 # Later stages
