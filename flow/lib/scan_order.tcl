@@ -39,6 +39,7 @@ proc scan_chain_loads {net} {
     set output [scan_output_iterm $inst]
     if {[string match BUF* [[$inst getMaster] getName]] && $output ne "" && [$output getNet] ne "NULL" &&
         ![string match scan_chain* [$inst getName]]} {
+      dict set ::scan_order_buffers [$inst getName] 1
       lappend loads {*}[scan_chain_loads [$output getNet]]
     } else {
       lappend loads $iterm
@@ -54,6 +55,7 @@ proc scan_chain_loads {net} {
 # the flops of a group in bands four rows tall. Buffers left driving nothing are removed.
 proc scan_restitch_by_clock {chain_count band_rows} {
   set block [ord::get_db_block]
+  set ::scan_order_buffers {}
   set die [$block getDieArea]
   set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
@@ -101,18 +103,22 @@ proc scan_restitch_by_clock {chain_count band_rows} {
       [dict size $groups] groups."
   }
 
+  # Only buffers that stood on the old scan connections are candidates. The tree
+  # builder's dummy loads also drive nothing, and they stay.
   set removed 0
   set found 1
   while {$found} {
     set found 0
-    foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+    foreach name [dict keys $::scan_order_buffers] {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
       set net [[scan_output_iterm $inst] getNet]
       if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [$net getITerms]] > 1)} continue
       odb::dbInst_destroy $inst
       if {$net ne "NULL"} {
         odb::dbNet_destroy $net
       }
+      dict unset ::scan_order_buffers $name
       incr removed
       set found 1
     }
