@@ -104,6 +104,31 @@ if {$step eq "buffers"} {
   }
 }
 
+proc driver_has_loads {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object]} {
+    set net [get_nets -quiet -of_objects $object]
+  } elseif {[llength [get_ports -quiet $name]]} {
+    set net [get_nets -quiet $name]
+  } else {
+    return 1
+  }
+  if {![llength $net]} {
+    return 0
+  }
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} {
+      return 1
+    }
+  }
+  foreach port [get_ports -quiet -of_objects $net] {
+    if {[get_property $port direction] eq "output"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {$step eq "estimate"} {
   if {[catch {estimate_parasitics -global_routing} message]} {
     fail "no global route estimate on $odb: $message"
@@ -122,12 +147,16 @@ if {$step eq "estimate"} {
       ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     fail "no driver count in report_parasitic_annotation: $annotation"
   }
+  # A driver whose net reaches no load (an unread input port of the top) has
+  # nothing to annotate either.
   set missing {}
   set unconnected 0
   foreach line [split $annotation "\n"] {
     if {![regexp {^ (\S+)$} $line -> name]} continue
     set pin [get_pins -quiet $name]
     if {[llength $pin] == 1 && [$pin net] eq "NULL"} {
+      incr unconnected
+    } elseif {![driver_has_loads $name]} {
       incr unconnected
     } else {
       lappend missing $name
@@ -141,7 +170,7 @@ if {$step eq "estimate"} {
     fail "[llength $missing] drivers on nets without parasitics after reading $spef, such as\
       [join [lrange $missing 0 4] {, }]"
   }
-  set parasitics "extracted, [file tail $spef] ($unconnected drivers without a net)"
+  set parasitics "extracted, [file tail $spef] ($unconnected drivers without a net or a load)"
 }
 
 # Constraints against the built tree

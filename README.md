@@ -14,25 +14,23 @@ mode, R and R^-H of a Gram matrix.
 The routed top (run r23): the strip with its banks along the north edge, the
 16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
 
-**Status.** Release 1.0 rests on commit ff5718b. Its release run, r24
-(`runs/r24_release.rst`), ran `make signoff` on a clean checkout with an
-empty `build/`: it rebuilt both levels to GDS, ran `signoff run --release`
-on each, and ran every own check. The tile ends in SIGNOFF PASS with 26
-checks passed and the top in SIGNOFF PASS with 29 checks passed, `record`
-passing 17 of 17 figures at each level against `runs/signoff.csv`;
-every own check passes (flat timing in both modes, the clock tree at every
-corner and mode, the channel rule, the SLVT shares, the tile's outline and
-utilization, the scan flush of both final netlists, the four-state reset
-run), and `make signoff` ended with exit status 0 after 6 h 13 min.
-The run reproduced the closure runs exactly: the tile's views are byte for
-byte those of run r18 and the top's netlist and layout those of run r23, so
-the figures below, measured on r18 and r23, are r24's as well (see the
-table's note). `signoff/pending` is
-empty. In the release checkout `lock` was not applicable (no locked limits
-beside it); `signoff lock` in the project passes. The RTL is
-frozen (`runs/rtl_freeze.rst`). CI (`.ci/run` with an empty HOME) passed on
-a clean checkout of a313a2e in 30 min 37 s (43c37da: 22 min 50 s); the
-commits after it change documents only.
+**Status.** Release 1.0 rests on commit ff5718b and is signed off: its
+release run r24 (`runs/r24_release.rst`) rebuilt both levels from a clean
+checkout, ended in SIGNOFF PASS in release mode at both levels and passed
+every own check (section Release 1.0 below). The figures in the table below
+are release 1.0's.
+
+Release 1.1 (area recovery) is in progress on main and is not signed off.
+Its target is a die of at most 225,000 um2, a goal in
+`signoff/qrd_top.toml` that stands in `signoff/pending` until the new
+outline is built, with every other limit as in 1.0. On main now: the tile's
+scan chains are stitched again leaf by leaf after its clock tree, and its
+hold repair takes a margin for each class of path from the hold that the
+class lost from the global route's estimate to extraction (5 ps for paths
+inside the tile, 15 ps for port paths); the top places the tiles on 5.472 um
+channels (pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2) and
+routes its clock on M5 to M7. Section Release 1.1 below gives what has been
+run and what has not.
 
 ## Targets and measured results
 
@@ -188,3 +186,23 @@ records, the hand-off views (`make handoff HANDOFF_RUN='tile r18, top
 r23'`) and the integration notes hold for the release. Open at the release:
 the ECO's routed repair (off by default) and the SRAMs' typical-only views (estimates, listed in the
 integration notes).
+
+## Release 1.1 (in progress)
+
+Not released, and no release commit yet. Runs r25 to r33 are recorded in
+`runs/r25_r33_area.rst`; nothing below has been through `make signoff` on a
+clean checkout.
+
+| Item | State |
+|---|---|
+| hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths; 461 no longer needed after the routed ECO |
+| fixes at the cause | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r32, routed: 1,208 hold buffers (88.1 um2) against 3,335 (243.1 um2), the port paths' 1,022 unchanged; 6,024.1 um2 of cells and taps, 56.0%; setup +11.6 ps, hold +4.2 ps after its ECO; clock spread at SS 38.1 ps (r18: 38.6 ps). sign-off of r32: 26 checks pass and `record` fails on the cell area (5,979.2 against 6,148.2 um2) and the power (23.7 against 24.3 mW), the figures this release moves. r33, with the tree builder's dummy loads kept (r32's restitch removed 101 of them), is being routed |
+| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2. The 103.68 um tile would need the tile's cells and taps at 5,977.6 um2; r32 has 6,024.1 um2 (58.45% of that core), and nothing else measured gives more than 2 um2, so it was set aside without a run. The top placed on the new pitch passes its floorplan check (r29); at global route on r25's tile views it has no overflow and its tile clock pins are 9.5 ps apart at SS (r31b) |
+| die goal | `qrd_top:goals:die_area_um2` stays in `signoff/pending` until the top is routed and signed off on the new outline |
+| top | not routed on the new outline yet. At global route the strip's clock spread and port window need work: r31b's port registers reach +67.1 ps at SS against the 50.9 ps window (release 1.0 at the same stage: +43.2 ps, repaired by the ECO's leaf swaps), and it holds 5,021 hold buffers against 4,440 |
+| top hold margins by class | not done: the top keeps 15 ps until its loss by class is measured on release 1.0's routed top |
+| the top's TT clock-pin slew (55.3 ps) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept (see the record); open |
+| insertion delay to the tile pins | the wire from each leaf buffer to a tile's `clk` pin is not counted yet; open |
+| CI time | nothing CI runs changed between 43c37da and a313a2e; CI now runs its verification in two lanes and the top's synthesis beside the tile's placement (`make -j 8`); `.ci/run` with an empty HOME and nothing else in its environment but PATH passed on a clean checkout of 55e03ad in 27 min 20 s, on a machine that was running several place-and-route and sign-off jobs beside it |
+| review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
+| release run, hand-off views, power before and after | not run |
