@@ -256,6 +256,87 @@ that of global routing and DRC the detailed router's count at its end.
      - equal to r18 and r23 (tile views byte for byte, top netlist and DEF)
      - ff5718b, clean checkout, empty build folder
 
+   * - r25
+     - tile and top, 6
+     - GDS at both levels, rebuilt from ff5718b for the hold-buffer classes (no sign-off run)
+     - tile +19.1, top +57.0 (flow, SS)
+     - 0
+     - tile +4.45, top +5.1 (flow, FF)
+     - 0
+     - 0
+     - equal to r18 and r23 at every stage compared; tile 3,335 and top 4,440 hold buffers
+     - ff5718b, empty build folder
+   * - r26
+     - tile, 6
+     - global route (detailed route stopped): chains stitched by leaf
+     - +21.4 (placement estimate, SS)
+     - 0
+     - +14.7 (FF)
+     - 0
+     - n/a
+     - 1,572 hold buffers at the clock stage (r25: 3,278)
+     - a424811's scan order with the 15 ps margin
+   * - r27, r28
+     - tile, 6
+     - clock stage, leaves held to 20 and 30 um (not kept)
+     - +9.6, +12.8
+     - 0
+     - +15.0, +14.8
+     - n/a
+     - n/a
+     - spread at SS 44.0 and 47.0 ps (r25: 39.6 ps at that stage)
+     - r26 with CTS_CLUSTER_SIZE and CTS_CLUSTER_DIAMETER set
+   * - r29
+     - top, 6
+     - placement on 5.472 um channels, floorplan check PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 450.144 x 498.96 um = 224,604 um2
+     - 1777483, r25's placed-tile views
+   * - r30
+     - tile, 6
+     - clock stage, hold margins by class
+     - +21.4
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - n/a
+     - 1,335 (scan 5 ps) and 1,165 (scan and internal 5 ps) hold buffers at the clock stage
+     - 971293d
+   * - r31, r31b, r31c
+     - top, 6
+     - global route on 5.472 um channels (clock on M5 to M7; M4 to M7 with and without wide leaves)
+     - +21.7, +17.4, +20.2 (global route, SS)
+     - 0
+     - +14.7, +14.6, +14.9 (FF)
+     - 0
+     - n/a
+     - tile pins 20.7, 9.5, 9.3 ps apart at SS; port registers up to +55.0, +67.1, +64.9 ps (window 50.9)
+     - 1777483 and ff7d97c, r25's tile views
+   * - r32
+     - tile, 6
+     - GDS, sign-off FAIL on ``record`` only (26 passed)
+     - +11.6 (sign-off, SS)
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 42,687 cells, 6,024.1 um2, 56.0%; 1,208 hold buffers; 23.7 mW
+     - 497ed5a
+   * - r33
+     - tile, 6
+     - clock stage done, being routed
+     - +22.2 (placement estimate, SS)
+     - 0
+     - +5.0 (FF)
+     - n/a
+     - n/a
+     - 1,175 hold buffers at the clock stage, spread 39.6 ps
+     - 55e03ad
+
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
 SLVT share and the four-state run pass on r18 and r23. The records of r21 to
@@ -267,7 +348,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
-``r24_release.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r24_release.rst``, ``r25_r33_area.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -195,7 +195,7 @@ inputs, 11.5 ps for scan paths and 9.5 ps for pipeline stages and delay
 lines, and r18's sign-off hold of +4.78 ps at ``rot_out_e_s_re[12]``.
 
 The fixes, judged at the clock stage and at global route
--------------------------------------------------------
+--------------------------------------------------------
 
 Every tile run below starts from r25's placement (identical to r18's) and
 reruns the clock stage, so the counts compare the same cells. Clock spread is
