@@ -82,9 +82,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW)/clock.tcl
 export PRE_CTS_TCL = $(TILE_FLOW)/clock_prepare.tcl
 # Hold repair margins by class of path, from the hold that each class lost from the
-# global route's estimate to the extracted wires on run r18: 95% of the scan and internal
-# paths lost under 5 ps, and the ECO on the routed tile repairs the rest; paths from
-# input ports lost up to 14.0 ps and keep 15 ps. The flow's own repair takes the least.
+# global route's estimate to the extracted wires on run r18: 95% of the flop-to-flop
+# paths lost under 5 ps, and the ECO on the routed tile repairs the rest. Port paths and
+# clock gate enables keep the 15 ps of release 1.0. The flow's own repair takes the least.
 export TILE_HOLD_MARGIN_PORT = 15
 export TILE_HOLD_MARGIN_INTERNAL = 5
 export TILE_HOLD_MARGIN_SCAN = 5
