@@ -359,9 +359,13 @@ the latest port register, ``g_output[3].u_bank.data[30]``, is 64.9 ps after
 the mean against a window of 50.9 ps (r25: +43.2 ps). Its clock runs through
 six strip delay taps, eight delay buffers, the register tree, a trim buffer
 (``clk_trim8``, BUFx6f driving 35.5 fF in 32.4 ps) and a leaf buffer with 16
-loads (55.8 ps). The strip's balancing and trims were tuned on the 7.968 um
-channels, and the top is not routed on the new outline until they are
-redone. Counted by instance name, release 1.0's top holds 3,901 hold buffers
+loads (55.8 ps). ``clk_trim8`` is a trim that the clock
+stage put ahead of that leaf on the placement's estimate. At global route
+the stage's own trims, which can only delay early nets, took r25's spread
+from 84.9 to 70.7 ps but r31c's only from 90.5 to 88.7 ps: the latest leaf
+is late because of the earlier trim, which global route does not take back.
+The strip's balancing and trims were tuned on the 7.968 um channels, and the
+top is not routed on the new outline until they are redone. Counted by instance name, release 1.0's top holds 3,901 hold buffers
 after its clock stage and 4,440 after global route; the flow's log lines
 (2,798 and 539) count fewer.
 
