@@ -364,8 +364,12 @@ stage put ahead of that leaf on the placement's estimate. At global route
 the stage's own trims, which can only delay early nets, took r25's spread
 from 84.9 to 70.7 ps but r31c's only from 90.5 to 88.7 ps: the latest leaf
 is late because of the earlier trim, which global route does not take back.
-The strip's balancing and trims were tuned on the 7.968 um channels, and the
-top is not routed on the new outline until they are redone. Counted by instance name, release 1.0's top holds 3,901 hold buffers
+A trial (r31d, r31c's clock stage, not kept) took such trims back at global
+route before trimming again: 5 trims came out and the spread fell to 78.7
+ps, but the new trims on 25 early leaves raised it again to 89.1 ps, since
+one BUFx6f trim delays a leaf by more than the 25 ps window it is meant to
+close. The strip's balancing and trims were tuned on the 7.968 um channels,
+and the top is not routed on the new outline until they are redone. Counted by instance name, release 1.0's top holds 3,901 hold buffers
 after its clock stage and 4,440 after global route; the flow's log lines
 (2,798 and 539) count fewer.
 
