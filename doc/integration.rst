@@ -216,9 +216,14 @@ and skew is the latest arrival less the earliest.
 flat, with the top's SPEF and a copy of the tile's SPEF for each of the 16
 instances, one mode and corner a session. Every figure counts from the clock
 pin. The constraints drive each clock pin through a BUFx4, in place of the
-core's clock buffer, which sets the pin's slew. OpenSTA keeps the top's and
-the tile's halves of each tile port's net apart, so the short wire from a
-leaf buffer to a tile's ``clk`` pin is left out. ``make handoff`` runs it at
+core's clock buffer, which sets the pin's slew. OpenSTA files both halves of
+a net that crosses a tile pin under the top's net, and the top's SPEF, read
+again after the constraints' loads, drops the tiles' halves. The script
+therefore reads the tiles' SPEF again straight after it, so that the wire
+from each leaf buffer through the tile's ``clk`` pin to the tile's first
+clock cells is counted (3.5 to 8.3 ps at SS, and the leaf buffer's own delay
+rises by 2.0 to 2.4 ps with the load that it then sees), and it fails where
+the first cells get the edge with the leaf buffer. ``make handoff`` runs it at
 SS, TT and FF in both modes and writes ``insertion_delay.txt`` and
 ``insertion_delay.csv``, with these rows for each mode and corner:
 
@@ -248,7 +253,10 @@ SS, TT and FF in both modes and writes ``insertion_delay.txt`` and
 
 The figures below are those of the hand-off built from the final results of
 tile r18 and top r23 (``make handoff HANDOFF_RUN='tile r18, top r23'``, 51
-min). ``shift`` gives the same figures as ``func``.
+min), except the ``clk`` registers and tiles rows, which the script read
+again with the tiles' halves counted on run r25, whose databases reproduce
+r18 and r23 (before: 473.5 / 498.3 / 566.6 and 473.5 / 496.1 / 527.0 ps at
+SS). ``shift`` gives the same figures as ``func``.
 
 .. list-table:: Insertion delay, tile r18 and top r23: min / mean / max (ps)
    :header-rows: 1
@@ -263,15 +271,15 @@ min). ``shift`` gives the same figures as ``func``.
    * - ``clk``
      - registers
      - 77,843
-     - 473.5 / 498.3 / 566.6
-     - 382.4 / 404.7 / 451.2
-     - 324.9 / 355.1 / 393.6
+     - 488.6 / 510.7 / 566.6
+     - 382.4 / 415.3 / 451.2
+     - 324.9 / 364.7 / 393.6
    * - ``clk``
      - tiles
      - 72,224
-     - 473.5 / 496.1 / 527.0
-     - 386.5 / 404.3 / 431.1
-     - 339.3 / 355.4 / 380.4
+     - 488.6 / 509.6 / 535.9
+     - 399.3 / 415.7 / 437.6
+     - 351.2 / 365.8 / 386.2
    * - ``clk``
      - strip
      - 5,619
@@ -304,11 +312,13 @@ min). ``shift`` gives the same figures as ``func``.
      - 334.7 / 336.5 / 338.5
 
 At SS the latest register is 28.4 ps inside the 595 ps limit, and the skew of
-``clk`` over its 77,843 registers is 93.0 ps (68.8 ps at TT and 68.7 ps at
+``clk`` over its 77,843 registers is 78.0 ps (68.8 ps at TT and 68.7 ps at
 FF) against 100 ps. The skew of ``axi_clk`` is 13.0 ps at SS. The SRAMs'
-clock pins get the edge 42.9 ps ahead of the registers' mean at SS. These
+clock pins get the edge 55.3 ps ahead of the registers' mean at SS. These
 SRAM rows rest on the SRAMs' typical view, so they are estimates. The
-project's own clock-tree check reads the same figures (r23).
+project's own clock-tree check reads the design as the script did before
+(93.0 ps at SS on r23), since it too reads the top's SPEF again without the
+tiles' halves; so does the flat timing check.
 
 The tiles' ``clk`` pins lie within 5.5 ps of each other at SS, 6.8 ps at TT
 and 8.4 ps at FF, against the plan's 15 ps (r23).

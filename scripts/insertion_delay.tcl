@@ -198,18 +198,27 @@ set_propagated_clock [all_clocks]
 
 # The SDC's set_load came after the parasitics, and OpenSTA times such a
 # load wrongly until they are read again, as the flat timing check found.
+# OpenSTA files both halves of a net that crosses a tile pin under the top's
+# net, so the top's SPEF read again drops the tiles' halves, among them the
+# wire from each leaf buffer to the tile's first clock cells. The tiles are
+# read again straight after it. Timing asked for in between would keep the
+# leaf buffers' delays without the tiles' halves.
 suppress_msg 1651
 read_spef $top_spef
+foreach tile $tiles {
+  if {![read_spef -path $tile $tile_spef]} {
+    fail "OpenSTA rejected $tile_spef for $tile when read again"
+  }
+}
 unsuppress_msg 1651
 sta::worst_slack_cmd max
 
 # Annotation
-# A tile port splits a net in two, and OpenSTA keeps the top's half and the
-# tile's half apart, so loads behind a port are reported as unannotated
-# and are let pass. Any other driver whose loads lack parasitics counts.
-# Eight may go without, the scan loop-backs of the bottom tiles, which
-# leave a tile and enter it again through one top net. None may be on a
-# clock network.
+# A driver whose loads lack parasitics counts, though loads behind a tile
+# port are let pass off the clock networks. Eight may go without, the scan
+# loop-backs of the bottom tiles, which leave a tile and enter it again
+# through one top net. None may be on a clock network, the tiles' clock
+# pins included.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set listing [sta::redirect_string_end]
@@ -256,7 +265,7 @@ foreach line [split $listing \n] {
       }
     }
   } elseif {[regexp {^  (\S.*)$} $line -> name] && $section eq "partial"} {
-    if {[level $driver] eq [level [string map {\\ ""} $name]]} {
+    if {[level $driver] eq [level [string map {\\ ""} $name]] || [sta::is_clock [find_driver $driver]]} {
       lappend unannotated $driver
     }
   }
@@ -291,6 +300,43 @@ proc clock_arrival {pin clock {side max}} {
   set edge [expr {$mark eq "^" ? "rise" : "fall"}]
   return [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
 }
+
+# Tile clock pins
+# A tile's first clock cells lie behind the leaf buffer's wire, so an edge
+# that reaches them with the leaf buffer has lost the tile's half of the net.
+set wires {}
+foreach tile $tiles {
+  set drivers {}
+  set loads {}
+  set iterator [[sta::find_pin $tile/clk] connected_pin_iterator]
+  while {[$iterator has_next]} {
+    set pin [$iterator next]
+    if {[$pin is_leaf] && [$pin is_driver]} {
+      lappend drivers $pin
+    } elseif {[$pin is_leaf] && [$pin is_load] && [level [get_full_name $pin]] eq $tile} {
+      lappend loads $pin
+    }
+  }
+  $iterator finish
+  if {[llength $drivers] != 1 || ![llength $loads]} {
+    fail "$tile/clk has [llength $drivers] drivers and [llength $loads] loads inside the tile"
+  }
+  set leaf [clock_arrival [lindex $drivers 0] clk]
+  set firsts [lmap pin $loads {clock_arrival $pin clk}]
+  if {$leaf eq "" || "" in $firsts} {
+    fail "clk has no propagated edge at the leaf buffer or the first cells of $tile"
+  }
+  set low [tcl::mathfunc::min {*}$firsts]
+  set high [tcl::mathfunc::max {*}$firsts]
+  puts [format "Tile clock %s: %s at %.1f ps, %d first cells at %.1f to %.1f ps" \
+    $tile [get_full_name [lindex $drivers 0]] $leaf [llength $loads] $low $high]
+  if {$low <= $leaf} {
+    fail "the first clock cells of $tile see no wire from [get_full_name [lindex $drivers 0]], so the net across its clk pin lacks parasitics"
+  }
+  lappend wires [expr {$low - $leaf}] [expr {$high - $leaf}]
+}
+puts [format "Parasitics: leaf buffers to the tiles' first clock cells %.1f to %.1f ps" \
+  [tcl::mathfunc::min {*}$wires] [tcl::mathfunc::max {*}$wires]]
 
 # Every register must be clocked in this mode.
 set unclocked 0
