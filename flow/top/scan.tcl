@@ -179,7 +179,8 @@ proc top_scan_order_by_clock {flops} {
 }
 
 # Chain the flops again in a new order, between the port buffers of the first stitching.
-# Buffers that fed only the old scan connections are removed.
+# Buffers that fed only the old scan connections are removed. The tree builder's dummy
+# loads (clkload*) drive nothing either, and they stay.
 proc top_scan_restitch {index flops} {
   set block [ord::get_db_block]
   set previous [[[$block findInst "scan_chain${index}_input_buffer"] findITerm Y] getNet]
@@ -198,7 +199,7 @@ proc top_scan_restitch {index flops} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkload* [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
