@@ -147,8 +147,16 @@ if {$clocks eq "propagated"} {
 # The SDC's set_load came after the parasitics, and OpenSTA times such a
 # load wrongly until they are read again. The loads are on top-level ports.
 # This second read would repeat a warning for each disconnected test enable.
+# It also drops the tiles' halves of every net across a tile pin, which
+# OpenSTA files under the top's net, so the tiles are read again straight
+# after it, before any timing is asked for.
 suppress_msg 1651
 read_spef $top_spef
+foreach tile $tiles {
+  if {![read_spef -path $tile $tile_spef]} {
+    fail "OpenSTA rejected $tile_spef for $tile when read again"
+  }
+}
 unsuppress_msg 1651
 
 # Annotation
