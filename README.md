@@ -203,7 +203,7 @@ clean checkout.
 | top hold margins by class | not done: the top keeps 15 ps until its loss by class is measured on release 1.0's routed top |
 | the top's TT clock-pin slew (55.3 ps) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept (see the record); open |
 | insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` now reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
-| found and open | the flat timing and clock-tree checks read the top's SPEF the same way, so release 1.0's figures from them (skew 93.0 ps at SS, flat hold +5.1 ps at FF) were read without the tiles' halves of the nets across tile pins, clock and data; they are to be corrected and run again before the release run |
+| found, fixed, partly run | the flat timing and clock-tree checks read the top's SPEF the same way, so release 1.0's figures from them (skew 93.0 ps at SS, flat hold +5.1 ps at FF) were read without the tiles' halves of the nets across tile pins, clock and data. Fixed in `scripts/flat_timing.tcl`; on r25 with the flow's SPEFs, hold at FF in `func` stays +5.1 ps and the worst path across tiles goes from +23.1 to +31.8 ps (PASS). The other sessions and the clock-tree check have not been run again |
 | CI time | nothing CI runs changed between 43c37da and a313a2e; CI now runs its verification in two lanes and the top's synthesis beside the tile's placement (`make -j 8`); `.ci/run` with an empty HOME and nothing else in its environment but PATH passed on a clean checkout of 55e03ad in 27 min 20 s, on a machine that was running several place-and-route and sign-off jobs beside it |
 | review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
 | release run, hand-off views, power before and after | not run |
