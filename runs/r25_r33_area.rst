@@ -532,6 +532,26 @@ So the restitch itself removes no buffer on this placement: the 101 of
 r26 to r32 were all dummy loads. r33 is being routed; its results are not
 in this record yet.
 
+Insertion delay and flat timing with both halves of the tile nets
+------------------------------------------------------------------
+
+``scripts/insertion_delay.tcl`` and ``scripts/flat_timing.tcl`` read the
+top's SPEF a second time after the constraints' loads, and that read dropped
+the tiles' halves of every net across a tile pin, the wire from each H-tree
+leaf into its tile among them. Both now read the tiles' SPEF again after it.
+On r25 (= r23), with the flow's own extracted SPEFs::
+
+    insertion, func SS   clk registers 473.5 / 498.3 / 566.6 ps, skew 93.0  ->  488.6 / 510.7 / 566.6 ps, skew 78.0
+                         clk tiles     473.5 / 496.1 / 527.0 ps             ->  488.6 / 509.6 / 535.9 ps
+    flat, func FF hold   Parasitics: 8 drivers with loads left out, 3896 loads behind a tile port
+                         flat func FF hold: WNS 5.1 ps, worst across tiles 23.1 ps        (before)
+                         Parasitics: 0 drivers with loads left out, 0 loads behind a tile port
+                         flat func FF hold: WNS 5.1 ps, worst across tiles 31.8 ps        (after)
+
+The insertion script was seen to fail on a tile SPEF without its clock net
+(``FAIL: 16 clock drivers lack parasitics, such as clk_htree_leaf00/Y``).
+The other flat sessions and the clock-tree check were not run again.
+
 What was not run
 ----------------
 
