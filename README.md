@@ -156,7 +156,9 @@ scan-enable pin of an untouched net (DRT-1231) and, with that net's wires
 removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
-through the banks, its IR drop and power are estimates.
+through the banks, its IR drop and power are estimates. Release 1.1 is open
+(section Release 1.1 below): the top on the new outline, its die goal, the
+release run and its hand-off.
 
 ## Release 1.0
 
