@@ -319,35 +319,82 @@ proc clock_balance {parasitics} {
   }
 }
 
+# Trims ahead of leaves that now come late
+# A trim chosen on one estimate can leave its leaf the latest of the tree on the next. On
+# the 5.472 um channels (run r31c) such a trim put the strip's latest port register 64.9 ps
+# after the mean at global route, against the window of 50.9 ps.
+proc clock_untrim {clock window} {
+  set pins [clock_register_pins $clock]
+  set mean [clock_mean $pins max]
+  set groups {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend groups [$net getName] [get_property $pin arrival_max_rise]
+  }
+  set removed 0
+  foreach tap [clock_taps clk_trim] {
+    set arrivals {}
+    foreach name [dict keys [clock_downstream_nets $tap]] {
+      if {[dict exists $groups $name]} {
+        lappend arrivals {*}[dict get $groups $name]
+      }
+    }
+    if {[llength $arrivals] && [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] > $mean + $window} {
+      clock_remove_tap $tap
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # Early branches of a register tree held back
 # The tree builder balances the gated branches against the free ones only coarsely. Each
 # clock net whose flops are clocked more than the window ahead of the clock's mean gets a
-# buffer in front of them, in up to three passes.
+# buffer in front of them, in up to three passes. Trims ahead of late leaves come out first,
+# and a pass that widens the spread is taken back; on run r31e this took the strip's spread
+# at global route from 100.3 to 70.6 ps and its port registers to -32.6 to +31.5 ps.
 proc clock_trim {clock window master parasitics} {
   set block [ord::get_db_block]
   set pins [clock_register_pins $clock]
-  for {set pass 0} {$pass < 3} {incr pass} {
+  clock_refresh $parasitics
+  if {[clock_untrim $clock $window]} {
     clock_refresh $parasitics
+  }
+  for {set pass 0} {$pass < 3} {incr pass} {
     set mean [clock_mean $pins max]
+    set before [clock_spread $pins max]
     set groups {}
     foreach pin $pins {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict lappend groups [$net getName] [get_property $pin arrival_max_rise]
     }
-    set trimmed 0
+    set taps {}
     dict for {name arrivals} $groups {
       if {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] < $mean - $window} {
         set net [$block findNet $name]
-        clock_delay_tap $net [clock_loads $net] $master [clock_tap_name clk_trim]
-        incr trimmed
+        lappend taps [clock_delay_tap $net [clock_loads $net] $master [clock_tap_name clk_trim]]
       }
     }
-    utl::info FLW 926 [format "%s flops: %.1f ps mean, %.1f ps spread at SS; %d clock nets held back." \
-      $clock $mean [clock_spread $pins max] $trimmed]
-    if {!$trimmed} {
+    if {![llength $taps]} {
+      break
+    }
+    clock_refresh $parasitics
+    set after [clock_spread $pins max]
+    utl::info FLW 926 [format "%s flops: %.1f ps mean, %.1f ps spread at SS before and %.1f ps after holding back %d clock nets." \
+      $clock $mean $before $after [llength $taps]]
+
+    # A pass that widens the spread is taken back: a trim that takes a large leaf's
+    # loads can delay it by more than the window.
+    if {$after >= $before} {
+      foreach tap $taps {
+        clock_remove_tap $tap
+      }
+      clock_refresh $parasitics
       break
     }
   }
+  utl::info FLW 926 [format "%s flops: %.1f ps mean, %.1f ps spread at SS after the trims." \
+    $clock [clock_mean $pins max] [clock_spread $pins max]]
 }
 
 # A load cell that the tree builder added for balancing: a buffer or inverter whose
