@@ -373,6 +373,28 @@ and the top is not routed on the new outline until they are redone. Counted by i
 after its clock stage and 4,440 after global route; the flow's log lines
 (2,798 and 539) count fewer.
 
+r31e: the strip's trims on the new outline
+------------------------------------------
+
+r31e reran r31c's global route with ``clock_trim`` changed in two ways: the
+trims ahead of leaves that have come more than the window late are taken out
+first, and a trim pass that widens the spread is taken back (commit
+dea2484)::
+
+    [INFO FLW-0926] clk flops: 642.7 ps mean, 85.4 ps spread at SS before and 93.8 ps after holding back 25 clock nets.
+    [INFO FLW-0926] clk flops: 642.7 ps mean, 85.4 ps spread at SS after the trims.
+    qrd report: clock SS tile pins 273.9 ps mean, 9.3 ps spread, tile flops 509.3 ps
+    qrd report: clock SS clk flops 534.1 ps mean, 70.6 ps spread
+    qrd report: clock SS port registers 639, -32.6 to +31.5 ps from the clk registers' mean (window 50.9)
+    qrd report: clock FF port registers 639, -19.9 to +29.3 ps from the clk registers' mean (window 50.9)
+    setup slow WNS 17.1 ps; hold fast WNS 15.0 ps; Inserted 419 hold buffers (global route)
+
+At global route the new outline now reads as release 1.0 did at the same
+stage (strip spread 73.1 ps, port registers -20.8 to +43.2 ps, 539 hold
+buffers), with the port registers inside the window at both corners. The
+clock stage's own trims go through the same procedure; that was not run
+again.
+
 r32: the tile with both fixes, routed
 -------------------------------------
 
@@ -529,8 +551,24 @@ builder's dummy loads (commit 55e03ad), 4 threads::
               hold +5.0 ps at FF (placement estimate)
 
 So the restitch itself removes no buffer on this placement: the 101 of
-r26 to r32 were all dummy loads. r33 is being routed; its results are not
-in this record yet.
+r26 to r32 were all dummy loads. r33 was then routed (``make tile-final
+tile-views``, 12 threads; its clock stage and global route ran again there,
+since a comment in the configuration's clock section had changed)::
+
+    5_4_eco   Before the ECO, slow: setup 14.53 ps, hold 23.76 ps
+              Before the ECO, fast: setup 104.43 ps, hold 3.47 ps
+              Inserted 9 hold buffers; ECO reroutes 92 nets.
+              After the ECO, slow: setup 14.39 ps, hold 24.85 ps
+              After the ECO, fast: setup 104.32 ps, hold 4.44 ps
+    views     Clock insertion at slow: mean 209.9 ps, 193.2 to 232.3 ps over 4514 registers.
+              Clock insertion at fast: mean 140.2 ps, 129.7 to 154.3 ps over 4514 registers.
+    own       1,211 hold buffers (88.3 um2), 895 clock tree cells (166.2 um2, as r25);
+              cells and taps 6,038.3 um2, utilization 56.2% (PASS); SLVT 5.5% (PASS)
+
+The tile's own spread at SS is 39.1 ps on r33 against 38.6 ps on r18 and
+38.1 ps on r32 (the earliest register 0.1 ps earlier and the latest 0.4 ps
+later than r18's), so R21's bound of 38.6 ps is missed by 0.5 ps on r33.
+r33 was not signed off.
 
 Insertion delay and flat timing with both halves of the tile nets
 ------------------------------------------------------------------
