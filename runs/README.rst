@@ -328,14 +328,24 @@ that of global routing and DRC the detailed router's count at its end.
      - 497ed5a
    * - r33
      - tile, 6
-     - clock stage done, being routed
-     - +22.2 (placement estimate, SS)
+     - GDS, sign-off FAIL on ``record`` (cell area) only (26 passed)
+     - +14.4 (sign-off, SS)
      - 0
-     - +5.0 (FF)
-     - n/a
-     - n/a
-     - 1,175 hold buffers at the clock stage, spread 39.6 ps
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 42,791 cells, 6,038.3 um2, 56.2%; 1,211 hold buffers; 24.1 mW; spread 39.1 ps at SS
      - 55e03ad
+   * - r34
+     - top, 6
+     - global route (detailed route not finished)
+     - +7.9 (global route, SS)
+     - 0
+     - +14.8 (FF)
+     - 0
+     - n/a
+     - 450.144 x 498.96 um; strip spread 56.5 ps, port registers -21.7 to +21.7 ps at SS
+     - dea2484, r33's views
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,

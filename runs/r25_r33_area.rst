@@ -568,7 +568,39 @@ since a comment in the configuration's clock section had changed)::
 The tile's own spread at SS is 39.1 ps on r33 against 38.6 ps on r18 and
 38.1 ps on r32 (the earliest register 0.1 ps earlier and the latest 0.4 ps
 later than r18's), so R21's bound of 38.6 ps is missed by 0.5 ps on r33.
-r33 was not signed off.
+
+Sign-off of r33 (``signoff run signoff/qrd_tile.toml -j 3``, ``build/tile``
+pointing at r33)::
+
+    SIGNOFF FAIL qrd_tile (not signed off): 26 passed; failed: record
+    record   cell_area_um2  5993.4, recorded as 6148.2 (within 123)     FAIL
+             pending/power_mw  nothing fails under the pending row qrd_tile:record:power_mw: remove the row
+    figures  setup_slack_ns 0.014391, hold_slack_ns 0.004442, power_mw 24.08, port_skew 23.16 ps,
+             clock-pin slew 26.9 ps at TT
+
+With the dummy loads kept, the tile's power is 24.1 mW (r18: 24.3 mW; r32,
+without them: 23.7 mW), within ``record``'s 2%, and the pending row for it
+went.
+
+r34: the top on r33's views
+---------------------------
+
+The top was built from synthesis with every change above (``make top-final
+TOP_CORES=12`` on main, ``build/tile`` at r33) and reached global route
+before this record was written::
+
+    4_1_cts   clk flops: 337.3 ps mean, 62.6 ps spread at SS before and 62.6 ps after holding back 10 clock nets (taken back)
+              Inserted 3383 hold buffers
+    5_1_grt   clk flops: 656.7 ps mean, 88.9 ps spread at SS before and 83.7 ps after holding back 17 clock nets.
+              clk flops: 651.0 ps mean, 83.7 ps spread at SS before and 54.8 ps after holding back 28 clock nets.
+              Inserted 740 hold buffers; overflow 0; wire 326,317 um
+    report    clock SS tile pins 274.0 ps mean, 9.4 ps spread, tile flops 509.8 ps
+              clock SS clk flops 546.9 ps mean, 56.5 ps spread
+              clock SS port registers 639, -21.7 to +21.7 ps from the clk registers' mean (window 50.9)
+              clock FF port registers 639, -14.5 to +21.4 ps from the clk registers' mean (window 50.9)
+              setup slow WNS 7.9 ps; hold fast WNS 14.8 ps; 4,123 hold buffers by instance name (r25: 4,440)
+
+Its detailed route was still running when this record was written.
 
 Insertion delay and flat timing with both halves of the tile nets
 ------------------------------------------------------------------

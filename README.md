@@ -197,10 +197,10 @@ clean checkout.
 | Item | State |
 |---|---|
 | hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths; 461 no longer needed after the routed ECO |
-| fixes at the cause | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r32, routed: 1,208 hold buffers (88.1 um2) against 3,335 (243.1 um2), the port paths' 1,022 unchanged; 6,024.1 um2 of cells and taps, 56.0%; setup +11.6 ps, hold +4.2 ps after its ECO; clock spread at SS 38.1 ps (r18: 38.6 ps). sign-off of r32: 26 checks pass and `record` fails on the cell area (5,979.2 against 6,148.2 um2) and the power (23.7 against 24.3 mW), the figures this release moves. r33, with the tree builder's dummy loads kept (r32's restitch removed 101 of them), routed: 1,211 hold buffers, 6,038.3 um2, 56.2%, setup +14.4 ps, hold +4.4 ps after its ECO, but its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (listed in `signoff/pending`); not signed off |
+| fixes at the cause | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r32, routed: 1,208 hold buffers (88.1 um2) against 3,335 (243.1 um2), the port paths' 1,022 unchanged; 6,024.1 um2 of cells and taps, 56.0%; setup +11.6 ps, hold +4.2 ps after its ECO; clock spread at SS 38.1 ps (r18: 38.6 ps). sign-off of r32: 26 checks pass and `record` fails on the cell area (5,979.2 against 6,148.2 um2) and the power (23.7 against 24.3 mW), the figures this release moves. r33, with the tree builder's dummy loads kept (r32's restitch removed 101 of them), routed: 1,211 hold buffers, 6,038.3 um2, 56.2%, setup +14.4 ps, hold +4.4 ps after its ECO, but its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (listed in `signoff/pending`). Sign-off of r33: 26 checks pass and `record` fails on the cell area alone (5,993.4 against 6,148.2 um2); power 24.1 mW (r18: 24.3 mW) |
 | outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2. The 103.68 um tile would need the tile's cells and taps at 5,977.6 um2; r32 has 6,024.1 um2 (58.45% of that core), and nothing else measured gives more than 2 um2, so it was set aside without a run. The top placed on the new pitch passes its floorplan check (r29); at global route on r25's tile views it has no overflow and its tile clock pins are 9.3 ps apart at SS (r31c) |
 | die goal | `qrd_top:goals:die_area_um2` stays in `signoff/pending` until the top is routed and signed off on the new outline |
-| top | not routed on the new outline yet. At global route r31c's strip spread was 100.3 ps and its port registers reached +64.9 ps at SS against the 50.9 ps window, because a clock-stage trim sat ahead of the latest leaf. With late trims taken out and widening trim passes taken back (r31e), the strip's spread is 70.6 ps and the port registers lie within -32.6 to +31.5 ps (release 1.0 at that stage: 73.1 ps, -20.8 to +43.2 ps), with 419 hold buffers at global route. A top build on r33's views (r34) was started at the end of this work and is not recorded |
+| top | not routed on the new outline yet. At global route r31c's strip spread was 100.3 ps and its port registers reached +64.9 ps at SS against the 50.9 ps window, because a clock-stage trim sat ahead of the latest leaf. With late trims taken out and widening trim passes taken back (r31e), the strip's spread is 70.6 ps and the port registers lie within -32.6 to +31.5 ps (release 1.0 at that stage: 73.1 ps, -20.8 to +43.2 ps), with 419 hold buffers at global route. The top built from synthesis on r33's views with every change (r34) reached global route without overflow: strip spread 56.5 ps, port registers -21.7 to +21.7 ps at SS, tile pins 9.4 ps apart, setup +7.9 ps, 4,123 hold buffers (r25: 4,440); its detailed route was not finished |
 | top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps, and scan paths at 5 ps are not yet tried |
 | the top's TT clock-pin slew (55.3 ps) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept (see the record); open |
 | insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` now reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
