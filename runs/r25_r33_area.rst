@@ -1,5 +1,5 @@
 =====================================================
-r25 to r33: release 1.1, hold buffers and the outline
+r25 to r34: release 1.1, hold buffers and the outline
 =====================================================
 
 These runs look for where release 1.0's area goes, fix the hold buffers at

@@ -190,7 +190,7 @@ integration notes).
 
 ## Release 1.1 (in progress)
 
-Not released, and no release commit yet. Runs r25 to r33 are recorded in
+Not released, and no release commit yet. Runs r25 to r34 are recorded in
 `runs/r25_r33_area.rst`; nothing below has been through `make signoff` on a
 clean checkout.
 
