@@ -44,12 +44,15 @@ signoff-top: top-final
 	signoff run signoff/qrd_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/top_full \
 	  2>&1 | tee $(SIGNOFF_OUT)/top_full.log
 
+# The own checks run side by side, CHECKS_JOBS at a time (release 1.0's run
+# took 135 min for them one after another). Each flat timing or clock tree
+# session holds one copy of both netlists and their parasitics; -k runs every
+# check, and the target fails if any failed.
+CHECKS_JOBS ?= 4
+OWN_CHECKS = check-flat-timing check-clock-tree check-channels check-vt-top check-tile-final verify-scan-top verify-fourstate
 signoff-checks:
-	status=0; \
-	for check in check-flat-timing check-clock-tree check-channels check-vt-top check-tile-final verify-scan-top verify-fourstate; do \
-	  $(MAKE) --no-print-directory $$check || { status=1; echo "own check $$check: FAIL"; }; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory -k -j $(CHECKS_JOBS) $(OWN_CHECKS) || \
+	  { echo "own checks: FAIL (see the lines above for the checks that failed)"; exit 1; }
 
 # Own checks of the routed tile: SLVT share, outline and utilization
 .PHONY: check-tile-final
@@ -116,7 +119,11 @@ $(CI_TILE_VIEWS): ci-tile-view-%: $(TILE_RESULTS)/3_place.odb
 # The top's synthesis knows the tile only as a black box, by the names of its
 # pins, and its stamp leaves the tile's views out. So CI synthesizes the top
 # on views of the tile's floorplan, beside the tile's placement, in a folder
-# of its own; the top's floorplan reads the views of the placed tile.
+# of its own. The top's floorplan and placement read the same views: the
+# tile's pins and outline are fixed at its floorplan, and CI's early sign-off
+# of the top judges its constraints and taps, not its slack, so it no longer
+# waits for the tile's placement (on 55e03ad's CI, the top's floorplan started
+# 8 min after its synthesis had ended, and the top's early sign-off ended CI).
 TILE_SYNTH_VIEWS = $(TILE_WORK)/synth_views
 CI_SYNTH_VIEWS = ci-tile-synth-view-slow ci-tile-synth-view-fast
 .PHONY: $(CI_SYNTH_VIEWS)
@@ -132,9 +139,13 @@ ci-top-synth: $(CI_SYNTH_VIEWS)
 	  TOP_TILE_VIEWS=$(TOP_WORK)/synth_tile_views
 
 # The tile's early sign-off and own checks run beside its placement, and the
-# top's synthesis beside both
-ci-flow: ci-tile-early ci-tile-views ci-top-synth
-	$(MAKE) --no-print-directory ci-top-early
+# top's synthesis, floorplan and placement beside both
+.PHONY: ci-top-early-synth-views
+ci-flow: ci-tile-early ci-tile-views ci-top-early-synth-views
+
+ci-top-early-synth-views: ci-top-synth
+	$(MAKE) --no-print-directory ci-top-early TILE_VIEW_SOURCE=$(TILE_SYNTH_VIEWS) \
+	  TOP_TILE_VIEWS=$(TOP_WORK)/synth_tile_views
 
 # The bench, coverage and the result-order check run in two lanes of one
 # simulation at a time, so that CI's memory stays within that of the mutant

@@ -1,19 +1,19 @@
 name,figure,value
 qrd_tile,bench_cycles,6123
 qrd_tile,bench_matrix_interval_cycles,12
-qrd_tile,cell_area_um2,6148.18
+qrd_tile,cell_area_um2,5993.37
 qrd_tile,core_area_um2,10749.5
 qrd_tile,die_area_um2,11202.1
 qrd_tile,excepted_endpoints,1612
 qrd_tile,exceptions,3
-qrd_tile,hold_slack_ns,0.00478
+qrd_tile,hold_slack_ns,0.004442
 qrd_tile,max_delays_ns,2.0345
 qrd_tile,period_ns,1.01725
-qrd_tile,power_mw,24.3214
-qrd_tile,setup_slack_ns,0.019108
+qrd_tile,power_mw,24.0814
+qrd_tile,setup_slack_ns,0.014391
 qrd_tile,synth_cells,40353
 qrd_tile,timed_endpoints,23127
-qrd_tile,wire_length_um,204099
+qrd_tile,wire_length_um,205408
 qrd_top,bench_cycles,6123
 qrd_top,bench_matrix_interval_cycles,12
 qrd_top,cell_area_um2,4530.43

@@ -53,6 +53,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
+
+# One more M7 pair down the middle of each channel between tile columns, at the tile pitch.
+# The 10.8 um pitch does not divide the tile pitch, and on the 111.312 um pitch the channel
+# between columns 1 and 2 got no M7 strap: pdngen's own channel repair gave its bands of
+# rows M7 pieces 11 um long, which met no M8 strap, and the final report's connectivity
+# check stopped run r34 (PSM-0069, 111 cells between u_tile_21 and u_tile_22 unconnected).
+# The pair's first strap lies 0.336 um west of the channel's centre, as the core pairs'.
+set first [[dict get $tiles 00] getBBox]
+set core_x [[$block getCoreArea] xMin]
+set pitch [dict get [qrd_geometry] pitch]
+set offset [expr {[ord::dbu_to_microns [expr {[$first xMax] - $core_x}]] + $channel / 2 - 0.336}]
+utl::info FLW 938 [format "M7 pairs in the channels between tile columns: offset %.3f um, pitch %.3f um" \
+  $offset $pitch]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
