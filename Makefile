@@ -119,11 +119,9 @@ $(CI_TILE_VIEWS): ci-tile-view-%: $(TILE_RESULTS)/3_place.odb
 # The top's synthesis knows the tile only as a black box, by the names of its
 # pins, and its stamp leaves the tile's views out. So CI synthesizes the top
 # on views of the tile's floorplan, beside the tile's placement, in a folder
-# of its own. The top's floorplan and placement read the same views: the
-# tile's pins and outline are fixed at its floorplan, and CI's early sign-off
-# of the top judges its constraints and taps, not its slack, so it no longer
-# waits for the tile's placement (on 55e03ad's CI, the top's floorplan started
-# 8 min after its synthesis had ended, and the top's early sign-off ended CI).
+# of its own; the top's floorplan reads the views of the placed tile. (The
+# top's placement on the floorplan's views stops in the resizer, RSZ-2008 on
+# u_tile_23/scan_en_out, so it waits for the placed tile's views.)
 TILE_SYNTH_VIEWS = $(TILE_WORK)/synth_views
 CI_SYNTH_VIEWS = ci-tile-synth-view-slow ci-tile-synth-view-fast
 .PHONY: $(CI_SYNTH_VIEWS)
@@ -139,13 +137,9 @@ ci-top-synth: $(CI_SYNTH_VIEWS)
 	  TOP_TILE_VIEWS=$(TOP_WORK)/synth_tile_views
 
 # The tile's early sign-off and own checks run beside its placement, and the
-# top's synthesis, floorplan and placement beside both
-.PHONY: ci-top-early-synth-views
-ci-flow: ci-tile-early ci-tile-views ci-top-early-synth-views
-
-ci-top-early-synth-views: ci-top-synth
-	$(MAKE) --no-print-directory ci-top-early TILE_VIEW_SOURCE=$(TILE_SYNTH_VIEWS) \
-	  TOP_TILE_VIEWS=$(TOP_WORK)/synth_tile_views
+# top's synthesis beside both
+ci-flow: ci-tile-early ci-tile-views ci-top-synth
+	$(MAKE) --no-print-directory ci-top-early
 
 # The bench, coverage and the result-order check run in two lanes of one
 # simulation at a time, so that CI's memory stays within that of the mutant
