@@ -886,9 +886,17 @@ The tile has M1 and M2 rails and M5 and M6 strap pairs at a 5.4 um pitch,
 with its supply pins on M6. The top has the same rails and M5 and M6 straps,
 M7 straps at a 10.8 um pitch and an M8 and M9 mesh at 21.6 um, with its supply
 pins on M9. The M7 straps drop onto the tiles' M6 pins, and the M5 straps
-onto the SRAMs' M4 supply stripes. In the channel above each tile the M5
+onto the SRAMs' M4 supply stripes. The 10.8 um pitch does not divide the
+tile pitch, so a second M7 set at the tile pitch puts a pair down the middle
+of each channel between tile columns: the rows that the channel keeps
+between the tiles' facing pins reach the M8 mesh through it (without it, on
+the 111.312 um pitch, the channel east of tile column 1 had none, and its
+rows were cut off; run r34). In the channel above each tile the M5
 straps are kept off the columns of the tile's north and south pins, and those
-between the columns feed the channel's rails. The 3% static IR drop limit is
+between the columns feed the channel's rails. Where the 5.4 um grid falls on
+those columns, few straps remain: on the 111.312 um pitch only 4 cross the
+channel between the strip and u_tile_01 (12 to 14 over the other tiles), and
+the top's drop reaches 2.70% there (run r35; open). The 3% static IR drop limit is
 shared out as 1.0% in the tile and 2.0% in the top, because the two drops
 add. Each SRAM counts at 4 mW or more.
 

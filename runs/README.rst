@@ -338,14 +338,34 @@ that of global routing and DRC the detailed router's count at its end.
      - 55e03ad
    * - r34
      - top, 6
-     - global route (detailed route not finished)
-     - +7.9 (global route, SS)
+     - GDS; the final report stopped on the supplies (PSM-0069, 111 cells cut off in the channel east of tile column 1)
+     - +27.2 (flow, SS, after the ECO)
      - 0
-     - +14.8 (FF)
+     - +5.2 (flow, FF, after the ECO)
+     - 0
+     - 0
+     - 450.144 x 498.96 um; at global route strip spread 56.5 ps, port registers -21.7 to +21.7 ps at SS
+     - dea2484, r33's views
+   * - r35
+     - top, 6
+     - GDS, sign-off FAIL on ``ir`` (VDD 2.70% against 2.0%)
+     - +23.5 (sign-off, SS)
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0
+     - 450.144 x 498.96 um = 224,604 um2 (``goals`` PASS); port registers -18.0 to +45.9 ps at SS (flow)
+     - 9fd609e, r33's views
+   * - r36
+     - top, 6
+     - global route (an M7 pair only in channels that no core pair reaches)
+     - +6.5 (global route, SS)
      - 0
      - n/a
-     - 450.144 x 498.96 um; strip spread 56.5 ps, port registers -21.7 to +21.7 ps at SS
-     - dea2484, r33's views
+     - 0
+     - n/a
+     - strip spread 74.1 ps, port registers -15.0 to +50.0 ps at SS (r35 at that stage: 76.4, -14.7 to +51.1)
+     - 9fd609e with ``pdn.tcl`` changed, not committed
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -358,7 +378,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
-``r24_release.rst``, ``r25_r33_area.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -600,7 +600,8 @@ before this record was written::
               clock FF port registers 639, -14.5 to +21.4 ps from the clk registers' mean (window 50.9)
               setup slow WNS 7.9 ps; hold fast WNS 14.8 ps; 4,123 hold buffers by instance name (r25: 4,440)
 
-Its detailed route was still running when this record was written.
+Its detailed route was still running when this record was written; it is
+recorded in ``r34_r36_top.rst``.
 
 Insertion delay and flat timing with both halves of the tile nets
 ------------------------------------------------------------------

@@ -22,13 +22,16 @@ are release 1.0's.
 
 Release 1.1 (area recovery) is in progress on main and is not signed off.
 Its target is a die of at most 225,000 um2, a goal in
-`signoff/qrd_top.toml` that stands in `signoff/pending` until the new
-outline is built, with every other limit as in 1.0. On main now: the tile's
+`signoff/qrd_top.toml`, with every other limit as in 1.0. On main now: the tile's
 scan chains are stitched again leaf by leaf after its clock tree, and its
 hold repair takes a margin for each class of path from the hold that the
 class lost from the global route's estimate to extraction (5 ps for paths
 inside the tile, 15 ps for port paths); the top places the tiles on 5.472 um
-channels (pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2). Section
+channels (pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2), with an
+M7 strap pair down each channel between tile columns. The top built so
+(r35) meets the die goal and every timing and clock check, but misses the
+top's 2.0% share of the IR drop limit, and one of its 2,736 tile-to-tile
+nets is bent by 0.096 um (both in `signoff/pending`). Section
 Release 1.1 below gives what has been run and what has not.
 
 ## Targets and measured results
@@ -157,8 +160,9 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Release 1.1 is open
-(section Release 1.1 below): the top on the new outline, its die goal, the
-release run and its hand-off.
+(section Release 1.1 below): the top's IR drop on the new outline, the
+tile's clock spread (0.5 ps over its bound), the release run and its
+hand-off.
 
 ## Release 1.0
 
@@ -191,20 +195,23 @@ integration notes).
 ## Release 1.1 (in progress)
 
 Not released, and no release commit yet. Runs r25 to r34 are recorded in
-`runs/r25_r33_area.rst`; nothing below has been through `make signoff` on a
-clean checkout.
+`runs/r25_r33_area.rst`, r34's route and r35 to r36 in `runs/r34_r36_top.rst`.
+The figures below come from closure runs (tile r33, top r35, both on main's
+flow at 9fd609e); none has been through `make signoff` on a clean checkout.
 
 | Item | State |
 |---|---|
-| hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths; 461 no longer needed after the routed ECO |
-| fixes at the cause | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r32, routed: 1,208 hold buffers (88.1 um2) against 3,335 (243.1 um2), the port paths' 1,022 unchanged; 6,024.1 um2 of cells and taps, 56.0%; setup +11.6 ps, hold +4.2 ps after its ECO; clock spread at SS 38.1 ps (r18: 38.6 ps). sign-off of r32: 26 checks pass and `record` fails on the cell area (5,979.2 against 6,148.2 um2) and the power (23.7 against 24.3 mW), the figures this release moves. r33, with the tree builder's dummy loads kept (r32's restitch removed 101 of them), routed: 1,211 hold buffers, 6,038.3 um2, 56.2%, setup +14.4 ps, hold +4.4 ps after its ECO, but its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (listed in `signoff/pending`). Sign-off of r33: 26 checks pass and `record` fails on the cell area alone (5,993.4 against 6,148.2 um2); power 24.1 mW (r18: 24.3 mW) |
-| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2. The 103.68 um tile would need the tile's cells and taps at 5,977.6 um2; r32 has 6,024.1 um2 (58.45% of that core), and nothing else measured gives more than 2 um2, so it was set aside without a run. The top placed on the new pitch passes its floorplan check (r29); at global route on r25's tile views it has no overflow and its tile clock pins are 9.3 ps apart at SS (r31c) |
-| die goal | `qrd_top:goals:die_area_um2` stays in `signoff/pending` until the top is routed and signed off on the new outline |
-| top | not routed on the new outline yet. At global route r31c's strip spread was 100.3 ps and its port registers reached +64.9 ps at SS against the 50.9 ps window, because a clock-stage trim sat ahead of the latest leaf. With late trims taken out and widening trim passes taken back (r31e), the strip's spread is 70.6 ps and the port registers lie within -32.6 to +31.5 ps (release 1.0 at that stage: 73.1 ps, -20.8 to +43.2 ps), with 419 hold buffers at global route. The top built from synthesis on r33's views with every change (r34) reached global route without overflow: strip spread 56.5 ps, port registers -21.7 to +21.7 ps at SS, tile pins 9.4 ps apart, setup +7.9 ps, 4,123 hold buffers (r25: 4,440); its detailed route was not finished |
-| top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps, and scan paths at 5 ps are not yet tried |
-| the top's TT clock-pin slew (55.3 ps) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept (see the record); open |
-| insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` now reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
-| found, fixed, partly run | the flat timing and clock-tree checks read the top's SPEF the same way, so release 1.0's figures from them (skew 93.0 ps at SS, flat hold +5.1 ps at FF) were read without the tiles' halves of the nets across tile pins, clock and data. Fixed in `scripts/flat_timing.tcl`; on r25 with the flow's SPEFs, hold at FF in `func` stays +5.1 ps and the worst path across tiles goes from +23.1 to +31.8 ps (PASS). The other sessions and the clock-tree check have not been run again |
-| CI time | nothing CI runs changed between 43c37da and a313a2e; CI now runs its verification in two lanes and the top's synthesis beside the tile's placement (`make -j 8`); `.ci/run` with an empty HOME and nothing else in its environment but PATH passed on a clean checkout of 55e03ad in 27 min 20 s, on a machine that was running several place-and-route and sign-off jobs beside it |
+| hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths |
+| fixes at the cause (tile) | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r33, routed: 1,211 hold buffers (88.3 um2) against 3,335 (243.1 um2): port inputs 1,023, delay lines 55, scan paths 133; 6,038.3 um2 of cells and taps, 56.2% (r18: 57.6%); sign-off 26 checks pass, setup +14.4 ps, hold +4.4 ps, power 24.08 mW (r18: 24.32 mW); `runs/signoff.csv` renewed from r33 (`record` then failed only on the stale pending row, since removed). Its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (`signoff/pending`; r32 gave 38.1 ps with the tree builder's 101 dummy buffers removed, a side effect that was not kept) |
+| tile-to-tile crossings | 2,735 of 2,736 straight on r35, longest 5.712 um; `u_tile_00`'s `east_c[325]` bends 0.096 um because the H-tree's split net holds its M4 track (own check FAIL, listed in `signoff/pending`) |
+| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS on r35). The 103.68 um tile was set aside by measurement (r32's 6,024.1 um2 would be 58.45% of its core) |
+| top on the new outline | r34 routed without violations but its final report stopped on the supplies: the channel between tile columns 1 and 2 had no M7 strap, and 111 cells there were cut off from the grid. Fixed by an M7 pair down each channel at the tile pitch (9fd609e). r35, rebuilt from the floorplan: routed with 0 violations, setup +25.3 ps at SS, hold +7.4 ps at FF (flow's report), tile clock pins 9.6 ps apart at SS, port registers -18.0 to +45.9 ps at SS against the 50.9 ps window |
+| sign-off of the top (r35) | `signoff run signoff/qrd_top.toml -j 12`: 27 checks pass, among them `slack` (setup +23.5 ps at SS, hold +7.5 ps at FF), `clocks` (port registers 43.8 ps, clock-pin slew 29.2 ps at TT), `drc`, `lvs`, `routing`, `goals` (die 224,604 um2); FAIL on `ir` (VDD 2.70% against the top's 2.0%, in the channel between the strip and tile row 0 over u_tile_01, where the M5 straps' 5.4 um grid falls on the tile's north pin columns and only 4 straps cross; listed in `signoff/pending`) and on `levels`, which read the tile's last sign-off report, r33's `--record` run that had failed on the stale pending row. Cell area 4,527.9 um2 (r23: 4,530.4), wire 269,673 um (r23: 276,780) |
+| top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps. The die is set by the tile pitch, so the top's hold buffers do not move it. On r35 the top holds 4,642 (338.5 um2; r25: 4,440, 323.8 um2): port inputs 2,164, pipeline stages 1,307 (r25: 749), delay lines 372, scan paths 790; 641 of them are more than the 15 ps margin needs on the extracted wires |
+| the top's TT clock-pin slew (55.3 ps on r23) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept; open. r35: 29.2 ps at TT (`clocks`, sign-off), the worst leaf now elsewhere; not worked on, and not yet released |
+| insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
+| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) fixed the same way. On r35 with r33 (`make signoff-checks CHECKS_JOBS=3`): flat `func` FF hold +4.4 ps, +27.2 ps across tiles; SS hold +24.1 ps; SS setup +17.5 ps; `shift` SS setup +2,424.0 ps, SS hold +24.1 ps `shift` FF hold +4.4 ps (all PASS); clock tree in `func`: `clk` 481.8 to 566.2 ps at SS, skew 84.3 ps (70.6 at TT, 71.7 at FF), tile clock pins 9.5 ps apart (PASS at SS, TT, FF); SLVT 6.7% at the top (PASS); channels FAIL on the one crossing above. The clock-tree sessions in `shift`, the tile's outline check, the scan flush and the four-state run had not ended when this was committed |
+| own checks side by side | `make signoff-checks` now runs them `CHECKS_JOBS` (default 4) at a time; release 1.0's run took 135 min for them one after another |
+| CI time | where the time went, read from the file times of a clean-checkout CI run of 55e03ad (27 min 18 s): the layout lane ends CI, the tile's synthesis to placement (16 min) then the top's floorplan and placement on the placed tile's views (10.5 min) and its early sign-off; the mutant check takes 23.1 min beside it (10.2 of them in one Yosys read of the whole design). Nothing CI runs changed between 43c37da and a313a2e, whose landings took 1,319 and 1,908 s, so much of the rise is the CI host's. Starting the top's floorplan on the tile's floorplan views would take 4 to 8 min off, but the top's placement then stops in the resizer (RSZ-2008 on a tile pin's timing arc), so CI stays as it was |
 | review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
-| release run, hand-off views, power before and after | not run |
+| release run, hand-off views, power before and after at the top | not run; the top's power on r35: 455.6 mW on the workload (r23: 459.8 mW; sign-off `power`); the tile's 24.08 mW (r18: 24.32 mW) |
