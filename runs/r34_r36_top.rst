@@ -261,7 +261,9 @@ The clock-tree check in ``func``::
     TT  clk: insertion 381.4 to 452.1 ps, skew 70.6 ps; tile clock pins spread 9.4 ps  PASS
     FF  clk: insertion 322.7 to 394.4 ps, skew 71.7 ps; tile clock pins spread 10.8 ps PASS
 
-The clock-tree sessions in ``shift``, the tile's outline check, the scan
-flush and the four-state run had not ended when this record was committed,
-and the session's stop ended them. r33's sign-off was running again without
+The three sessions in ``shift`` gave the same figures (PASS). The four-state
+run passed (``FOURSTATE PASS``) and the tile's scan flush too (``SCAN PASS
+qrd_tile: 4 chains, 4514 flops on them, every chain flushed 256 shifts``).
+The top's scan flush and the tile's outline check had not ended when this
+record was committed, and the session's stop ended them. r33's sign-off was running again without
 ``--record`` (for ``levels``) and was ended the same way.

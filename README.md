@@ -210,7 +210,7 @@ flow at 9fd609e); none has been through `make signoff` on a clean checkout.
 | top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps. The die is set by the tile pitch, so the top's hold buffers do not move it. On r35 the top holds 4,642 (338.5 um2; r25: 4,440, 323.8 um2): port inputs 2,164, pipeline stages 1,307 (r25: 749), delay lines 372, scan paths 790; 641 of them are more than the 15 ps margin needs on the extracted wires |
 | the top's TT clock-pin slew (55.3 ps on r23) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept; open. r35: 29.2 ps at TT (`clocks`, sign-off), the worst leaf now elsewhere; not worked on, and not yet released |
 | insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
-| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) fixed the same way. On r35 with r33 (`make signoff-checks CHECKS_JOBS=3`): flat `func` FF hold +4.4 ps, +27.2 ps across tiles; SS hold +24.1 ps; SS setup +17.5 ps; `shift` SS setup +2,424.0 ps, SS hold +24.1 ps `shift` FF hold +4.4 ps (all PASS); clock tree in `func`: `clk` 481.8 to 566.2 ps at SS, skew 84.3 ps (70.6 at TT, 71.7 at FF), tile clock pins 9.5 ps apart (PASS at SS, TT, FF); SLVT 6.7% at the top (PASS); channels FAIL on the one crossing above. The clock-tree sessions in `shift`, the tile's outline check, the scan flush and the four-state run had not ended when this was committed |
+| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) fixed the same way. On r35 with r33 (`make signoff-checks CHECKS_JOBS=3`): flat `func` FF hold +4.4 ps, +27.2 ps across tiles; SS hold +24.1 ps; SS setup +17.5 ps; `shift` SS setup +2,424.0 ps, SS hold +24.1 ps `shift` FF hold +4.4 ps (all PASS); clock tree in `func`: `clk` 481.8 to 566.2 ps at SS, skew 84.3 ps (70.6 at TT, 71.7 at FF), tile clock pins 9.5 ps apart (PASS at SS, TT, FF, in both modes); SLVT 6.7% at the top (PASS); four-state run PASS; the tile's scan flush PASS; channels FAIL on the one crossing above. The top's scan flush and the tile's outline check had not ended when this was committed |
 | own checks side by side | `make signoff-checks` now runs them `CHECKS_JOBS` (default 4) at a time; release 1.0's run took 135 min for them one after another |
 | CI time | where the time went, read from the file times of a clean-checkout CI run of 55e03ad (27 min 18 s): the layout lane ends CI, the tile's synthesis to placement (16 min) then the top's floorplan and placement on the placed tile's views (10.5 min) and its early sign-off; the mutant check takes 23.1 min beside it (10.2 of them in one Yosys read of the whole design). Nothing CI runs changed between 43c37da and a313a2e, whose landings took 1,319 and 1,908 s, so much of the rise is the CI host's. Starting the top's floorplan on the tile's floorplan views would take 4 to 8 min off, but the top's placement then stops in the resizer (RSZ-2008 on a tile pin's timing arc), so CI stays as it was |
 | review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
