@@ -179,3 +179,45 @@ foreach row [$block getRows] {
   incr rows_cut
 }
 utl::info FLW 951 "Rows between tile columns: $rows_cut rows cut at the rotation pins, $kept row spans kept in the middle bands."
+
+# M4 between the tile columns kept for the crossings
+# On runs r34 and r35 the H-tree net clk_htree_split00_out, double width on M4 under its
+# non-default rule, jogged across the channel east of u_tile_00 on M4 beside the track of the
+# crossing east_c[325]; the router bent that crossing by 0.096 um, and straighten.tcl could
+# not draw it straight. In each channel between tile columns, M4 is therefore blocked from
+# the lowest to the highest crossing pin, outside the band of kept rows, but for a slot along
+# each facing pin's track: the pin and one M4 pitch on either side, so that one track, the
+# pin's own, stays open in it. Horizontal wires of other nets there take a pin's track or M6.
+# straighten.tcl removes these blockages from the routed database once the crossings are
+# straight.
+set m4 [[ord::get_db_tech] findLayer M4]
+set blockages 0
+foreach channel $channels {
+  lassign [dict get $channel band] band_low band_high
+  set low [expr {[dict get $channel low] - $clearance}]
+  set high [expr {[dict get $channel high] + $clearance}]
+  set slots {}
+  foreach pin [dict get $channel pins] {
+    lappend slots [list [expr {[lindex $pin 0] - $clearance}] [expr {[lindex $pin 1] + $clearance}]]
+  }
+  set slots [lsort -integer -index 0 $slots]
+  foreach span [list [list $low [expr {$band_low + $clearance}]] [list [expr {$band_high - $clearance}] $high]] {
+    lassign $span from to
+    foreach slot $slots {
+      lassign $slot slot_low slot_high
+      if {$slot_high <= $from || $slot_low >= $to} {
+        continue
+      }
+      if {$slot_low > $from} {
+        odb::dbObstruction_create $block $m4 [dict get $channel left] $from [dict get $channel right] $slot_low
+        incr blockages
+      }
+      set from [expr {max($from, $slot_high)}]
+    }
+    if {$to > $from} {
+      odb::dbObstruction_create $block $m4 [dict get $channel left] $from [dict get $channel right] $to
+      incr blockages
+    }
+  }
+}
+utl::info FLW 984 "M4 between tile columns: $blockages blockages around the facing pins' tracks in [llength $channels] channels."

@@ -47,10 +47,29 @@ dict for {position tile} $tiles {
 
 # Standard cells: M1 and M2 rails, M5 and M6 straps, M7 to the mesh. The M5 straps run out
 # to the die edge, so that the rails at the core's north and south edges keep their vias.
+#
+# The M5 pair's pitch, offset and spacing set which straps reach the rows of the channels
+# over the tiles. The tiles' north and south pins stand on an 0.864 um pitch; pdngen drops a
+# strap from a channel when its edge comes within 0.192 um of a pin (the 0.096 um blockage
+# above and pdngen's own spacing), so a strap reaches a channel only in a 0.336 um window of
+# each 0.864 um. A 5.4 um pitch steps the straps through four phases of that window (5.4 um
+# is 0.216 um past a multiple of 0.864), so where one phase alone falls in it the straps that
+# cross stand 21.6 um apart or more; and which phases fall in it differs between tile
+# columns, the tile pitch being 0.72 um past a multiple of 0.864. On run r35 (pitch 5.4,
+# offset 0.3, spacing 0.072) the channel between the strip and tile row 0 had VDD gaps of up
+# to 37.8 um (x 116 to 152 over u_tile_01) and the top's drop was 2.70% against 2.0% at a
+# clock buffer there; at offset 4.812 and spacing 0.288 the gaps were 21.6 um and VSS still
+# dropped 2.11% at a clock buffer over u_tile_00. A 5.304 um pitch steps through the window
+# in finer phases. scripts/m5_channel_straps.py chose pitch, offset and spacing (pdngen's own
+# straps read back on r35's floorplan agree with it): largest gap 15.9 um for either net along
+# that channel, 54 VDD and 55 VSS straps across it (r35: 48 and 43), a pair in each channel
+# between tile columns, and 2% more straps over the strip than at 5.4 um. In a trial on r35's
+# routed database with its grid alone rebuilt so (signal wires as routed), signoff's ir check
+# read 1.71% (VDD) and 1.73% (VSS), both worst at an output SRAM bank.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.24 -pitch 5.304 -offset 0.876 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
 

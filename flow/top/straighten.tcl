@@ -8,7 +8,8 @@
 # leaves that track, loses its wire and gets a straight segment from pin centre to pin
 # centre, when no other shape on that layer lies within the layer's spacing of the new
 # segment. A net with a shape in the way is left as routed, with a warning. The session
-# rewrites 5_4_eco.odb, which the final stage reads.
+# then removes the M4 blockages that macros.tcl put between the tile columns for the router,
+# and rewrites 5_4_eco.odb, which the final stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
@@ -211,5 +212,16 @@ foreach plan $plans {
     {*}$names [ord::dbu_to_microns [expr {abs($acx - $bcx) + abs($acy - $bcy)}]]]
 }
 utl::info FLW 974 "$candidates tile-to-tile crossings between facing pins; [llength $plans] off their line; $drawn drawn straight, $left left as routed."
+
+# The M4 blockages between the tile columns (macros.tcl) have served the router
+set removed 0
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach blockage [$block getObstructions] {
+  if {[[$blockage getBBox] getTechLayer] eq $m4} {
+    odb::dbObstruction_destroy $blockage
+    incr removed
+  }
+}
+utl::info FLW 985 "$removed M4 blockages between the tile columns removed."
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
