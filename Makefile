@@ -25,7 +25,7 @@ SIGNOFF_OUT = build/signoff
 # Sign-off of both levels: each is rebuilt to GDS from committed files (the
 # stage stamps rerun only what changed), the tile's views are written and the
 # top is built on them, then the signoff command runs on each level and the
-# own checks run on the results. The tile's sign-off needs only the tile, so
+# own checks run on the results, beside the top's sign-off. The tile's sign-off needs only the tile, so
 # it runs beside the top's build, with SIGNOFF_TILE_JOBS jobs (NUM_CORES or
 # TOP_CORES plus these should not exceed the machine's cores). Every part
 # runs, and the target fails at the end if any part failed.
@@ -65,8 +65,35 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory tile-final tile-views || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final SIGNOFF_JOBS=$(SIGNOFF_TILE_JOBS) || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-top-checks || status=1; \
+	exit $$status
+
+# The top's sign-off with the own checks beside it
+# The flat timing and clock-tree checks read the top's netlist and parasitics
+# from its sign-off run (build/signoff/top_full), which writes them in its first
+# minutes (its parasitics check ended at 115 s on r35), and then spends an hour
+# on the rest, drc the last. The own checks start once the run's log shows the
+# parasitics check, or once the run has ended or SIGNOFF_CHECKS_WAIT seconds
+# have passed (their inputs are then missing or stale, and they fail), with
+# SIGNOFF_CHECKS_JOBS of them at a time.
+SIGNOFF_CHECKS_WAIT ?= 1800
+SIGNOFF_CHECKS_JOBS ?= 3
+.PHONY: signoff-top-checks
+signoff-top-checks: top-final
+	@mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_OUT)/top_full.log
+	status=0; \
+	$(MAKE) --no-print-directory signoff-top & top=$$!; \
+	waited=0; \
+	until grep -qE '^(PASS|FAIL|OPEN)[[:space:]]+parasitics' $(SIGNOFF_OUT)/top_full.log 2>/dev/null; do \
+	  if ! kill -0 $$top 2>/dev/null || [ $$waited -ge $(SIGNOFF_CHECKS_WAIT) ]; then \
+	    echo "own checks: the top's sign-off shows no parasitics check after $$waited s; the checks run on what is there"; \
+	    break; \
+	  fi; \
+	  sleep 10; waited=$$((waited + 10)); \
+	done; \
+	$(MAKE) --no-print-directory signoff-checks CHECKS_JOBS=$(SIGNOFF_CHECKS_JOBS) || status=1; \
+	wait $$top || status=1; \
 	exit $$status
 
 # Hand-off views of both levels, with the clock insertion delay

@@ -792,6 +792,15 @@ tile row, between the eastbound and westbound rotation pins, where the H-tree
 buffers and the tie cells of the diagonal pins stand. Elsewhere in those
 channels the rows are cut, because their rails' M2-to-M5 via stacks at the
 M5 straps put M4 pads on the rotation pins' tracks and made those nets jog.
+Through routing, M4 in those channels is blocked from the lowest to the
+highest crossing pin, outside the band, but for a slot along each facing
+pin's track, which leaves the pin's own track open and no other: the pin and
+one M4 pitch on either side for the global route, widened before detailed
+routing to 0.072 um on either side, the spacing that the LEF sets between a
+wide shape and a wire. On runs r34 and r35 an M4 jog of the H-tree's split net,
+double width under its routing rule, lay beside the track of ``east_c[325]``
+and bent that crossing by 0.096 um. The blockages are removed once the
+crossings are drawn straight.
 
 The strip is cut into four column slices, each above its tile column and
 bounded by the middles of the channels beside it (113.568, 111.312, 111.312

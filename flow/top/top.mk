@@ -72,7 +72,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
   $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
   $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl
-TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk
+TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/route_slots.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl \
   $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_TILE_VIEWS)/qrd_tile.gds $(TOP_FLOW_DIR)/report.tcl
@@ -125,8 +125,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt.md5
 	$(TOP_ORFS) do-5_1_grt
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/report.tcl RUN_LOG_NAME_STEM=5_1_top_report TOP_STAGE=5_1_grt
 
+# Before detailed routing, the slots along the crossings' tracks in the M4 blockages between
+# the tile columns are widened to the wide-metal spacing (route_slots.tcl).
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell PRE_DETAIL_ROUTE_TCL=$(TOP_FLOW_DIR)/route_slots.tcl
 
 # Timing ECO on the routed database, with extracted parasitics. It writes 5_4_eco.odb,
 # which the final stage reads as 5_route.odb. straighten.tcl then draws any tile-to-tile
