@@ -43,6 +43,9 @@ dict for {column inst} [qrd_banks fakeram_256x64] {
 # plus the layer's spacing) from every pin. Rows above and below the pins stay.
 set block [ord::get_db_block]
 set clearance [[[ord::get_db_tech] findLayer M4] getPitch]
+# Beyond the outermost crossing pins one row more is cut, for the M4 blockages below
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set reach [expr {$clearance + $row_height}]
 set tiles [qrd_tiles]
 set tile_master [[dict get $tiles 00] getMaster]
 
@@ -121,7 +124,7 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   foreach channel $channels {
     if {[$box xMax] <= [dict get $channel left] || [$box xMin] >= [dict get $channel right] ||
-        [$box yMax] + $clearance <= [dict get $channel low] || [$box yMin] - $clearance >= [dict get $channel high]} {
+        [$box yMax] + $reach <= [dict get $channel low] || [$box yMin] - $reach >= [dict get $channel high]} {
       continue
     }
     lassign [dict get $channel band] band_low band_high
@@ -188,14 +191,17 @@ utl::info FLW 951 "Rows between tile columns: $rows_cut rows cut at the rotation
 # the lowest to the highest crossing pin, outside the band of kept rows, but for a slot along
 # each facing pin's track: the pin and one M4 pitch on either side, so that one track, the
 # pin's own, stays open in it. Horizontal wires of other nets there take a pin's track or M6.
-# straighten.tcl removes these blockages from the routed database once the crossings are
-# straight.
+# On run r37, with the blockages ending at the outermost slots, the same net jogged on M4
+# right above the highest crossing of that channel (east_valid[18]) and bent it; the
+# blockages therefore reach one row further out at both ends (rows cut there too), and stop
+# one M4 pitch short of the first kept row's rail. straighten.tcl removes them from the
+# routed database once the crossings are straight.
 set m4 [[ord::get_db_tech] findLayer M4]
 set blockages 0
 foreach channel $channels {
   lassign [dict get $channel band] band_low band_high
-  set low [expr {[dict get $channel low] - $clearance}]
-  set high [expr {[dict get $channel high] + $clearance}]
+  set low [expr {[dict get $channel low] - $reach + $clearance}]
+  set high [expr {[dict get $channel high] + $reach - $clearance}]
   set slots {}
   foreach pin [dict get $channel pins] {
     lappend slots [list [expr {[lindex $pin 0] - $clearance}] [expr {[lindex $pin 1] + $clearance}]]
