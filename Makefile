@@ -71,13 +71,16 @@ signoff:
 # The top's sign-off with the own checks beside it
 # The flat timing and clock-tree checks read the top's netlist and parasitics
 # from its sign-off run (build/signoff/top_full), which writes them in its first
-# minutes (its parasitics check ended at 115 s on r35), and then spends an hour
-# on the rest, drc the last. The own checks start once the run's log shows the
-# parasitics check, or once the run has ended or SIGNOFF_CHECKS_WAIT seconds
-# have passed (their inputs are then missing or stale, and they fail), with
-# SIGNOFF_CHECKS_JOBS of them at a time.
-SIGNOFF_CHECKS_WAIT ?= 1800
-SIGNOFF_CHECKS_JOBS ?= 3
+# minutes and then spends an hour on the rest, drc the last. Its first twenty
+# minutes hold its peak of memory (two Yosys reads of the whole design, of 18
+# GB each, and four Verilator builds): on r37, three own checks started at its
+# parasitics check (93 s) took the machine to 48 GB of memory and 25 GB of swap
+# within two minutes, and were stopped. The own checks therefore start once the
+# run's log shows its rtl check (1,329 s on r35), or once the run has ended or
+# SIGNOFF_CHECKS_WAIT seconds have passed (their inputs may then be missing or
+# stale, and they fail), with SIGNOFF_CHECKS_JOBS of them at a time.
+SIGNOFF_CHECKS_WAIT ?= 3600
+SIGNOFF_CHECKS_JOBS ?= 2
 .PHONY: signoff-top-checks
 signoff-top-checks: top-final
 	@mkdir -p $(SIGNOFF_OUT)
@@ -85,9 +88,9 @@ signoff-top-checks: top-final
 	status=0; \
 	$(MAKE) --no-print-directory signoff-top & top=$$!; \
 	waited=0; \
-	until grep -qE '^(PASS|FAIL|OPEN)[[:space:]]+parasitics' $(SIGNOFF_OUT)/top_full.log 2>/dev/null; do \
+	until grep -qE '^(PASS|FAIL|OPEN)[[:space:]]+rtl[[:space:]]' $(SIGNOFF_OUT)/top_full.log 2>/dev/null; do \
 	  if ! kill -0 $$top 2>/dev/null || [ $$waited -ge $(SIGNOFF_CHECKS_WAIT) ]; then \
-	    echo "own checks: the top's sign-off shows no parasitics check after $$waited s; the checks run on what is there"; \
+	    echo "own checks: the top's sign-off shows no rtl check after $$waited s; the checks run on what is there"; \
 	    break; \
 	  fi; \
 	  sleep 10; waited=$$((waited + 10)); \
