@@ -792,14 +792,17 @@ tile row, between the eastbound and westbound rotation pins, where the H-tree
 buffers and the tie cells of the diagonal pins stand. Elsewhere in those
 channels the rows are cut, because their rails' M2-to-M5 via stacks at the
 M5 straps put M4 pads on the rotation pins' tracks and made those nets jog.
-Through routing, M4 in those channels is blocked from the lowest to the
-highest crossing pin, outside the band, but for a slot along each facing
-pin's track, which leaves the pin's own track open and no other: the pin and
+Through routing, M4 in those channels is blocked from one row below the
+lowest to one row above the highest crossing pin (the rows there are cut as
+well), outside the band, but for a slot along each facing pin's track, which
+leaves the pin's own track open and no other: the pin and
 one M4 pitch on either side for the global route, widened before detailed
 routing to 0.072 um on either side, the spacing that the LEF sets between a
 wide shape and a wire. On runs r34 and r35 an M4 jog of the H-tree's split net,
 double width under its routing rule, lay beside the track of ``east_c[325]``
-and bent that crossing by 0.096 um. The blockages are removed once the
+and bent that crossing by 0.096 um; on r37, with blockages that ended at the
+outermost slots, the same net jogged right above the highest crossing of the
+channel, which dropped to M2 under it. The blockages are removed once the
 crossings are drawn straight.
 
 The strip is cut into four column slices, each above its tile column and
@@ -892,7 +895,8 @@ Power
 -----
 
 The tile has M1 and M2 rails and M5 and M6 strap pairs at a 5.4 um pitch,
-with its supply pins on M6. The top has the same rails and M5 and M6 straps,
+with its supply pins on M6. The top has the same rails and M6 straps, M5
+straps at a 5.304 um pitch (below),
 M7 straps at a 10.8 um pitch and an M8 and M9 mesh at 21.6 um, with its supply
 pins on M9. The M7 straps drop onto the tiles' M6 pins, and the M5 straps
 onto the SRAMs' M4 supply stripes. The 10.8 um pitch does not divide the
@@ -902,10 +906,16 @@ between the tiles' facing pins reach the M8 mesh through it (without it, on
 the 111.312 um pitch, the channel east of tile column 1 had none, and its
 rows were cut off; run r34). In the channel above each tile the M5
 straps are kept off the columns of the tile's north and south pins, and those
-between the columns feed the channel's rails. Where the 5.4 um grid falls on
-those columns, few straps remain: on the 111.312 um pitch only 4 cross the
-channel between the strip and u_tile_01 (12 to 14 over the other tiles), and
-the top's drop reaches 2.70% there (run r35; open). The 3% static IR drop limit is
+between the columns feed the channel's rails. A strap crosses such a channel
+only where its edge stands 0.192 um or more from every pin, which on the
+pins' 0.864 um pitch is a window of 0.336 um in each 0.864 um. At a 5.4 um
+pitch the straps step through four phases of that window, and on r35 the
+VDD straps across the channel between the strip and tile row 0 stood up to
+37.8 um apart, where the top dropped 2.70%. The top's M5 pair therefore has
+a 5.304 um pitch, offset 0.876 um and spacing 0.24 um (chosen by
+``scripts/m5_channel_straps.py``): straps of either net cross that channel at
+most 15.9 um apart, and r37 dropped 1.72% (VDD) and 1.74% (VSS), worst at
+the output SRAM banks. The 3% static IR drop limit is
 shared out as 1.0% in the tile and 2.0% in the top, because the two drops
 add. Each SRAM counts at 4 mW or more.
 

@@ -366,6 +366,16 @@ that of global routing and DRC the detailed router's count at its end.
      - n/a
      - strip spread 74.1 ps, port registers -15.0 to +50.0 ps at SS (r35 at that stage: 76.4, -14.7 to +51.1)
      - 9fd609e with ``pdn.tcl`` changed, not committed
+   * - r37
+     - top, 6
+     - GDS, SIGNOFF PASS (29 checks; ``ir`` VDD 1.72%, VSS 1.74%)
+     - +19.8 (sign-off, SS)
+     - 0
+     - +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - 450.144 x 498.96 um = 224,604 um2; M5 straps at 5.304 um; port registers 26.2 ps at SS (sign-off)
+     - 0cac1e1 (to global route), 7606d70 (route on), r33's views
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -378,7 +388,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
-``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

@@ -16,16 +16,16 @@ qrd_tile,timed_endpoints,23127
 qrd_tile,wire_length_um,205408
 qrd_top,bench_cycles,6123
 qrd_top,bench_matrix_interval_cycles,12
-qrd_top,cell_area_um2,4530.43
-qrd_top,core_area_um2,232275
-qrd_top,die_area_um2,233209
+qrd_top,cell_area_um2,4548.6
+qrd_top,core_area_um2,223688
+qrd_top,die_area_um2,224604
 qrd_top,excepted_endpoints,8
 qrd_top,exceptions,10
-qrd_top,hold_slack_ns,0.005127
+qrd_top,hold_slack_ns,0.006143
 qrd_top,max_delays_ns,1.01725
 qrd_top,period_ns,1.01725
-qrd_top,power_mw,459.85
-qrd_top,setup_slack_ns,0.066464
+qrd_top,power_mw,455.64
+qrd_top,setup_slack_ns,0.0198
 qrd_top,synth_cells,24001
 qrd_top,timed_endpoints,30746
-qrd_top,wire_length_um,276780
+qrd_top,wire_length_um,269541

@@ -20,7 +20,7 @@ checkout, ended in SIGNOFF PASS in release mode at both levels and passed
 every own check (section Release 1.0 below). The figures in the table below
 are release 1.0's.
 
-Release 1.1 (area recovery) is in progress on main and is not signed off.
+Release 1.1 (area recovery) is in progress on main and is not released.
 Its target is a die of at most 225,000 um2, a goal in
 `signoff/qrd_top.toml`, with every other limit as in 1.0. On main now: the tile's
 scan chains are stitched again leaf by leaf after its clock tree, and its
@@ -28,11 +28,13 @@ hold repair takes a margin for each class of path from the hold that the
 class lost from the global route's estimate to extraction (5 ps for paths
 inside the tile, 15 ps for port paths); the top places the tiles on 5.472 um
 channels (pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2), with an
-M7 strap pair down each channel between tile columns. The top built so
-(r35) meets the die goal and every timing and clock check, but misses the
-top's 2.0% share of the IR drop limit, and one of its 2,736 tile-to-tile
-nets is bent by 0.096 um (both in `signoff/pending`). Section
-Release 1.1 below gives what has been run and what has not.
+M7 strap pair down each channel between tile columns, M5 straps at a
+5.304 um pitch that reach the channels over the tiles at most 15.9 um apart,
+and M4 blockages that keep the channels between tile columns for the
+crossings. The top built so (r37, on tile r33) passes sign-off: SIGNOFF PASS,
+29 checks, die 224,604 um2, IR drop 1.74%, and every own check. No release
+run has been made; section Release 1.1 below gives what has been run and
+what has not.
 
 ## Targets and measured results
 
@@ -160,9 +162,12 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Release 1.1 is open
-(section Release 1.1 below): the top's IR drop on the new outline, the
-tile's clock spread (0.5 ps over its bound), the release run and its
-hand-off.
+(section Release 1.1 below): the release run and its hand-off; the tile's
+clock spread (0.5 ps over its bound, in `signoff/pending`); one tile-to-tile
+crossing of r37 (`east_valid[18]`) that passes an H-tree jog on M3 and M2
+within the channel rule's tolerance, whose fix (275ceb4) is not yet routed;
+the `record` figures of both levels, which a release run reproduces only if
+it builds the levels as r33 and r37 were built.
 
 ## Release 1.0
 
@@ -195,23 +200,26 @@ integration notes).
 ## Release 1.1 (in progress)
 
 Not released, and no release commit yet. Runs r25 to r34 are recorded in
-`runs/r25_r33_area.rst`, r34's route and r35 to r36 in `runs/r34_r36_top.rst`.
-The figures below come from closure runs (tile r33, top r35, both on main's
-flow at 9fd609e); none has been through `make signoff` on a clean checkout.
+`runs/r25_r33_area.rst`, r34's route and r35 to r36 in `runs/r34_r36_top.rst`,
+r37 in `runs/r37_top.rst`. The figures below come from closure runs (tile
+r33; top r37, built on main's flow at 0cac1e1 to global route and 7606d70
+from detailed route on); none has been through `make signoff` on a clean
+checkout. Main's later commit 275ceb4 (the M4 blockages one row further out)
+has not been routed.
 
 | Item | State |
 |---|---|
 | hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths |
-| fixes at the cause (tile) | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r33, routed: 1,211 hold buffers (88.3 um2) against 3,335 (243.1 um2): port inputs 1,023, delay lines 55, scan paths 133; 6,038.3 um2 of cells and taps, 56.2% (r18: 57.6%); sign-off 26 checks pass, setup +14.4 ps, hold +4.4 ps, power 24.08 mW (r18: 24.32 mW); `runs/signoff.csv` renewed from r33 (`record` then failed only on the stale pending row, since removed). Its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (`signoff/pending`; r32 gave 38.1 ps with the tree builder's 101 dummy buffers removed, a side effect that was not kept) |
-| tile-to-tile crossings | 2,735 of 2,736 straight on r35, longest 5.712 um; `u_tile_00`'s `east_c[325]` bends 0.096 um because the H-tree's split net holds its M4 track (own check FAIL, listed in `signoff/pending`) |
-| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS on r35). The 103.68 um tile was set aside by measurement (r32's 6,024.1 um2 would be 58.45% of its core) |
-| top on the new outline | r34 routed without violations but its final report stopped on the supplies: the channel between tile columns 1 and 2 had no M7 strap, and 111 cells there were cut off from the grid. Fixed by an M7 pair down each channel at the tile pitch (9fd609e). r35, rebuilt from the floorplan: routed with 0 violations, setup +25.3 ps at SS, hold +7.4 ps at FF (flow's report), tile clock pins 9.6 ps apart at SS, port registers -18.0 to +45.9 ps at SS against the 50.9 ps window |
-| sign-off of the top (r35) | `signoff run signoff/qrd_top.toml -j 12`: 27 checks pass, among them `slack` (setup +23.5 ps at SS, hold +7.5 ps at FF), `clocks` (port registers 43.8 ps, clock-pin slew 29.2 ps at TT), `drc`, `lvs`, `routing`, `goals` (die 224,604 um2); FAIL on `ir` (VDD 2.70% against the top's 2.0%, in the channel between the strip and tile row 0 over u_tile_01, where the M5 straps' 5.4 um grid falls on the tile's north pin columns and only 4 straps cross; listed in `signoff/pending`) and on `levels`, which read the tile's last sign-off report, r33's `--record` run that had failed on the stale pending row. Cell area 4,527.9 um2 (r23: 4,530.4), wire 269,673 um (r23: 276,780) |
+| fixes at the cause (tile) | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r33, routed: 1,211 hold buffers (88.3 um2) against 3,335 (243.1 um2): port inputs 1,023, delay lines 55, scan paths 133; 6,038.3 um2 of cells and taps, 56.2% (r18: 57.6%); sign-off 26 checks pass, setup +14.4 ps, hold +4.4 ps, power 24.08 mW (r18: 24.32 mW); `runs/signoff.csv` renewed from r33 (`record` then failed only on the stale pending row, since removed); run again without `--record` for the top's `levels`: SIGNOFF PASS, 27 checks. Its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (`signoff/pending`; r32 gave 38.1 ps with the tree builder's 101 dummy buffers removed, a side effect that was not kept) |
+| tile-to-tile crossings | on r35 `u_tile_00`'s `east_c[325]` bent 0.096 um: an M4 jog of the H-tree's split net, double width under its rule, lay on the next track. The floorplan now blocks M4 between the tile columns but for a slot along each facing pin's track (widened to the wide-metal spacing before detailed routing). On r37 all 2,736 pass the own channel check (longest 5.568 um); `east_c[325]` is straight, but the same H-tree net jogged right above the highest crossing of that channel, where the blockages ended, and `east_valid[18]` passes under it on M3 and M2 for 0.57 um, within 0.021 um of its line (the check allows 0.05 um; `straighten.tcl` left it as routed). The blockages now reach one row beyond the outermost pins (275ceb4), not yet routed |
+| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS on r35 and r37). The 103.68 um tile was set aside by measurement (r32's 6,024.1 um2 would be 58.45% of its core) |
+| top on the new outline | r34 routed without violations but its final report stopped on the supplies: the channel between tile columns 1 and 2 had no M7 strap, and 111 cells there were cut off from the grid. Fixed by an M7 pair down each channel at the tile pitch (9fd609e). r35 routed with 0 violations but dropped 2.70% (VDD) over the channel between the strip and tile row 0, where the M5 straps, kept off the tiles' pin columns, crossed up to 37.8 um apart. M5 pair at a 5.304 um pitch, offset 0.876, spacing 0.24 (0cac1e1, chosen by `scripts/m5_channel_straps.py`; a trial on r35's database with only its grid rebuilt read 1.71% and 1.73%). r37, rebuilt from the floorplan: 0 violations, setup +24.9 ps at SS and hold +5.4 ps at FF after 2 threshold swaps (flow's report), tile clock pins 9.3 ps apart at SS, port registers -19.5 to +28.0 ps at SS |
+| sign-off of the top (r37) | `make signoff-top-checks SIGNOFF_RECORD=--record` (`signoff run signoff/qrd_top.toml -j 10 --record`): SIGNOFF PASS, 29 checks; `slack` setup +19.8 ps at SS, hold +6.1 ps at FF; `clocks` port registers 26.2 to 27.9 ps (at most 50.9), clock-pin slew 33.7 ps at TT; `ir` VDD 1.72%, VSS 1.74% (at most 2.0%), worst at the output SRAM banks; `drc`, `lvs`, `routing`, `levels` (r33's plain sign-off, SIGNOFF PASS, 27 checks), `goals` (die 224,604 um2). Cell area 4,548.6 um2, wire 269,541 um, power 455.6 mW. `runs/signoff.csv` holds r37's figures for the top. r35 before it failed `ir` (2.70%) |
 | top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps. The die is set by the tile pitch, so the top's hold buffers do not move it. On r35 the top holds 4,642 (338.5 um2; r25: 4,440, 323.8 um2): port inputs 2,164, pipeline stages 1,307 (r25: 749), delay lines 372, scan paths 790; 641 of them are more than the 15 ps margin needs on the extracted wires |
-| the top's TT clock-pin slew (55.3 ps on r23) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept; open. r35: 29.2 ps at TT (`clocks`, sign-off), the worst leaf now elsewhere; not worked on, and not yet released |
+| the top's TT clock-pin slew (55.3 ps on r23) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept; open. r35: 29.2 ps, r37: 33.7 ps at TT (`clocks`, sign-off), the worst leaf now elsewhere; not worked on, and not yet released |
 | insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
-| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) fixed the same way. On r35 with r33 (`make signoff-checks CHECKS_JOBS=3`): flat `func` FF hold +4.4 ps, +27.2 ps across tiles; SS hold +24.1 ps; SS setup +17.5 ps; `shift` SS setup +2,424.0 ps, SS hold +24.1 ps `shift` FF hold +4.4 ps (all PASS); clock tree in `func`: `clk` 481.8 to 566.2 ps at SS, skew 84.3 ps (70.6 at TT, 71.7 at FF), tile clock pins 9.5 ps apart (PASS at SS, TT, FF, in both modes); SLVT 6.7% at the top (PASS); four-state run PASS; the tile's scan flush PASS; channels FAIL on the one crossing above. The top's scan flush and the tile's outline check had not ended when this was committed |
-| own checks side by side | `make signoff-checks` now runs them `CHECKS_JOBS` (default 4) at a time; release 1.0's run took 135 min for them one after another |
+| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) reads the tiles' halves of the nets across tile pins. On r37 with r33: flat `func` FF hold +4.4 ps (+31.1 ps across tiles), SS hold +26.6 ps, SS setup +17.7 ps; `shift` SS setup +2,427.3 ps, SS hold +24.1 ps, FF hold +4.4 ps (all PASS); clock tree in both modes: `clk` 475.6 to 552.6 ps at SS, skew 77.0 ps (60.0 at TT, 57.5 at FF), `axi_clk` skew 12.5 ps at SS, tile clock pins 9.4 ps apart at SS (10.3 at TT, 11.5 at FF), PASS at SS, TT and FF; channels PASS; SLVT 6.5% at the top, 5.5% in the tile (PASS); the tile's utilization 56.2% (PASS); scan flush of both final netlists PASS (tile 4 chains, top 12 chains, 256 shifts each); four-state run PASS |
+| own checks side by side | `make signoff-checks` runs them `CHECKS_JOBS` (default 4) at a time, and `make signoff` now runs them beside the top's sign-off (`signoff-top-checks`), from its `rtl` check on, two at a time: on r37, three started at its parasitics check took the machine to 25 GB of swap within two minutes, while its two Yosys reads of the design (up to 33.5 GB) ran. Release 1.0's run took 135 min for them one after another; not yet timed in a release run |
 | CI time | where the time went, read from the file times of a clean-checkout CI run of 55e03ad (27 min 18 s): the layout lane ends CI, the tile's synthesis to placement (16 min) then the top's floorplan and placement on the placed tile's views (10.5 min) and its early sign-off; the mutant check takes 23.1 min beside it (10.2 of them in one Yosys read of the whole design). Nothing CI runs changed between 43c37da and a313a2e, whose landings took 1,319 and 1,908 s, so much of the rise is the CI host's. Starting the top's floorplan on the tile's floorplan views would take 4 to 8 min off, but the top's placement then stops in the resizer (RSZ-2008 on a tile pin's timing arc), so CI stays as it was |
 | review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
-| release run, hand-off views, power before and after at the top | not run; the top's power on r35: 455.6 mW on the workload (r23: 459.8 mW; sign-off `power`); the tile's 24.08 mW (r18: 24.32 mW) |
+| release run, hand-off views, power before and after at the top | not run; the top's power on r37: 455.6 mW on the workload (r23: 459.8 mW; sign-off `power`); the tile's 24.08 mW (r18: 24.32 mW). A release run's `record` holds each figure to 2% of `runs/signoff.csv` (r33's and r37's), so it has to build the levels as those runs were built, or the csv has to be renewed from a closure run made as the release run makes it |
