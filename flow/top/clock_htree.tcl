@@ -128,7 +128,7 @@ proc clock_htree {sizes} {
       }
     }
   }
-  utl::info FLW 921 "H-tree built: [llength $leaves] leaves from [$port_buffer getName]."
+  utl::info FLW 928 "H-tree built: [llength $leaves] leaves from [$port_buffer getName]."
   return [list $port_buffer $trunk]
 }
 
@@ -272,7 +272,7 @@ proc clock_balance {parasitics} {
     set tiles_mean [expr {[clock_mean $tile_pins max] + $tile_insertion}]
     set strip_mean [clock_mean $strip_pins max]
     set gap [expr {$tiles_mean - $strip_mean}]
-    utl::info FLW 922 [format "Tile flops %.1f ps (with the strip's lag), strip flops %.1f ps at SS." $tiles_mean $strip_mean]
+    utl::info FLW 929 [format "Tile flops %.1f ps (with the strip's lag), strip flops %.1f ps at SS." $tiles_mean $strip_mean]
     if {abs($gap) < 9.0} {
       break
     }

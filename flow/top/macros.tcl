@@ -94,7 +94,7 @@ dict for {position west} $tiles {
     }
   }
   if {[llength $crossings] < 2} {
-    utl::error FLW 950 "Only [llength $crossings] pins cross the channel east of [$west getName]."
+    utl::error FLW 979 "Only [llength $crossings] pins cross the channel east of [$west getName]."
   }
   set crossings [lsort -integer -index 0 $crossings]
   set band {0 0}
@@ -181,7 +181,7 @@ foreach row [$block getRows] {
   }
   incr rows_cut
 }
-utl::info FLW 951 "Rows between tile columns: $rows_cut rows cut at the rotation pins, $kept row spans kept in the middle bands."
+utl::info FLW 980 "Rows between tile columns: $rows_cut rows cut at the rotation pins, $kept row spans kept in the middle bands."
 
 # M4 between the tile columns kept for the crossings
 # On runs r34 and r35 the H-tree net clk_htree_split00_out, double width on M4 under its

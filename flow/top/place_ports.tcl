@@ -187,7 +187,7 @@ foreach entry [lsort -integer -index 1 [lmap {inst xs} $targets {list $inst [exp
     }
   }
   if {$best eq ""} {
-    utl::error FLW 952 "No free site within [qrd_microns $limit] um above the pins of [$inst getName]."
+    utl::error FLW 981 "No free site within [qrd_microns $limit] um above the pins of [$inst getName]."
   }
   lassign $best cost index x
   lassign [lindex $rows $index] row y
@@ -211,6 +211,6 @@ foreach net $nets {
     incr over
   }
 }
-utl::info FLW 953 [format "Placed %d cells at the north pins of tile row 0 (%d buffers added): %d nets, %.3f um mean and %.3f um longest, %d over %.3f um." \
+utl::info FLW 982 [format "Placed %d cells at the north pins of tile row 0 (%d buffers added): %d nets, %.3f um mean and %.3f um longest, %d over %.3f um." \
   [llength $placed] $buffers [llength $nets] [qrd_microns [expr {$total / max(1, [llength $nets])}]] \
   [qrd_microns $longest] $over [qrd_microns $limit]]

@@ -64,7 +64,7 @@ proc top_scan_pair_synchronizers {ordered} {
     set ordered [lsearch -all -inline -not -exact $ordered $first]
     set place [expr {max(1, [lsearch -exact $ordered $second])}]
     set ordered [linsert $ordered $place $first]
-    utl::info FLW 911 "Chain keeps [$first getName] right ahead of [$second getName]."
+    utl::info FLW 914 "Chain keeps [$first getName] right ahead of [$second getName]."
   }
   return $ordered
 }
@@ -92,7 +92,7 @@ proc top_scan_chain {index input_port output_port flops buffer_master} {
   set buffer [scan_port_buffer $output $master "scan_chain${index}_output_buffer"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect [scan_free_output $output "scan_chain${index}_output"]
-  utl::info FLW 912 "Chain $index from $input_port to $output_port: [llength $flops] flops."
+  utl::info FLW 915 "Chain $index from $input_port to $output_port: [llength $flops] flops."
 }
 
 # The strip's scan flops shared out to chains 8 to 11
@@ -214,5 +214,5 @@ proc top_scan_restitch {index flops} {
       set found 1
     }
   }
-  utl::info FLW 913 "Chain $index stitched again by clock net: [llength $flops] flops, $removed dead buffers removed."
+  utl::info FLW 916 "Chain $index stitched again by clock net: [llength $flops] flops, $removed dead buffers removed."
 }
