@@ -45,7 +45,7 @@ signoff-top: top-final
 	  2>&1 | tee $(SIGNOFF_OUT)/top_full.log
 
 # The own checks run side by side, CHECKS_JOBS at a time (release 1.0's run
-# took 135 min for them one after another). Each flat timing or clock tree
+# r24 took 135 min for them one after another). Each flat timing or clock tree
 # session holds one copy of both netlists and their parasitics; -k runs every
 # check, and the target fails if any failed.
 CHECKS_JOBS ?= 4
@@ -71,9 +71,9 @@ signoff:
 # The top's sign-off with the own checks beside it
 # The flat timing and clock-tree checks read the top's netlist and parasitics
 # from its sign-off run (build/signoff/top_full), which writes them in its first
-# minutes and then spends an hour on the rest, drc the last. Its first twenty
-# minutes hold its peak of memory (two Yosys reads of the whole design, of 18
-# GB each, and four Verilator builds): on r37, three own checks started at its
+# minutes and then spends an hour on the rest, drc the last (r24 and r35). Its first
+# twenty minutes hold its peak of memory (on r24, two Yosys reads of the whole design,
+# of 18 GB each, and four Verilator builds): on r37, three own checks started at its
 # parasitics check (93 s) took the machine to 48 GB of memory and 25 GB of swap
 # within two minutes, and were stopped. The own checks therefore start once the
 # run's log shows its rtl check (1,329 s on r35), or once the run has ended or

@@ -316,9 +316,9 @@ At SS the latest register is 28.4 ps inside the 595 ps limit, and the skew of
 FF) against 100 ps. The skew of ``axi_clk`` is 13.0 ps at SS. The SRAMs'
 clock pins get the edge 55.3 ps ahead of the registers' mean at SS. These
 SRAM rows rest on the SRAMs' typical view, so they are estimates. The
-project's own clock-tree check reads the design as the script did before
-(93.0 ps at SS on r23), since it too reads the top's SPEF again without the
-tiles' halves; so does the flat timing check.
+project's own clock-tree check reads the tiles' halves the same way (on r23
+it read 93.0 ps of skew at SS before it did), and so does the flat timing
+check.
 
 The tiles' ``clk`` pins lie within 5.5 ps of each other at SS, 6.8 ps at TT
 and 8.4 ps at FF, against the plan's 15 ps (r23).

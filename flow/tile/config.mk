@@ -34,7 +34,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1017
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# A square outline sized from the first synthesis: 5,740 um2 of cells,
+# A square outline sized from the first synthesis (r01): 5,740 um2 of cells,
 # 6,030 um2 once placed with scan flops and taps, which is 56% of this core
 # and leaves the tree and the hold buffers to bring it to about 58%. The
 # side is a multiple of 2.16 um, so that rows (0.27 um), sites (0.054 um)
@@ -68,7 +68,7 @@ export TILE_M6_SPACING = 0.096
 # Placement
 export PLACE_DENSITY = 0.68
 # After repair at the global route's estimates, slew on high-fanout nets
-# came out up to 9% over the limit at the extracted wires, so repair_design
+# came out up to 9% over the limit at the extracted wires (r07), so repair_design
 # aims 20% under the limits.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20

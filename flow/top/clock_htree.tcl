@@ -544,9 +544,9 @@ proc clock_parent {candidates driver below target x y input} {
 # moves to the nearest other net that drives leaves of the same source and polarity, when
 # that net's driver lies within BOUND um of the leaf and its output arrives within
 # WINDOW ps of the old driver's at SS. The farthest leaves choose first, and a driver
-# takes at most four leaves so moved. A
-# first version that chose any tree point by arrival and 0.3 ps per um moved 51 leaves,
-# some onto upper levels far away, and put port registers 73 ps after the mean.
+# takes at most four leaves so moved. On r21 a first version that chose any tree point by
+# arrival and 0.3 ps per um moved 51 leaves, some onto upper levels far away, and put port
+# registers 73 ps after the mean.
 proc clock_rehang_leaves {clock bound window} {
   clock_refresh -placement
   set leaves {}
