@@ -693,12 +693,13 @@ views. A new tile outline therefore moves the die without an edit.
 The tile is square, and its side is a multiple of 2.16 um. That step is the
 least common multiple of the row height (0.27 um), the site width
 (0.054 um) and the M4 and M5 track pitch (0.048 um), and the 0.036 um pitch
-of M1 to M3 divides it too. Rows, sites and tracks then repeat from one
-tile to the next. The core stands 1.08 um (four rows, 20 sites) in from each
+of M1 to M3 divides it too, so the tile holds a whole number of rows, sites
+and tracks. The core stands 1.08 um (four rows, 20 sites) in from each
 edge, which gives a tile of side T a core of side T - 2.16 um, and
-utilization is counted on the core. We take the step whose routed
-utilization comes nearest the 58% target. The routed tile of run r18 holds
-6,193.1 um2 of cells and taps, which gives:
+utilization is counted on the core. We take the smallest step at which the
+routed tile, after its ECO, stays at or under the 58% target. The tile's own
+outline check fails above 58% and more than five points below it. The
+routed tile of run r18 holds 6,193.1 um2 of cells and taps, which gives:
 
 .. list-table::
    :header-rows: 1
@@ -722,23 +723,28 @@ utilization comes nearest the 58% target. The routed tile of run r18 holds
      - 55.29%
 
 The tile is therefore 105.84 um (49 steps) with a 103.68 um core (run r17,
-with 6,190.8 um2, gave the same choice).
+with 6,190.8 um2, gave the same choice). The routed tile of run r33 holds
+6,038.3 um2, 56.2%.
 
 The die must stay under 225,000 um2 (the outline goal of release 1.1; the
 locked limit is 234,000 um2). With the 105.84 um tile and 8 um channels it
 would be 457.488 x 509.76 um = 233,209 um2 (release 1.0), so the channels
 are narrowed instead: the top places the tiles on a pitch of T + C rounded
 down to the 0.048 um track pitch, with C = 5.472 um, so that every tile pin
-lands on a top-level M4 or M5 track. The smaller tile of the other outline
-that was weighed for 1.1 (103.68 um with 8 um channels, die 224,926 um2)
-would need the tile's cells and taps at 5,977.6 um2 or less, which the
-area recovery does not reach (see the design review, R18, and the run
-records). The grid stands 4.992 um in from the west, south and east edges,
-which leaves room for the tie cells on the open edges of the array. The
-strip needs 42 + 2 x 1.08 + 4 = 48.16 um for the upright input bank, its
-1.08 um row halo above and below, and a 4 um band under the north edge for
-the port registers. The die width is rounded up to 0.432 um (8 sites, 9 M5
-tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
+lands on a top-level M4 or M5 track. C = 5.472 um was set for release 1.1
+and first placed on run r29. A channel two tracks wider, 5.568 um (pitch
+111.408 um), rounds to the same die, with 5.088 um east of the grid and a
+48.336 um strip, but it has not been tried. The smaller tile of the other
+outline that was weighed for 1.1 (103.68 um with 8 um channels, die
+224,926 um2) would need the tile's cells and taps at 5,977.6 um2 or less
+(58% of its core), which the area recovery does not reach
+(*Scoria-QRD design review*, R18). The grid stands 4.992 um in from the west
+and south edges, and 5.376 um from the east edge once the die width is
+rounded up, which leaves room for the tie cells on the open edges of the
+array. The strip needs 42 + 2 x 1.08 + 4 = 48.16 um for the upright input
+bank, its 1.08 um row halo above and below, and a 4 um band under the north
+edge for the port registers. The die width is rounded up to 0.432 um
+(8 sites, 9 M5 tracks) and its height to 2.16 um (8 rows, 45 M4 tracks).
 
 .. list-table::
    :header-rows: 1
@@ -774,12 +780,21 @@ Once the 1.08 um halo is kept on both sides, and since the pitch is not a
 whole number of rows or sites, a horizontal channel keeps 11 or 12 rows and
 the middle band of a vertical channel rows of 60 or 61 sites (3.24 or 3.294
 um), each room for one H-tree buffer (BUFx24, 30 sites) beside the tie cells
-of the diagonal pins. The channel under the strip takes the 450 cells at the
-north pins of tile row 0 (about 150 um of row a tile, against 12 rows of
-105.84 um). On the placed top of run r29 every one of the 424 nets from the
-strip to tile row 0 is at most 3.183 um long, and every tile-to-tile net runs
-straight across 5.472 um of channel, against the limit of 1.5 channel
-widths, 8.208 um.
+of the diagonal pins. The channel under the strip has a halo on its south
+side only, so it keeps 15 rows over the tiles, from 1.272 um above tile row 0
+up to the strip's foot. On run r37 it holds the 451 cells at the north pins
+of tile row 0, 331 um of row in all, in its lowest three rows.
+
+The four tiles of row 0 have 432 north signal pins besides ``clk``, 108
+each, and these make 424 connections to the strip. In each tile
+``row_in_data[39:37]``, the top bits of the imaginary part, share one net,
+because the reader's scaled entry never needs more than 18 bits there and
+synthesis drives the three pins from one cell. On the routed top of run r37
+the project's channel check (``scripts/channel_check.tcl``) finds the 424
+connections at most 3.453 um long, and all 2,736 tile-to-tile crossings
+straight within 0.05 um and at most 5.568 um long, against the limit of 1.5
+channel widths, 8.208 um. The 3.183 um that the placed top of run r29 gave
+for the strip's connections is an estimate from the pins before routing.
 
 Every channel is 5.472 um wide, including the one between tile row 0 and the
 strip. Tile (i, j), with i the tile row from the north and j the column from
@@ -815,8 +830,14 @@ have all their signal pins on M4 along their west edge. The output bank is
 mirrored (MY), and the two pin edges face the 72.4 um of slice logic between
 them, with room for the hold buffers that those pins need. Both banks stand
 on y = 451.344 um, the 1.08 um halo above the strip's foot rounded up to a
-track, which leaves 5.616 um between the input bank and the north edge. The
-AXI4-Lite block sits at the west end, beside its pins.
+track, which leaves 5.616 um between the input bank and the north edge.
+
+Global placement puts the AXI4-Lite registers at the west end of the strip,
+above output bank 0 and in the band of rows, 3.456 um wide, between that
+bank's halo and the west edge. On run r37 all 114 ``axi_clk`` registers lie
+within 10 um of the edge, 82 of them above the bank. Their 107 pins run up
+the west edge over the strip's height (y = 451.44 to 497.712 um), so the
+lowest 50 face the bank across that band.
 
 The strip's cells that drive or take a north pin of tile row 0 are moved to
 the nearest free site right above that pin, in the channel under the strip,
@@ -854,8 +875,8 @@ south pins keep 0.1 um clear of the tile's M5 straps.
      - ``rot_out_e_*`` and ``rot_in_e_*``, each beside its west partner
 
 Each pin lies at the same coordinate as its partner on the opposite edge.
-Every tile-to-tile net is then a straight wire across its channel, 5.472 um
-long against the limit of 1.5 channel widths, 1.5 x 5.472 = 8.208 um.
+Every tile-to-tile net is then a straight wire across its 5.472 um channel,
+well within the limit of 1.5 channel widths, 1.5 x 5.472 = 8.208 um.
 
 Top-level pins have the same size and lie on the M5 tracks of the north edge
 or the M4 tracks of the west edge.
@@ -912,12 +933,23 @@ pins' 0.864 um pitch is a window of 0.336 um in each 0.864 um. At a 5.4 um
 pitch the straps step through four phases of that window, and on r35 the
 VDD straps across the channel between the strip and tile row 0 stood up to
 37.8 um apart, where the top dropped 2.70%. The top's M5 pair therefore has
-a 5.304 um pitch, offset 0.876 um and spacing 0.24 um (chosen by
-``scripts/m5_channel_straps.py``): straps of either net cross that channel at
-most 15.9 um apart, and r37 dropped 1.72% (VDD) and 1.74% (VSS), worst at
-the output SRAM banks. The 3% static IR drop limit is
-shared out as 1.0% in the tile and 2.0% in the top, because the two drops
-add. Each SRAM counts at 4 mW or more.
+a 5.304 um pitch, with straps 0.12 um wide and 0.24 um apart. Its offset of
+0.876 um runs from the core's west edge (x = 0.432 um) to the centre of the
+pair's first strap, which is VSS, and the VDD strap lies 0.36 um east of it.
+``scripts/m5_channel_straps.py`` chose these figures by the largest gap
+between straps of one net. On r37 the straps that cross each channel over
+the tiles stand at most 15.9 um apart for either net alone, and at most
+10.6 um apart for both nets together. The top then dropped 1.72%
+(VDD) and 1.74% (VSS), worst at the output SRAM banks.
+
+The 3% static IR drop limit is shared out as 1.0% in the tile and 2.0% in
+the top, because the two drops add. Sign-off analyses the top at the typical
+corner (0.7 V) with the power of the testbench's workload run on the final
+netlist (455.6 mW on r37), fed from the top's M9 supply pins. Each tile draws
+the power of its own sign-off (24.1 mW, tile run r33) through its M6 supply
+pins, and each SRAM its Liberty power plus the 4 mW that the top's limits
+add. The tile's own drop, fed from its M6 pins, was 0.36% (VDD) and 0.40%
+(VSS) on run r18.
 
 
 Clocks, resets and modes

@@ -45,6 +45,7 @@ foreach clock {clk axi_clk} {
   }
   set arrivals {}
   set missing {}
+  set worst_slew {0.0 ""}
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {[[[$pin instance] cell] name] in $macros} continue
     set late [rising_arrival $pin max]
@@ -53,6 +54,10 @@ foreach clock {clk axi_clk} {
       continue
     }
     lappend arrivals [list $late [get_full_name $pin]]
+    set slew [get_property $pin slew_max]
+    if {$slew > [lindex $worst_slew 0]} {
+      set worst_slew [list $slew [get_full_name $pin]]
+    }
   }
   if {![llength $arrivals]} {
     lappend failures "$clock reaches no register"
@@ -78,6 +83,8 @@ foreach clock {clk axi_clk} {
     $clock [llength $arrivals] $earliest $latest $skew]
   note "  latest $latest_pin"
   note "  earliest $earliest_pin"
+  # Reported only: sign-off holds register clock pins to 60 ps at TT
+  note [format "  worst register clock-pin slew %.1f ps at %s" {*}$worst_slew]
   foreach part {tile strip} {
     if {[dict get $counts $part]} {
       note [format "  mean over %d %s registers %.1f ps" [dict get $counts $part] $part \
@@ -94,9 +101,7 @@ foreach clock {clk axi_clk} {
 
 # Tile clock pins
 # A hierarchical pin has no timing node, so the arrival at a tile's clk port
-# is read at the cells behind it. OpenSTA keeps the top's and the tile's
-# halves of the net apart, and those cells get the arrival at the top's
-# driver of the net, without the short wire from there to the tile.
+# is read at the cells behind it, over the wire from the top's leaf buffer.
 set tile_arrivals {}
 foreach tile $tiles {
   set times {}

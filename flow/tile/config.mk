@@ -37,8 +37,8 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 # A square outline sized from the first synthesis (r01): 5,740 um2 of cells,
 # 6,030 um2 once placed with scan flops and taps, which is 56% of this core
 # and leaves the tree and the hold buffers to bring it to about 58%. The
-# side is a multiple of 2.16 um, so that rows (0.27 um), sites (0.054 um)
-# and the M4 and M5 tracks (0.048 um) repeat from one tile to the next.
+# side is a multiple of 2.16 um, so that the tile holds a whole number of
+# rows (0.27 um), sites (0.054 um) and M4 and M5 tracks (0.048 um).
 export TILE_UTILIZATION = 58
 export TILE_SIDE = 105.84
 export TILE_MARGIN = 1.08

@@ -50,8 +50,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
 # Floorplan
-# The die is derived from the tile and bank sizes before the rows are made. The channel
-# between tiles is the widest that keeps the die under 225,000 um2 with the 105.84 um tile.
+# The die is derived from the tile and bank sizes before the rows are made. With the
+# 105.84 um tile, the 5.472 um channels used since run r29 and 5.568 um ones, two tracks
+# wider, round to the same 450.144 x 498.96 um die, under 225,000 um2. The wider channels
+# have not been tried.
 export TOP_CHANNEL ?= 5.472
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 # North pins go on the vertical layer, west pins on the horizontal one.
