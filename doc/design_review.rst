@@ -253,6 +253,13 @@ design's figures before any run, and again, once the specification's
 floorplan and clock sections had changed, by another reviewer who had no
 part in them and was given only the requirements and those two sections.
 
+The power grid, the M4 blockages between the tile columns and the count of
+the insertion delay changed after that (runs r34 to r37). A third reviewer,
+who had no part in them, was given only the requirements, the
+specification's floorplan and power sections and the integration notes'
+section on clocks and insertion delay (R29 to R47). R48 came up while
+those findings were answered.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 40 9 28 18
@@ -358,3 +365,173 @@ part in them and was given only the requirements and those two sections.
      - minor
      - No change. The 64 port registers of a lane use about a third of it.
      - the placed top of run r29 (floorplan check PASS)
+   * - R29
+     - The insertion-delay table handed to the core's owner is release
+       1.0's (tile r18, top r23, on the 1.0 outline), and its ``clk`` rows
+       were read again on run r25 while the delivered files keep the old
+       figures.
+     - serious
+     - The hand-off of release 1.1 is rebuilt by ``make handoff`` from the
+       release run's final results, and its table replaces release 1.0's as
+       the figures of one run.
+     - ``make handoff`` on release 1.1's release run (not yet run)
+   * - R30
+     - The notes said that the flat timing and clock-tree checks still drop
+       the tiles' halves of the nets across tile pins, which would hide the
+       wire into each tile's clock and the tile side of every crossing.
+     - serious
+     - The sentence was stale. Both checks read the tiles' SPEF again after
+       the top's (commit 2cc8790) and now fail on any driver left without
+       parasitics, where they allowed eight. The notes are corrected.
+     - every flat timing and clock-tree session on run r37 (0 drivers and 0
+       loads left out), and the own checks' self-test with one tile net
+       removed from the SPEF
+   * - R31
+     - Straight crossings were shown only on a placed top (r29), routed
+       runs bent them (r34, r35, and r37 by 0.021 um), the blockages' present
+       extent has not been routed, and they are removed before the ECO.
+     - serious
+     - The own channel check reads the final database, after the ECO, and
+       fails any crossing more than 0.05 um off its line or longer than
+       1.5 channel widths, so a later reroute that bends one fails
+       ``make signoff``. The specification cites r37's routed check.
+     - the own channel check on run r37 (PASS, longest 5.568 um) and on the
+       clean rebuild of the blockages one row further out
+   * - R32
+     - The clock-layer choice rests on the clock-pin slew at TT. At SS it
+       may exceed 60 ps, and the move of the clock to M5 to M7 that made
+       the tile pins later (r31) is given without a cause.
+     - serious
+     - Sign-off holds register clock pins to 60 ps at TT, and the
+       constraints set no slew limit on clock paths. The own clock-tree
+       check now reports the worst register clock-pin slew at each corner:
+       42.9 ps at SS in ``func`` on r37. The r31 figure is a global route
+       estimate and its cause was not analysed further.
+     - the own clock-tree check at SS, TT and FF
+   * - R33
+     - With the SRAM clock pins counted, the skew exceeds 100 ps at every
+       corner, and the notes do not say why the banks get the edge early.
+     - moderate
+     - The requirement's skew is over the flops. The banks are clocked
+       ahead of the registers' mean, and sign-off times the paths into
+       and out of each bank with its own clock arrival (on typical views,
+       as estimates). The integration notes say so.
+     - sign-off's ``slack`` at the SRAM pins; the own clock-tree check's
+       SRAM rows
+   * - R34
+     - The strap-window model stated (a 0.336 um window each 0.864 um)
+       gives per-net gaps over 15.9 um on a uniform pin pitch, the strap
+       width is not given, and 15.9 um may be the gap between straps of
+       either net.
+     - moderate
+     - ``scripts/m5_channel_straps.py`` reads the tile's real pin positions
+       and chose the pitch by the largest gap between straps of one net.
+       The specification now gives the strap width (0.12 um), the offset's
+       origin and the gaps read on r37 (15.9 um for one net, 10.6 um for
+       both).
+     - r37's layout and its ``ir`` check (VDD 1.72%, VSS 1.74%)
+   * - R35
+     - Reading the tiles' halves moved the tiles' earliest register 15.1 ps
+       later, more than the wire and the leaf buffer's extra delay named
+       (at most 10.7 ps).
+     - moderate
+     - Open. The rest is taken to be the slower edge at the tiles' first
+       clock cells. The breakdown is to be read on release 1.1's hand-off.
+     - not yet covered
+   * - R36
+     - The inputs of the top's IR analysis and the tile's own drop are not
+       given, so the 1.0% and 2.0% shares cannot be checked.
+     - moderate
+     - The specification gives the corner, the workload's power, the
+       tiles' and SRAMs' currents and the tile's drop (r18: 0.36% and
+       0.40%).
+     - sign-off's ``ir`` at both levels
+   * - R37
+     - Electromigration is not addressed, and no strap width is given.
+     - moderate
+     - The requirements set no electromigration limit and sign-off has no
+       such check. The strap widths are now given. Electromigration is not
+       checked, which the README lists.
+     - not covered
+   * - R38
+     - The channel width is not derived, and 5.568 um channels give the
+       same die.
+     - moderate
+     - Confirmed. The specification and the top's configuration say so.
+       Release 1.1 keeps 5.472 um, on which it is built and signed off.
+     - the die arithmetic in the specification's floorplan section
+   * - R39
+     - The slots leave only the pin's own track open only if the router
+       holds the blockages to the wide-metal spacing.
+     - moderate
+     - It does: on r37's first route the slots of one pitch drew 8,667 M4
+       spacing markers against the blockages. The slots are widened to
+       0.072 um either side of the pin's track before detailed routing.
+     - r37's route (0 violations) and the own channel check
+   * - R40
+     - Top M5 straps of one net could meet tile M5 straps of the other at
+       the tile edge, and the two M7 sets could overlap.
+     - moderate
+     - No change.
+     - sign-off's ``drc`` and ``lvs`` on r37 (PASS)
+   * - R41
+     - The AXI4-Lite block cannot sit beside its 107 west pins where output
+       bank 0 stands between them and the strip.
+     - moderate
+     - The specification now says where the registers land on r37 (all
+       114 within 10 um of the west edge, 82 above the bank, the rest in the
+       3.456 um band beside it).
+     - sign-off's ``slack`` and port budgets on r37
+   * - R42
+     - The port-budget reference averages all strip registers, and its
+       early figure does not follow from the 5% derate.
+     - moderate
+     - No change. The reference is the mean over the strip's registers of
+       the point midway between each one's early and late arrival, as the
+       sign-off's port window takes it. Early arrivals also use the
+       Liberty's smaller minimum pin capacitances, so they are not the late
+       ones scaled by the derates (r37 at SS: late 521.6 ps, early 452.9 ps).
+     - sign-off's ``clocks`` (port window) on r37
+   * - R43
+     - The tile-size rule (nearest to 58%) and its threshold (at most 58%)
+       disagree.
+     - minor
+     - The rule is at most 58% on the routed tile after its ECO, as the
+       tile's outline check applies it. Corrected.
+     - the tile's own outline and utilization check
+   * - R44
+     - Row 0's 432 north pins against 424 nets, and 12 rows in the channel
+       under the strip against 11.
+     - minor
+     - Three pins of each tile share one net (``row_in_data[39:37]``). The
+       channel under the strip keeps 15 rows, since it has a halo on one
+       side only. Corrected.
+     - r37's layout and the own channel check
+   * - R45
+     - The grid was said to stand 4.992 um from the east edge (5.376 um in
+       the table), and rows and sites to repeat from tile to tile at the top.
+     - minor
+     - Corrected.
+     - the die arithmetic in the specification
+   * - R46
+     - The tiles' scan chains hold about 9,000 flops, the strip's about
+       1,400, which sets the shift time.
+     - minor
+     - No change. The tiles' chains are joined down each column through
+       their scan ports, and the requirements set no shift time.
+     - the scan flush of both final netlists
+   * - R47
+     - The BUFx4 that stands for the core's clock buffer is named, but not
+       its input slew or load, so the core's owner cannot adjust the
+       figures.
+     - minor
+     - The integration notes give them.
+     - the integration notes' clocks section
+   * - R48
+     - The clock-tree check's note on the tile clock pins, and the flat
+       timing check's allowance of eight drivers without parasitics,
+       described the reading before the tiles' halves were read again.
+     - minor
+     - Both corrected, and the allowance is now none, in the insertion-delay
+       script too.
+     - the own checks' self-test (a tile net without parasitics fails)

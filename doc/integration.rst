@@ -215,8 +215,10 @@ and skew is the latest arrival less the earliest.
 ``scripts/insertion_delay.tcl`` measures it over both final netlists read
 flat, with the top's SPEF and a copy of the tile's SPEF for each of the 16
 instances, one mode and corner a session. Every figure counts from the clock
-pin. The constraints drive each clock pin through a BUFx4, in place of the
-core's clock buffer, which sets the pin's slew. OpenSTA files both halves of
+pin. The constraints drive each clock pin through a BUFx4
+(``BUFx4_ASAP7_75t_R``, with an ideal edge at its input), in place of the
+core's clock buffer, which sets the pin's slew. Its load is the wire from
+the pin to the first clock buffer and that buffer's input. OpenSTA files both halves of
 a net that crosses a tile pin under the top's net, and the top's SPEF, read
 again after the constraints' loads, drops the tiles' halves. The script
 therefore reads the tiles' SPEF again straight after it, so that the wire
@@ -314,8 +316,11 @@ SS). ``shift`` gives the same figures as ``func``.
 At SS the latest register is 28.4 ps inside the 595 ps limit, and the skew of
 ``clk`` over its 77,843 registers is 78.0 ps (68.8 ps at TT and 68.7 ps at
 FF) against 100 ps. The skew of ``axi_clk`` is 13.0 ps at SS. The SRAMs'
-clock pins get the edge 55.3 ps ahead of the registers' mean at SS. These
-SRAM rows rest on the SRAMs' typical view, so they are estimates. The
+clock pins get the edge 55.3 ps ahead of the registers' mean at SS. They
+are not counted in the skew, which is taken over the flops, and sign-off
+times the paths into and out of each bank with the bank's own clock
+arrival. These SRAM rows rest on the SRAMs' typical view, so they are
+estimates. The
 project's own clock-tree check reads the tiles' halves the same way (on r23
 it read 93.0 ps of skew at SS before it did), and so does the flat timing
 check.

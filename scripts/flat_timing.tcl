@@ -160,15 +160,11 @@ foreach tile $tiles {
 unsuppress_msg 1651
 
 # Annotation
-# A driver without parasitics must have no load. A tile port splits a net
-# in two: the top's SPEF ends at the port and the tile's starts there, and
-# OpenSTA keeps each half on its own side, so a load behind a port sees no
-# wire delay from the driver's half. Such loads are counted apart, and any
-# other missing load fails the run.
-# Eight drivers may go without: the scan loop-backs of the bottom tiles (two
-# chains in each of four) leave a tile and enter it again through one top
-# net, and OpenSTA annotates neither half of such a net.
-set unannotated_max [setting FLAT_UNANNOTATED_MAX 8]
+# A driver without parasitics must have no load. A load behind a tile port
+# that lacks its half of the net is counted apart. With the tiles' SPEF read
+# again after the top's, none is left out in either mode (r37: 0 and 0 in
+# every session), so any driver left out fails the run.
+set unannotated_max [setting FLAT_UNANNOTATED_MAX 0]
 set listing [captured {report_parasitic_annotation -report_unannotated}]
 if {![regexp {Found (\d+) unannotated drivers} $listing]} {
   fail "cannot read the parasitic annotation report"

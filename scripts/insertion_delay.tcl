@@ -215,10 +215,9 @@ sta::worst_slack_cmd max
 
 # Annotation
 # A driver whose loads lack parasitics counts, though loads behind a tile
-# port are let pass off the clock networks. Eight may go without, the scan
-# loop-backs of the bottom tiles, which leave a tile and enter it again
-# through one top net. None may be on a clock network, the tiles' clock
-# pins included.
+# port are let pass off the clock networks. None may go without (r25, with
+# the tiles' SPEF read again: 0 in each mode and corner), and none on a
+# clock network, the tiles' clock pins included.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set listing [sta::redirect_string_end]
@@ -281,7 +280,7 @@ puts "Parasitics: [llength $unannotated] drivers with loads left out, [llength $
 if {[llength $clock_drivers]} {
   fail "[llength $clock_drivers] clock drivers lack parasitics, such as [lindex $clock_drivers 0]"
 }
-set unannotated_max [setting INSERTION_UNANNOTATED_MAX 8]
+set unannotated_max [setting INSERTION_UNANNOTATED_MAX 0]
 if {[llength $unannotated] > $unannotated_max} {
   fail "[llength $unannotated] drivers lack parasitics (at most $unannotated_max), such as [lindex $unannotated 0]"
 }

@@ -109,6 +109,15 @@ for corner in SS FF; do
        capacitance && /^[0-9]/ { $NF = $NF * 4 }
        { print }' "$inputs/flat_tile/parasitics/$corner.spef" > "$inputs/heavy/parasitics/$corner.spef"
 done
+# The tile's first net without its parasitics
+mkdir -p "$inputs/unannotated/parasitics"
+ln -sf "$inputs/flat_tile/layout" "$inputs/unannotated/layout"
+for corner in SS FF; do
+  awk '/^\*D_NET / && !dropped { skipping = 1; dropped = 1 }
+       !skipping { print }
+       skipping && /^\*END/ { skipping = 0 }' \
+    "$inputs/flat_tile/parasitics/$corner.spef" > "$inputs/unannotated/parasitics/$corner.spef"
+done
 mkdir -p "$inputs/empty"
 
 flat() {
@@ -119,6 +128,7 @@ expect pass flat "" flat "$inputs/flat_top" "$inputs/flat_tile" good
 expect fail flat_missing "FAIL: cannot read" flat "$inputs/empty" "$inputs/flat_tile" missing
 expect fail flat_unlinked "FAIL: cannot link" flat "$inputs/flat_top" "$inputs/unlinked" unlinked
 expect fail flat_heavy "FAIL: negative setup slack" flat "$inputs/flat_top" "$inputs/heavy" heavy
+expect fail flat_unannotated "FAIL: [0-9]+ drivers lack parasitics" flat "$inputs/flat_top" "$inputs/unannotated" unannotated
 
 clock_tree() {
   FLAT_TOP=$1 FLAT_TILE=$2 FLAT_MODE=func FLAT_CORNER=SS FLAT_THREADS=$threads \
