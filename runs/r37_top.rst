@@ -127,7 +127,7 @@ and back over 0.57 um, on its line within 0.018 um. The own channel check
 (0.05 um tolerance) counts it straight; ``straighten.tcl``, which wants one
 M4 segment, left it as routed. After r37 the blockages were made to reach
 one row beyond the outermost crossing pins, with that row cut too
-(0d0d2a7, 1,440 blockages on r35's floorplan, 1,445 rows cut); that has
+(275ceb4, 1,440 blockages on r35's floorplan, 1,445 rows cut); that has
 not been routed yet.
 
 Sign-off
@@ -200,11 +200,75 @@ r33 was routed, and it was stopped before it wrote anything::
    :width: 480
    :alt: r37, the routed top: strip and banks along the north edge, 16 tiles on 5.472 um channels, M5 to M7 wiring
 
+Hold buffers by class on r37
+----------------------------
+
+``make hold-buffers-top`` and ``make hold-loss-top`` (``scripts/hold_buffers.tcl``,
+4 and 3 threads) were run on r37's final and globally routed databases, with
+r33's views::
+
+    Hold buffers: 5030 in 2433 chains (longest 6), 366.8 um2
+    By path kind   port input 2322, pipeline stage 1403, delay line 462, scan path 838, scan enable 5
+    By mode        func 4255, shift 770, scan enable 5
+    By margin used <0: 3093, 0-5: 332, 5-10: 474, 10-15: 441, >=15: 690
+
+.. list-table:: The top's hold buffers by path kind, release 1.0 (r25 = r23) and r37
+   :header-rows: 1
+
+   * - Path kind
+     - r25
+     - r37
+   * - port input
+     - 2,478
+     - 2,322
+   * - pipeline stage
+     - 749
+     - 1,403
+   * - delay line
+     - 446
+     - 462
+   * - scan path
+     - 761
+     - 838
+   * - scan enable
+     - 6
+     - 5
+   * - total, area
+     - 4,440, 323.8 um2
+     - 5,030, 366.8 um2
+
+The top holds 590 more hold buffers than release 1.0. The rise is on one
+kind of path: from the output lanes' registers
+(``g_output[j].u_lane.g_half[*].value``) to the output port's registers
+(``u_output_port.mvo_data``), 1,216 buffers on r37 against 558 on r25, all
+but 70 of them with the capture clock 30 ps or more later than the launch
+clock. The port registers are held in the port window about the strip's
+mean, and on the new outline the lanes of columns 0, 2 and 3 sit on
+earlier leaves, so their paths to the port need more delay. This is a cause
+in the strip's clock tree, and it was not worked on. The die is set by the
+tile pitch, so these buffers do not move it.
+
+The loss from the global route's estimate to extraction on r37 (ps)::
+
+    kind               endpoints     mean      p95    worst      (r25: mean, p95)
+    port input              363    -0.54     6.05    49.72       -0.01   5.63
+    pipeline stage         2187     2.11    11.57    24.09        2.10  12.20
+    delay line             6574     3.22    16.74    62.10        3.56  13.69
+    scan path              5797     0.84     3.21    22.98        0.87   3.47
+    scan enable            5865    14.98    42.38    60.87       20.58  48.45
+    output port             320     4.70     9.06    19.04        2.28   7.03
+    clock gate enable       131    11.35    19.62    28.40        8.61  16.35
+
+The register paths still lose up to 16.7 ps at the 95th percentile, which
+the top's 15 ps margin about covers. Only its scan paths would allow a
+smaller one (3.2 ps), and those are 838 buffers, 378 of them for the margin
+alone. The top keeps 15 ps for every class.
+
 Left open
 ---------
 
 * ``east_valid[18]`` passes the H-tree's jog under it on M3 and M2; the
-  blockages that reach one row further (0d0d2a7) are not yet routed.
+  blockages that reach one row further (275ceb4) are not yet routed.
 * The top's figures in ``runs/signoff.csv`` are r37's and the tile's r33's.
   A release run reproduces them only if it builds both levels as they were
   built: r33 came from r25's placement with its clock stage at 4 threads
