@@ -1103,6 +1103,18 @@ the tree builder's, grouped by distance (at most 50 um across); leaves held
 to 20 or 30 um raised the tile's clock spread at SS from 39.6 ps to 44.0 and
 47.0 ps at the clock stage.
 
+The top's skew budget counts on the tile's own clock spread at SS staying
+within release 1.0's 38.6 ps. After the timing ECO, the routed tile's
+earliest registers are therefore clocked later by their leaf buffers' flavor.
+The leaf buffer of the earliest register takes the next slower flavor (LVT
+for SLVT, then RVT), which has the same outline and pins and needs no
+reroute, until the spread as the views read it is within 38.0 ps. A swap
+that leaves a worse setup or hold miss, or no gain, is undone and ends the
+trim. In a trial on the routed tile of run r38 (the same as r33), three
+leaf buffers of the diagonal's ``s1`` stage went from SLVT to LVT, and the
+views' spread at SS fell from 39.1 ps (193.2 to 232.3 ps) to 37.8 ps (194.5
+to 232.3 ps), with hold at FF still +4.4 ps.
+
 Each reset enters a two-stage synchronizer of its own domain, behind a
 wrapper, whose output is registered once more, so the domain's reset asserts
 and releases on a clock edge. Every other register resets synchronously, so

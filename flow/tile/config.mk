@@ -108,6 +108,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 0
 
 # ECO
 export TILE_ECO_HOLD_MARGIN = 5
+# The clock spread trim aims 0.6 ps under release 1.0's 38.6 ps, since the
+# views read the final extraction, 0.1 ps off the trim's own on run r38.
+export TILE_CLOCK_SPREAD = 38.0
 
 # Finishing
 

@@ -104,5 +104,6 @@ if {$violated} {
   eco_slacks "After the ECO,"
 } else {
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
+  file copy -force $::env(TILE_SPEF) $::env(RESULTS_DIR)/5_4_eco.spef
   write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
 }

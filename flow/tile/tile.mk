@@ -107,13 +107,15 @@ $(eval $(call tile_stamp,route,$(TILE_RESULTS)/5_1_grt.odb $(TILE_SCRIPTS),Detai
 $(TILE_RESULTS)/5_3_fillcell.odb: $(TILE_STAMPS)/route.md5
 	$(TILE_FLOW) do-5_2_route do-5_3_fillcell
 
-# Timing ECO on the routed database
-$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl $(TILE_SCRIPTS),ECO,$(TILE_DONT_USE)))
+# Timing ECO on the routed database, then the clock spread trim
+$(eval $(call tile_stamp,eco,$(TILE_RESULTS)/5_3_fillcell.odb $(TILE_SDC) flow/tile/extract.tcl flow/tile/eco.tcl flow/tile/clock_spread.tcl $(TILE_SCRIPTS),ECO,$(TILE_DONT_USE)))
 $(TILE_RESULTS)/5_4_eco.odb: $(TILE_STAMPS)/eco.md5
 	$(TILE_FLOW) run RUN_LOG_NAME_STEM=5_4_extract TILE_ODB=$(TILE_RESULTS)/5_3_fillcell.odb \
 	  TILE_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef RUN_SCRIPT=$(CURDIR)/flow/tile/extract.tcl
 	$(TILE_FLOW) run RUN_LOG_NAME_STEM=5_4_eco TILE_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl
+	$(TILE_FLOW) run RUN_LOG_NAME_STEM=5_4_clock_spread TILE_SPEF=$(TILE_RESULTS)/5_4_eco.spef \
+	  RUN_SCRIPT=$(CURDIR)/flow/tile/clock_spread.tcl
 
 # Final database, report and GDS, from the database after the ECO
 $(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_4_eco.odb $(TILE_SCRIPTS),Finishing,$(TILE_DONT_USE)))
