@@ -54,11 +54,13 @@ signoff-checks:
 	$(MAKE) --no-print-directory -k -j $(CHECKS_JOBS) $(OWN_CHECKS) || \
 	  { echo "own checks: FAIL (see the lines above for the checks that failed)"; exit 1; }
 
-# Own checks of the routed tile: SLVT share, outline and utilization
+# Own checks of the routed tile: SLVT share, outline and utilization, and
+# the clock spread that its slow view's session logged
 .PHONY: check-tile-final
-check-tile-final: $(TILE_RESULTS)/6_final.gds
+check-tile-final: $(TILE_RESULTS)/6_final.gds $(TILE_ABSTRACT)/qrd_tile.lef
 	$(TILE_CHECK)=check_vt_final TILE_ODB=$(TILE_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/tile_vt_share.tcl
 	$(TILE_CHECK)=check_floorplan_final TILE_ODB=$(TILE_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/scripts/tile_floorplan_check.tcl
+	python3 scripts/tile_clock_spread.py $(TILE_WORK)/logs/asap7/qrd_tile/base/abstract_slow.log
 
 signoff:
 	@mkdir -p $(SIGNOFF_OUT)

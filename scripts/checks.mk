@@ -122,6 +122,7 @@ CHECKS_SELFTEST_TOP_ODB ?= $(CURDIR)/build/top_flow/results/asap7/qrd_top/base/3
 checks-selftest:
 	SELFTEST_WORK=$(CHECKS_WORK)/selftest SELFTEST_TILE_ODB=$(CHECKS_SELFTEST_TILE_ODB) SELFTEST_TOP_ODB=$(CHECKS_SELFTEST_TOP_ODB) \
 	SELFTEST_FLAT_TOP=$(FLAT_TOP) SELFTEST_FLAT_TILE=$(FLAT_TILE) SELFTEST_FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	SELFTEST_TILE_VIEW_LOG=$(TILE_WORK)/logs/asap7/qrd_tile/base/abstract_slow.log \
 	SELFTEST_THREADS=$(CHECKS_THREADS) FLOW_HOME=$(FLOW_HOME) \
 	SELFTEST_MAKE="$(MAKE) --no-print-directory -C $(CURDIR)" \
 	  timeout 3h scripts/selftest/run.sh

@@ -115,7 +115,7 @@ $(TILE_RESULTS)/5_4_eco.odb: $(TILE_STAMPS)/eco.md5
 	$(TILE_FLOW) run RUN_LOG_NAME_STEM=5_4_eco TILE_SPEF=$(TILE_RESULTS)/5_4_eco_before.spef \
 	  RUN_SCRIPT=$(CURDIR)/flow/tile/eco.tcl
 	$(TILE_FLOW) run RUN_LOG_NAME_STEM=5_4_clock_spread TILE_SPEF=$(TILE_RESULTS)/5_4_eco.spef \
-	  RUN_SCRIPT=$(CURDIR)/flow/tile/clock_spread.tcl
+	  RUN_SCRIPT=$(CURDIR)/flow/tile/clock_spread.tcl || { rm -f $@; exit 1; }
 
 # Final database, report and GDS, from the database after the ECO
 $(eval $(call tile_stamp,final,$(TILE_RESULTS)/5_4_eco.odb $(TILE_SCRIPTS),Finishing,$(TILE_DONT_USE)))

@@ -73,6 +73,25 @@ floorplan() {
 expect pass floorplan_tile "" floorplan "$inputs/tile.odb"
 expect fail floorplan_tile_crowded "FAIL: utilization" floorplan "$inputs/tile_crowded.odb"
 
+# Tile clock spread, on the slow view's log and on a copy with its latest
+# register 5 ps later
+spread() {
+  python3 scripts/tile_clock_spread.py "$1"
+}
+cp "$SELFTEST_TILE_VIEW_LOG" "$inputs/abstract_slow.log"
+python3 - "$inputs/abstract_slow.log" "$inputs/abstract_slow_wide.log" <<'WIDEN' || { echo "cannot make the wide log"; exit 1; }
+import re, sys
+text = open(sys.argv[1]).read()
+wide = re.sub(r"(Clock insertion at slow: mean [0-9.]+ ps, [0-9.]+ to )([0-9.]+)",
+              lambda match: f"{match.group(1)}{float(match.group(2)) + 5:.1f}", text)
+if wide == text:
+    sys.exit(1)
+open(sys.argv[2], "w").write(wide)
+WIDEN
+expect pass tile_spread "" spread "$inputs/abstract_slow.log"
+expect fail tile_spread_wide "FAIL: the tile's clock spread" spread "$inputs/abstract_slow_wide.log"
+expect fail tile_spread_missing "FAIL: cannot read" spread "$inputs/none.log"
+
 # Channel crossings. The top as placed may still miss the rule on its
 # strip nets, so the good input keeps only the crossings between tiles.
 channels() {
