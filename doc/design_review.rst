@@ -312,9 +312,10 @@ those findings were answered.
        to 44.0 and 47.0 ps, and were not kept. Only the scan chains follow
        the leaves. With the chains restitched the routed tile came to 39.1
        ps (r33), so after its ECO the leaf buffers of the earliest registers
-       take a slower flavor until the spread is within 38.0 ps (37.8 ps in
-       a trial on r38's routed tile).
-     - the tile's clock spread at SS on the routed tile (run r32), the own
+       take a slower flavor until the spread is within 38.0 ps (37.8 ps on
+       run r38).
+     - the tile's clock spread at SS on the routed tile (runs r32 and r38,
+       and the tile's own spread check in ``make signoff``), the own
        clock-tree check at SS, TT and FF and sign-off's port window in the
        release run
    * - R22

@@ -1111,10 +1111,10 @@ for SLVT, then RVT), which has the same outline and pins and needs no
 reroute, until the spread as the views read it is within 38.0 ps. A swap
 that leaves a worse setup or hold miss, or no gain, is undone and ends the
 trim. The tile's own checks fail where the slow view's session logs a
-spread over 38.6 ps. In a trial on the routed tile of run r38 (the same as r33), three
-leaf buffers of the diagonal's ``s1`` stage went from SLVT to LVT, and the
-views' spread at SS fell from 39.1 ps (193.2 to 232.3 ps) to 37.8 ps (194.5
-to 232.3 ps), with hold at FF still +4.4 ps.
+spread over 38.6 ps. On run r38, whose tile repeats r33 up to its ECO,
+three leaf buffers of the diagonal's ``s1`` stage went from SLVT to LVT, and
+the views' spread at SS fell from 39.1 ps (193.2 to 232.3 ps) to 37.8 ps
+(194.5 to 232.3 ps), with hold at FF still +4.4 ps.
 
 Each reset enters a two-stage synchronizer of its own domain, behind a
 wrapper, whose output is registered once more, so the domain's reset asserts

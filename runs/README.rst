@@ -376,6 +376,16 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - 450.144 x 498.96 um = 224,604 um2; M5 straps at 5.304 um; port registers 26.2 ps at SS (sign-off)
      - 0cac1e1 (to global route), 7606d70 (route on), r33's views
+   * - r38
+     - tile and top, 6
+     - GDS at both levels from a clean checkout (closure run, ``--record``); tile SIGNOFF PASS (25 checks), top 27 checks passed and the mutant check lost to the OOM killer (run again alone: PASS, 26 of 30); every own check PASS
+     - tile +14.4, top +31.2 (sign-off, SS)
+     - 0
+     - tile +4.4, top +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - die 224,604 um2; tile clock spread 37.8 ps at SS after the trim; ``clk`` skew 76.5 ps at SS; top clock-pin slew 53.7 ps at TT; IR 1.74%
+     - e883f6a with 1eab32f's tile trim and own checks applied
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -388,7 +398,8 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
-``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``review_cases.rst`` and ``rtl_freeze.rst``.
+``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``r38_closure.rst``,
+``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw
 (85% needed) and passed the control draw. Tests were then added for two

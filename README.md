@@ -23,18 +23,22 @@ are release 1.0's.
 Release 1.1 (area recovery) is in progress on main and is not released.
 Its target is a die of at most 225,000 um2, a goal in
 `signoff/qrd_top.toml`, with every other limit as in 1.0. On main now: the tile's
-scan chains are stitched again leaf by leaf after its clock tree, and its
-hold repair takes a margin for each class of path from the hold that the
-class lost from the global route's estimate to extraction (5 ps for paths
-inside the tile, 15 ps for port paths); the top places the tiles on 5.472 um
-channels (pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2), with an
-M7 strap pair down each channel between tile columns, M5 straps at a
-5.304 um pitch that reach the channels over the tiles at most 15.9 um apart,
-and M4 blockages that keep the channels between tile columns for the
-crossings. The top built so (r37, on tile r33) passes sign-off: SIGNOFF PASS,
-29 checks, die 224,604 um2, IR drop 1.74%, and every own check. No release
-run has been made; section Release 1.1 below gives what has been run and
-what has not.
+scan chains are stitched again leaf by leaf after its clock tree, its hold
+repair takes a margin for each class of path from the hold that the class
+lost from the global route's estimate to extraction (5 ps for paths inside
+the tile, 15 ps for port paths), and its clock spread is trimmed after its
+routed ECO; the top places the tiles on 5.472 um channels (pitch 111.312 um,
+die 450.144 x 498.96 um = 224,604 um2), with an M7 strap pair down each
+channel between tile columns, M5 straps at a 5.304 um pitch that reach the
+channels over the tiles at most 15.9 um apart, and M4 blockages that keep
+the channels between tile columns for the crossings. Run r38 rebuilt both
+levels so from a clean checkout (`runs/r38_closure.rst`): the tile is
+signed off (SIGNOFF PASS), the top passed every check of its sign-off run
+but the mutant check, whose Yosys read the kernel killed for memory, and
+which passed (26 of 30 caught, 86.7%; control draw 19 of 20) when run again alone; every own check passed, and
+`runs/signoff.csv` holds r38's figures. The release run, which must
+reproduce them in the signoff command's release mode, has not been made;
+section Release 1.1 below gives what has been run and what has not.
 
 ## Targets and measured results
 
@@ -119,10 +123,10 @@ memory, so CI needs a machine with about 43 GB free.
 
 `make signoff` rebuilds both levels to GDS from the committed files (each
 stage reruns only when the content of its inputs changed), writes the tile's
-views, runs `signoff run` on both levels and then the own checks
-(`make signoff-checks`: flat timing, the clock tree, the channel rule, the
-SLVT shares, the tile's outline and utilization, the scan flush of both final
-netlists and the four-state reset run). The runs of the tables used
+views, runs `signoff run` on both levels and the own checks beside the
+top's (`make signoff-checks`: flat timing, the clock tree, the channel rule,
+the SLVT shares, the tile's outline, utilization and clock spread, the scan
+flush of both final netlists and the four-state reset run). The runs of the tables used
 `NUM_CORES=10` for the tile and `TOP_CORES=12` for the top; results repeat at
 a fixed thread count. `make handoff HANDOFF_RUN='tile r18, top r23'`
 collects the hand-off views of both levels in `build/handoff`, with a
@@ -133,7 +137,9 @@ release run (r24, 10 threads for the tile, 12 for the top) the tile took 83
 min from synthesis to its views, its sign-off 33 min beside the top's build
 (`SIGNOFF_TILE_JOBS=3`), the top 92 min from synthesis to GDS (47 min of it
 in detailed routing), the top's sign-off 63 min (its DRC check the longest)
-and the own checks 135 min one after another, 6 h 13 min in all. The top's sign-off reads the
+and the own checks 135 min one after another, 6 h 13 min in all. In the
+closure run r38 the own checks ran beside the top's sign-off and ended 31
+min after it. The top's sign-off reads the
 design in two Yosys sessions at once: give it about 80 GB of memory and
 swap, and run nothing else beside it.
 
@@ -162,12 +168,12 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Release 1.1 is open
-(section Release 1.1 below): the release run and its hand-off; the tile's
-clock spread (0.5 ps over its bound, in `signoff/pending`); one tile-to-tile
-crossing of r37 (`east_valid[18]`) that passes an H-tree jog on M3 and M2
-within the channel rule's tolerance, whose fix (275ceb4) is not yet routed;
-the `record` figures of both levels, which a release run reproduces only if
-it builds the levels as r33 and r37 were built.
+(section Release 1.1 below): its release run, its hand-off and the
+integration notes' table for it; the top's sign-off, which on this 47 GB
+machine lost its mutant check to the kernel's OOM killer once (r38); the
+top's clock-pin slew at TT (53.7 ps of 60 on r38); the top's hold margins
+by class and the rise of its hold buffers on the output lanes' paths;
+electromigration, which no check covers.
 
 ## Release 1.0
 
@@ -199,27 +205,24 @@ integration notes).
 
 ## Release 1.1 (in progress)
 
-Not released, and no release commit yet. Runs r25 to r34 are recorded in
-`runs/r25_r33_area.rst`, r34's route and r35 to r36 in `runs/r34_r36_top.rst`,
-r37 in `runs/r37_top.rst`. The figures below come from closure runs (tile
-r33; top r37, built on main's flow at 0cac1e1 to global route and 7606d70
-from detailed route on); none has been through `make signoff` on a clean
-checkout. Main's later commit 275ceb4 (the M4 blockages one row further out)
-has not been routed.
+Not released, and no release commit yet. Runs r25 to r33 are recorded in
+`runs/r25_r33_area.rst`, r34 to r36 in `runs/r34_r36_top.rst`, r37 in
+`runs/r37_top.rst` and r38 in `runs/r38_closure.rst`. r38 is the closure
+run: `make signoff NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=10
+SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--record` on a clean clone with an empty
+`build/`, of e883f6a with the tile's clock spread trim and the own checks'
+scripts of 1eab32f applied. Main's flow differs from what r38 ran only in
+comments, message IDs, the ECO recipe's removal of its database when the
+trim fails and one more own check (the tile's clock spread, which r38's
+figures were read against by hand). The figures below are r38's unless the
+row names another run.
 
 | Item | State |
 |---|---|
-| hold buffers by class on release 1.0 | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`). Tile, on r25 (a rebuild of ff5718b that reproduced r18): 3,335 buffers, 243.1 um2; 2,181 on scan paths (1,992 of them only in `shift`), 1,022 on paths from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin. Top, on r25 (= r23): 4,440 buffers, 323.8 um2 (the flow's log lines count 3,337); 2,478 on paths from input ports, 749 on pipeline stages, 446 on delay lines, 761 on scan paths |
-| fixes at the cause (tile) | the tile's chains stitched again by clock leaf after its tree, and hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths). Tile r33, routed: 1,211 hold buffers (88.3 um2) against 3,335 (243.1 um2): port inputs 1,023, delay lines 55, scan paths 133; 6,038.3 um2 of cells and taps, 56.2% (r18: 57.6%); sign-off 26 checks pass, setup +14.4 ps, hold +4.4 ps, power 24.08 mW (r18: 24.32 mW); `runs/signoff.csv` renewed from r33 (`record` then failed only on the stale pending row, since removed); run again without `--record` for the top's `levels`: SIGNOFF PASS, 27 checks. Its clock spread at SS is 39.1 ps, 0.5 ps over R21's 38.6 ps (`signoff/pending`; r32 gave 38.1 ps with the tree builder's 101 dummy buffers removed, a side effect that was not kept) |
-| tile-to-tile crossings | on r35 `u_tile_00`'s `east_c[325]` bent 0.096 um: an M4 jog of the H-tree's split net, double width under its rule, lay on the next track. The floorplan now blocks M4 between the tile columns but for a slot along each facing pin's track (widened to the wide-metal spacing before detailed routing). On r37 all 2,736 pass the own channel check (longest 5.568 um); `east_c[325]` is straight, but the same H-tree net jogged right above the highest crossing of that channel, where the blockages ended, and `east_valid[18]` passes under it on M3 and M2 for 0.57 um, within 0.021 um of its line (the check allows 0.05 um; `straighten.tcl` left it as routed). The blockages now reach one row beyond the outermost pins (275ceb4), not yet routed |
-| outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS on r35 and r37). The 103.68 um tile was set aside by measurement (r32's 6,024.1 um2 would be 58.45% of its core) |
-| top on the new outline | r34 routed without violations but its final report stopped on the supplies: the channel between tile columns 1 and 2 had no M7 strap, and 111 cells there were cut off from the grid. Fixed by an M7 pair down each channel at the tile pitch (9fd609e). r35 routed with 0 violations but dropped 2.70% (VDD) over the channel between the strip and tile row 0, where the M5 straps, kept off the tiles' pin columns, crossed up to 37.8 um apart. M5 pair at a 5.304 um pitch, offset 0.876, spacing 0.24 (0cac1e1, chosen by `scripts/m5_channel_straps.py`; a trial on r35's database with only its grid rebuilt read 1.71% and 1.73%). r37, rebuilt from the floorplan: 0 violations, setup +24.9 ps at SS and hold +5.4 ps at FF after 2 threshold swaps (flow's report), tile clock pins 9.3 ps apart at SS, port registers -19.5 to +28.0 ps at SS |
-| sign-off of the top (r37) | `make signoff-top-checks SIGNOFF_RECORD=--record` (`signoff run signoff/qrd_top.toml -j 10 --record`): SIGNOFF PASS, 29 checks; `slack` setup +19.8 ps at SS, hold +6.1 ps at FF; `clocks` port registers 26.2 to 27.9 ps (at most 50.9), clock-pin slew 33.7 ps at TT; `ir` VDD 1.72%, VSS 1.74% (at most 2.0%), worst at the output SRAM banks; `drc`, `lvs`, `routing`, `levels` (r33's plain sign-off, SIGNOFF PASS, 27 checks), `goals` (die 224,604 um2). Cell area 4,548.6 um2, wire 269,541 um, power 455.6 mW. `runs/signoff.csv` holds r37's figures for the top. r35 before it failed `ir` (2.70%) |
-| top hold margins by class | not done. The loss measured on r25's top: its scan paths lose 3.5 ps at the 95th percentile, its register paths up to 13.7 ps, because its strip's tree moves after global route; the top keeps 15 ps. The die is set by the tile pitch, so the top's hold buffers do not move it. On r35 the top holds 4,642 (338.5 um2; r25: 4,440, 323.8 um2): port inputs 2,164, pipeline stages 1,307 (r25: 749), delay lines 372, scan paths 790; 641 of them are more than the 15 ps margin needs on the extracted wires |
-| the top's TT clock-pin slew (55.3 ps on r23) | clock on M5 to M7 tried (r31): tile pins 40 ps later and 20.7 ps apart, not kept; wider rules on the strip's long leaves tried at global route (r31b), not kept; open. r35: 29.2 ps, r37: 33.7 ps at TT (`clocks`, sign-off), the worst leaf now elsewhere; not worked on, and not yet released |
-| insertion delay to the tile pins | counted: `scripts/insertion_delay.tcl` reads the tiles' SPEF again after the top's, which dropped the tiles' halves of every net across a tile pin. On r25 (= r23) the tiles' registers come 8.0 to 15.5 ps later at SS, the latest register stays at 566.6 ps and `clk`'s skew is 78.0 ps (integration notes' table updated) |
-| flat timing and clock-tree checks | `scripts/flat_timing.tcl` (which the clock-tree check also reads) reads the tiles' halves of the nets across tile pins. On r37 with r33: flat `func` FF hold +4.4 ps (+31.1 ps across tiles), SS hold +26.6 ps, SS setup +17.7 ps; `shift` SS setup +2,427.3 ps, SS hold +24.1 ps, FF hold +4.4 ps (all PASS); clock tree in both modes: `clk` 475.6 to 552.6 ps at SS, skew 77.0 ps (60.0 at TT, 57.5 at FF), `axi_clk` skew 12.5 ps at SS, tile clock pins 9.4 ps apart at SS (10.3 at TT, 11.5 at FF), PASS at SS, TT and FF; channels PASS; SLVT 6.5% at the top, 5.5% in the tile (PASS); the tile's utilization 56.2% (PASS); scan flush of both final netlists PASS (tile 4 chains, top 12 chains, 256 shifts each); four-state run PASS |
-| own checks side by side | `make signoff-checks` runs them `CHECKS_JOBS` (default 4) at a time, and `make signoff` now runs them beside the top's sign-off (`signoff-top-checks`), from its `rtl` check on, two at a time: on r37, three started at its parasitics check took the machine to 25 GB of swap within two minutes, while its two Yosys reads of the design (up to 33.5 GB) ran. Release 1.0's run took 135 min for them one after another; not yet timed in a release run |
-| CI time | where the time went, read from the file times of a clean-checkout CI run of 55e03ad (27 min 18 s): the layout lane ends CI, the tile's synthesis to placement (16 min) then the top's floorplan and placement on the placed tile's views (10.5 min) and its early sign-off; the mutant check takes 23.1 min beside it (10.2 of them in one Yosys read of the whole design). Nothing CI runs changed between 43c37da and a313a2e, whose landings took 1,319 and 1,908 s, so much of the rise is the CI host's. Starting the top's floorplan on the tile's floorplan views would take 4 to 8 min off, but the top's placement then stops in the resizer (RSZ-2008 on a tile pin's timing arc), so CI stays as it was |
-| review | R18 to R21 and the review of the changed specification sections (R22 to R28) in *Scoria-QRD design review* |
-| release run, hand-off views, power before and after at the top | not run; the top's power on r37: 455.6 mW on the workload (r23: 459.8 mW; sign-off `power`); the tile's 24.08 mW (r18: 24.32 mW). A release run's `record` holds each figure to 2% of `runs/signoff.csv` (r33's and r37's), so it has to build the levels as those runs were built, or the csv has to be renewed from a closure run made as the release run makes it |
+| 1. hold buffers by class | `make hold-buffers-tile`, `-top` (`scripts/hold_buffers.tcl`, seen to fail on a missing SPEF, a database without hold buffers, unannotated drivers and an unparsed line). Release 1.0 (r25, a rebuild of ff5718b that reproduced r18 and r23): tile 3,335 buffers, 243.1 um2 (2,181 on scan paths, 1,022 from input ports, 125 on delay lines, 7 on pipeline stages; 1,593 there only for the 15 ps margin); top 4,440, 323.8 um2 |
+| 2. fixes at the cause | Tile: chains stitched again by clock leaf after the tree, hold margins by class from the measured loss (5 ps inside the tile, 15 ps on port paths and clock-gate enables): 1,211 hold buffers, 88.3 um2 (r33, which r38's tile repeats to the figure; port inputs 1,023, delay lines 55, scan paths 133); cells and taps 6,038.3 um2, 56.2% (r18: 57.6%). Its clock spread at SS after a trim of three leaf buffers' flavor: 37.8 ps (r18: 38.6 ps, r33: 39.1 ps), port skew 23.1 ps (r18: 22.7 ps). Top: not done. It keeps 15 ps for every class, since its register paths lose up to 16.7 ps at the 95th percentile (r37); its scan paths lose 3.2 ps, and 378 of their 838 buffers serve only the margin. r37's top holds 5,030 hold buffers (366.8 um2), 590 more than release 1.0, the rise on the output lanes' paths to the output port's registers (1,216 against 558), which the strip's tree clocks 30 ps or more apart; r38's flow inserted 4,938, 3,305 at the clock stage and 1,633 at global route (not classified) |
+| 3. outline | 5.472 um channels with the released tile: die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS on r38). The 103.68 um tile was set aside by measurement (r32's 6,024.1 um2 would be 58.45% of its core). 5.568 um channels would give the same die and were not tried |
+| 4. targets | r38, sign-off: tile setup +14.4 ps at SS, hold +4.4 ps at FF; top setup +31.2 ps, hold +6.2 ps; port registers 35.2 ps at SS (at most 50.9); IR top 1.72% (VDD) and 1.74% (VSS), tile 0.38%; power tile 24.08 mW (1.0: 24.32), top 455.6 mW (1.0: 459.8). Own checks: flat timing `func` FF hold +4.4 ps (+28.5 ps across tiles), SS hold +26.6 ps, SS setup +17.7 ps, `shift` likewise; `clk` 477.2 to 553.7 ps at SS, skew 76.5 ps (66.4 at TT, 65.1 at FF), tile clock pins 9.4 ps apart at SS; channels (2,736 crossings straight, longest 5.568 um); SLVT 6.7% top, 5.5% tile; tile utilization 56.2%; tile clock spread 37.8 ps; scan flush and four-state PASS |
+| 5. review | R18 to R21, the review of the changed floorplan and clock sections (R22 to R28), and a review of the power grid, channel blockages and insertion-delay count (R29 to R47, with R48), each with its cover, in *Scoria-QRD design review* |
+| 6. findings of the 1.0 reading | TT clock-pin slew 53.7 ps on r38 (r23: 55.3 ps, r37: 33.7 ps), again on a leaf of the output port's gated clock, and 57.3 ps at SS (own clock-tree check, which now reports it); not worked on. The insertion-delay script counts the wire into each tile (r25: the tiles' registers 8.0 to 15.5 ps later at SS). `TOP_ECO_REPAIR`'s comment names its trial (r19). CI: 1,613 s at the last landing; a clean clone's flow lane alone took 1,397 s here beside r38 (tile synthesis to placement, then the top's floorplan and placement, one after another). The layout lane sets CI's time and the mutant check (about 23 min) runs beside it, so CI stays near 25 min; not brought back to 20 |
+| 7. rebuild and release | r38 (closure, `--record`, 3 h 05 min from the tile's ECO stage): tile SIGNOFF PASS (25 checks); top SIGNOFF FAIL, 27 checks passed and the mutant check killed for memory 340 s in (r24 and r37 passed it at the same `-j 10`), and the mutant check run again alone passed (26 of 30 caught, 86.7%; control draw 19 of 20; 814 s); every own check PASS. The release run (`SIGNOFF_RECORD=--release` on a clean checkout of main), `make handoff`, the integration notes' insertion-delay table and the release section are still to come |
