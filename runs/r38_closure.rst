@@ -158,6 +158,22 @@ sign flag, a Booth digit of ``c``, a left realignment of 16, a context bit
 that is always 0, and tile (2, 2)'s result valid after reset). Alone the
 check took 814 s, against 2,649 s within r37's full run.
 
+Self-test of the own checks
+---------------------------
+
+``make checks-selftest`` of main (d73f228's script) on r38's build (the
+top's placed database, both sign-off folders' netlists and parasitics, the
+tile's slow view log; the tile's placed database from ``build/tile``, whose
+placement r38 repeats)::
+
+    ok     tile_spread: pass            ok     tile_spread_wide: fail       ok     tile_spread_missing: fail
+    ok     flat: pass                   ok     flat_unannotated: fail       ok     clock_tree_heavy: fail
+    20 passed, 0 failed
+
+Every check passed its good input and failed each bad one for its planned
+reason, among them the tile's spread check on a log 5 ps wider and flat
+timing on a tile SPEF with one net removed.
+
 Before and after
 ----------------
 
