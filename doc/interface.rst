@@ -151,13 +151,14 @@ The design samples ``iss_mode``, ``iss_count`` and ``iss_base`` at the
 issue handshake, and copies SIGMA for the batch at the same edge. A reserved
 mode (10 or 11) is accepted, runs as QR and sets STATUS bit 1.
 
-The design queues issued batches until each has started its last group, and
-``iss_ready`` is low while that queue is full. The queue holds more than one
-batch, so the core can issue a batch while the previous one is still
-streaming in. Outside reset ``iss_ready`` is high at the latest two cycles
-after every earlier batch has started its last group. Batches receive their
-input, run and return their output in issue order, and each keeps its own
-mode, base and SIGMA copy to the end.
+The design queues issued batches until each has started its last group. The
+queue holds eight batches, and ``iss_ready`` is high in a cycle while at most
+six wait to start their last group, not counting a batch issued at the edge
+that opens the cycle. The core can therefore issue a batch while the previous
+one is still streaming in. Outside reset ``iss_ready`` is high at the latest
+two cycles after every earlier batch has started its last group. Batches
+receive their input, run and return their output in issue order, and each
+keeps its own mode, base and SIGMA copy to the end.
 
 
 Matrix-view input
@@ -247,7 +248,9 @@ lost, and traffic resumes when ``mvo_ready`` rises.
 
 With ``mvi_valid`` and ``mvo_ready`` high throughout and each batch issued
 in time, the design returns one matrix every 12 ``clk`` cycles, sustained
-across batches.
+across batches whose counts are multiples of D (the interleave depth in ID).
+The last group of any other batch, its last count mod D matrices, takes a
+whole group period (12D cycles).
 
 
 Registers
@@ -284,8 +287,11 @@ writes.
      - RO
      - 0
      - [0] busy, set while a batch is issued and not yet fully output (core
-       domain). [1] reserved mode, sticky. [2] saturation, sticky, set when
-       an output mantissa is clamped to 16 bits.
+       domain). [1] reserved mode, sticky, set within three ``clk`` cycles
+       of the issue handshake of a batch with a reserved mode. [2]
+       saturation, sticky, set when an output mantissa is clamped to 16 bits,
+       at the latest one ``clk`` cycle after the beat that holds the clamped
+       mantissa is first presented on ``mvo``.
    * - 0x00C
      - ERROR_CLEAR
      - WO
@@ -306,8 +312,9 @@ A batch or matrix is fully output when the last beat that belongs to it has
 been taken on ``mvo``. The slave handles one write and one read at a time,
 independently of each other. AW and W may arrive in either order or
 together. Once it has taken a write's address or data, it takes no further
-address or data until that write's B handshake, and once it has taken a read
-address, it takes no further one until the R handshake.
+address or data until the cycle after that write's B handshake, and once it
+has taken a read address, it takes no further one until the cycle after the
+R handshake.
 
 Where requests meet
 -------------------
@@ -325,7 +332,8 @@ Where requests meet
        handshake returns the new one, and a read in between may return
        either.
    * - A read and a write to different registers
-     - Independent, in any order.
+     - Independent, in any order. A write to ERROR_CLEAR counts as a write
+       to STATUS.
    * - SIGMA written while batches run
      - Batches already issued keep their copy. A write whose
        ``s_axi_bvalid`` was asserted before the cycle in which ``iss_valid``
@@ -334,10 +342,13 @@ Where requests meet
        between may be used by either.
    * - ERROR_CLEAR and a new event of the same STATUS bit in the same cycle
      - The bit stays set.
-   * - BATCHES, MATRICES or STATUS busy read as a batch or matrix completes
-     - Either the value before or after.
+   * - BATCHES, MATRICES or STATUS busy read as a batch is issued or a batch
+       or matrix completes
+     - A read returns the value at its AR handshake. It counts every beat
+       taken on ``mvo`` and every issue handshake up to and including that
+       edge.
    * - Issue while a batch runs
-     - Accepted while the issue queue has room (see Issue). The batch runs
+     - Accepted while ``iss_ready`` is high (see Issue). The batch runs
        after the earlier ones.
    * - Input beats with no batch waiting for them
      - Not taken (``mvi_ready`` low) until a batch is issued.
@@ -404,6 +415,14 @@ A batch issued while the AXI domain is in reset takes whatever SIGMA holds at
 its issue handshake, which is zero from the edge at which the AXI registers
 reset until the next write. STATUS events that occur while the AXI domain is
 in reset are not recorded.
+
+Count a domain's clock edges from the first that samples its reset low. In
+the core domain the ready outputs and ``mvo_valid`` are low after the third,
+and the logic behind the ports resets at the fourth. A reset that falls just
+before an edge may be sampled one edge later. From the first edge that
+samples the reset high, ``iss_ready`` rises after the fourth and
+``mvi_ready`` no earlier. ``axi_rst_n`` acts in the same way on the AXI ready
+outputs, counted in ``axi_clk`` edges.
 
 The minimum lengths follow from the depth that each reset must pass before
 every register of its domain has seen it. In the core domain that is the two

@@ -599,7 +599,7 @@ the pipeline of the loop. The stage counts are fixed by the tile RTL:
      - diagonal loop, at most D
      - 4
    * - D
-     - interleave depth, 6 to 12
+     - interleave depth, 6 to 10
      - 6
 
 The diagonal's longest recurrence is the update of r, four stages. The
@@ -662,24 +662,26 @@ A Cholesky matrix uses two of its four input words, so it needs half the
 accesses. The banks are single-port. The array never waits on a bank, so its
 accesses have priority in both: in an input bank the array's reads go first
 and the port's writes take the free cycles, and in an output bank the
-array's writes go first and the port's reads take the free cycles. With at
-least 8D free cycles for 4D port accesses, the port side can catch up at
-twice the matrix rate after a stall. The output macro has no write mask,
-which is why each word holds one result.
+array's writes go first and the port's reads take the free cycles. The port
+has at least 8D free cycles for its 4D accesses, so the port side drains a
+backlog faster than the matrix rate after a stall (at D = 6, 6.4 cycles a
+matrix with the array idle and 7.5 while it runs). The output macro has no
+write mask, which is why each word holds one result.
 
 
 Interleave depth
 ================
 
-D sets the number of contexts in every tile, so it moves the tile's size
-more than anything else, but not the matrix rate. It is accepted from 6 to
-12 and planned at 8. It must not be below max(L_r, L_d). After the first
-synthesis we set D within that range to the value whose tile comes nearest
-26,000 cells. A context costs the tile only about 170 cells, and the tile
-synthesized to 40,353 cells at D = 6 (sign-off's count, run r18), so D = 6, the lowest value accepted,
-comes nearest. The widths that follow from D are CTX_W = max(1, ceil(log2 D)) and
-floor(32 / D) output slots (5 at D = 6, 4 at 8, 3 at 10, 2 at 12). The ID
-register reports D.
+D sets the number of contexts in every tile, so it moves the tile's size more
+than anything else, but not the matrix rate. It is accepted from 6 to 10 and
+planned at 8. At 11 and 12 the output banks would hold only two group slots,
+too few to keep the matrix rate. It must not be below max(L_r, L_d). After
+the first synthesis we set D within that range to the value whose tile comes
+nearest 26,000 cells. A context costs the tile only about 170 cells, and the
+tile synthesized to 40,353 cells at D = 6 (sign-off's count, run r18), so
+D = 6, the lowest value accepted, comes nearest. The widths that follow from
+D are CTX_W = max(1, ceil(log2 D)) and floor(32 / D) output slots (5 at
+D = 6, 4 at 8, 3 at 10). The ID register reports D.
 
 
 Floorplan
