@@ -176,6 +176,7 @@ module qrd_tb;
 
   qrd_tb_axi_check u_axi_order (
     .clk(axi_clk),
+    .rst_n(axi_rst_n),
     .quiet(axi_quiet),
     .awvalid(s_axi_awvalid),
     .awready(s_axi_awready),
@@ -1693,6 +1694,73 @@ module qrd_tb;
     final_checks();
   endtask
 
+  // A write of SIGMA and a read of ID, answered but not taken, so that a B and an R
+  // wait when the AXI reset falls
+  task automatic leave_responses_waiting();
+    int edges;
+    logic address_accepted;
+    logic data_accepted;
+    logic read_accepted;
+    while (write_busy || read_busy) @(posedge axi_clk);
+    write_busy = 1'b1;
+    read_busy = 1'b1;
+    @(posedge axi_clk);
+    drive_point();
+    s_axi_awaddr = ADDR_SIGMA;
+    s_axi_wdata = 32'h0001_2345;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    s_axi_araddr = ADDR_ID;
+    s_axi_arvalid = 1'b1;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    edges = 0;
+    while (!(s_axi_bvalid && s_axi_rvalid) && edges < AXI_TIMEOUT) begin
+      @(posedge axi_clk);
+      edges = edges + 1;
+      address_accepted = s_axi_awvalid && s_axi_awready;
+      data_accepted = s_axi_wvalid && s_axi_wready;
+      read_accepted = s_axi_arvalid && s_axi_arready;
+      drive_point();
+      if (address_accepted) s_axi_awvalid = 1'b0;
+      if (data_accepted) s_axi_wvalid = 1'b0;
+      if (read_accepted) s_axi_arvalid = 1'b0;
+    end
+    if (!(s_axi_bvalid && s_axi_rvalid)) begin
+      error("the write of SIGMA and the read of ID were not both answered before the AXI reset");
+    end
+    note($sformatf("B and R waiting after %0d axi_clk edges", edges));
+
+    // Nothing else drives the port until the reset, which takes both flags again
+    write_busy = 1'b0;
+    read_busy = 1'b0;
+  endtask
+
+  // Both valids low at every edge from the fall of axi_rst_n until ARREADY rises after
+  // the release
+  task automatic watch_valids_in_reset();
+    int low_edges;
+    int open_edges;
+    low_edges = 0;
+    open_edges = 0;
+    @(negedge axi_rst_n);
+    do begin
+      @(posedge axi_clk);
+      if (!axi_rst_n) begin
+        low_edges = low_edges + 1;
+      end else begin
+        open_edges = open_edges + 1;
+      end
+      if (s_axi_bvalid || s_axi_rvalid) begin
+        error($sformatf("BVALID %b RVALID %b at axi_clk edge %0d of the reset (axi_rst_n %b)",
+                        s_axi_bvalid, s_axi_rvalid, low_edges + open_edges, axi_rst_n));
+      end
+    end while ((!axi_rst_n || !s_axi_arready) && open_edges < AXI_TIMEOUT);
+    note($sformatf("valids low over %0d axi_clk edges with axi_rst_n low and %0d after", low_edges,
+                   open_edges));
+  endtask
+
   // The later batches are issued after the reset, so they need SIGMA again
   task automatic test_reset_axi();
     int id;
@@ -1710,13 +1778,17 @@ module qrd_tb;
     polling = 1'b0;
     read_register(ADDR_STATUS, data);
     if (!data[STATUS_RESERVED]) error("STATUS reserved-mode bit not set before the AXI reset");
-    polling = 1'b1;
     prepare_reset(1'b1);
+    leave_responses_waiting();
     note($sformatf("AXI reset with %0d jobs issued, %0d output, input of job %0d beat %0d",
                    issue_next, out_job, beat_job, beat_offset));
     if (out_job >= job_total) error("no batch was running at the AXI reset");
-    apply_reset(1'b0, 1'b1, 2 * pick(random_test, 4, 12), pick(random_test, 0, 1));
-    polling = 1'b0;
+
+    // The reset falls a quarter of a clk period after an axi_clk edge
+    fork
+      watch_valids_in_reset();
+      apply_reset(1'b0, 1'b1, 2 * pick(random_test, 4, 12), 0);
+    join
     read_register(ADDR_STATUS, data);
     if (data[STATUS_RESERVED]) error("STATUS reserved-mode bit survived the AXI reset");
     @(negedge clk);

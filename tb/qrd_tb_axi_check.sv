@@ -1,8 +1,9 @@
-// AXI4-Lite responses follow accepted requests
+// AXI4-Lite responses follow accepted requests, and no response is offered in reset
 `timescale 1ns/1ps
 
 module qrd_tb_axi_check (
   input  logic       clk,
+  input  logic       rst_n,
   input  logic       quiet,
   input  logic       awvalid,
   input  logic       awready,
@@ -32,6 +33,12 @@ module qrd_tb_axi_check (
   endfunction
 
   always @(posedge clk) begin
+    // Valids low at every edge that sees the reset low, power-up included
+    if (!rst_n && (bvalid || rvalid)) begin
+      $display("ERROR %m: BVALID %b RVALID %b with axi_rst_n low (%0t)", bvalid, rvalid, $realtime);
+      failures = failures + 1;
+    end
+
     if (quiet) begin
       addresses = 0;
       data = 0;

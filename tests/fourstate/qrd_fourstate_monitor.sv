@@ -4,6 +4,7 @@
 module qrd_fourstate_monitor (
   input  logic         clk,
   input  logic         axi_clk,
+  input  logic         axi_rst_n,
   input  logic         check_core,
   input  logic         check_axi,
   input  logic         check_tiles,
@@ -36,6 +37,7 @@ module qrd_fourstate_monitor (
   int unsigned axi_checks = 0;
   int unsigned payload_checks = 0;
   int unsigned tile_checks = 0;
+  int unsigned reset_checks = 0;
 
   // The bench ends at the first unknown value, since later ones are
   // mostly its consequences.
@@ -83,6 +85,18 @@ module qrd_fourstate_monitor (
         expect_tile_known(t, "rot_out_e_valid", tile_east_valid[t]);
         expect_tile_known(t, "rot_out_w_valid", tile_west_valid[t]);
         expect_tile_known(t, "res_out_valid", tile_result_valid[t]);
+      end
+    end
+  end
+
+  // Both valids are low, and known, at every edge that sees axi_rst_n low, from time
+  // zero on, before any register has reset.
+  always @(posedge axi_clk) begin
+    if (axi_rst_n !== 1'b1) begin
+      reset_checks++;
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        report_failure($sformatf("s_axi_bvalid = %b, s_axi_rvalid = %b with axi_rst_n = %b",
+                                 s_axi_bvalid, s_axi_rvalid, axi_rst_n));
       end
     end
   end

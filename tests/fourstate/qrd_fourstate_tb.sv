@@ -134,6 +134,7 @@ module qrd_fourstate_tb;
   qrd_fourstate_monitor u_monitor (
     .clk           (clk),
     .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
     .check_core    (check_core),
     .check_axi     (check_axi),
     .check_tiles   (check_tiles),
@@ -481,7 +482,7 @@ module qrd_fourstate_tb;
     core_cycles(IDLE_CYCLES);
     read_registers("second reset", 1'b1);
 
-    $display("checked %0d clk edges, %0d axi_clk edges, %0d tile checks, %0d output beats", u_monitor.core_checks, u_monitor.axi_checks, u_monitor.tile_checks, u_monitor.payload_checks);
+    $display("checked %0d clk edges, %0d axi_clk edges, %0d tile checks, %0d output beats, %0d axi_clk edges in reset", u_monitor.core_checks, u_monitor.axi_checks, u_monitor.tile_checks, u_monitor.payload_checks, u_monitor.reset_checks);
     $display("FOURSTATE PASS");
     $finish;
   end
