@@ -89,11 +89,19 @@ set_max_delay 1017.25 -ignore_clock_latency -from [get_ports rst_n]
 # sets.
 set_false_path -hold -from [get_ports rst_n]
 
-# axi_rst_n is asynchronous and only reaches the first stage of the AXI reset synchronizer.
-# Bounded like rst_n to one core period, half the AXI period, so that the bound holds
-# whichever clock the first stage samples on.
+# axi_rst_n is asynchronous. It reaches the first stage of the AXI reset synchronizer and,
+# through one gate each, the s_axi_bvalid and s_axi_rvalid ports. Its path to the first
+# stage is bounded like rst_n to one core period, half the AXI period, so that the bound
+# holds whichever clock the first stage samples on.
 set_max_delay 1017.25 -ignore_clock_latency -from [get_ports axi_rst_n]
 
+# axi_rst_n forces both AXI valids low while it is low. Their path is bounded as if the
+# reset changed on an axi_clk edge and the master took the valids at the next one: one AXI
+# period less the 1,119 ps output delay leaves 915.5 ps from pin to pin. The bound above
+# would leave a negative budget here, because the output delay is taken from it too.
+set_max_delay 2034.5 -ignore_clock_latency -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+
 # The second AXI synchronizer stage resolves whatever the first samples. As for rst_n, the
-# crossings check and the bench's AXI reset window check stand behind it.
+# crossings check and the bench's AXI reset window check stand behind it. The valids need no
+# hold check either, since the reset may fall at any point of the master's clock cycle.
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -31,6 +31,9 @@ set_case_analysis 1 [get_pins u_tile_*/scan_en_in]
 # Port groups
 # Scan mode bypasses the reset synchronizers, so the tester drives both resets like any
 # other input. Scan chain 8 holds the axi_clk flops, every other chain core flops.
+# axi_rst_n also gates s_axi_bvalid and s_axi_rvalid. The budgets below time that path from
+# pin to pin within 969 ps (the 5 ns period less both 2,000 ps budgets and the 31 ps
+# uncertainty), so it needs no exception.
 set core_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_* rst_n}]
 set core_outputs [get_ports -filter "direction == output" {iss_* mvi_* mvo_*}]
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]

@@ -6,9 +6,11 @@ Scoria-QRD goes into the factorization slot beside the core's vector register
 file as one hard macro, ``qrd_top``, which holds the 16 tiles of the array
 and the control strip with its eight SRAM banks. The register-file ports and
 both clocks are on the north edge, toward the register file, and the
-AXI4-Lite port is on the west edge. Every port has a register at the pin.
-What is seen at the ports is specified in *Scoria-QRD interface*, and these
-notes give what the core's integrator needs beyond it.
+AXI4-Lite port is on the west edge. Every port has a register at the pin,
+and ``s_axi_bvalid`` and ``s_axi_rvalid`` pass a gate after it that
+``axi_rst_n`` closes (see `Port timing`_). What is seen at the ports is
+specified in *Scoria-QRD interface*, and these notes give what the core's
+integrator needs beyond it.
 
 Each measured figure names the run that gave it. The hand-off comes from
 the final runs, r18 of the tile ``qrd_tile`` and r23 of the top, and every
@@ -180,11 +182,20 @@ the ``clk`` pin, an ``mvi_data`` bit must be stable at its pin by
 top r23 that mean is 491.1 ps at SS, 383.4 ps at TT and 328.3 ps at FF for
 ``clk``, and 514.2, 397.8 and 336.5 ps for ``axi_clk``.
 
-In ``func`` the reset inputs have no budget. Each reaches only the first
-stage of its synchronizer, its path from the pin is held within one ``clk``
-period (1,017.25 ps) with clock latency ignored, and it has no hold check.
+In ``func`` the reset inputs have no budget. Each reaches the first stage of
+its synchronizer, its path from the pin is held within one ``clk`` period
+(1,017.25 ps) with clock latency ignored, and it has no hold check.
 ``scan_en`` and ``scan_mode`` are held constant in each mode and are not
 timed.
+
+``axi_rst_n`` also reaches ``s_axi_bvalid`` and ``s_axi_rvalid`` through one
+gate each, which forces both low while it is low. In ``func`` that path is
+held within one ``axi_clk`` period less the 1,119 ps output budget, 915.5 ps
+from pin to pin, so a master that keeps the output budget sees both valids
+low within one ``axi_clk`` period of the fall of ``axi_rst_n`` at the pin. It
+has no hold check. In ``shift`` the 2,000 ps budgets of both pins time it,
+which leaves 969 ps. No layout has been timed with this path yet, and the
+figures below are of a layout without it.
 
 Sign-off of r23 meets these budgets. Its worst setup slack is +66.5 ps at
 SS, from ``mvo_ready`` to the output port's clock gate, and its worst output
@@ -385,8 +396,9 @@ Both resets are asynchronous, active-low inputs, and both clocks must run
 while either is low, because every register resets synchronously. Each goes
 through a synchronizer of its own domain, so it asserts and releases on a
 clock edge, and no port accepts a transfer while the logic behind it is in
-reset. *Scoria-QRD interface*, Resets, gives the effects in full and derives
-the minimum lengths.
+reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` are the exception and fall with
+``axi_rst_n`` at the pins. *Scoria-QRD interface*, Resets, gives the effects
+in full and derives the minimum lengths.
 
 .. list-table::
    :header-rows: 1

@@ -12,7 +12,9 @@ with its register-file address. The arithmetic behind the results is given in
 Every port uses valid and ready. A transfer takes place at a rising edge of
 the port's clock at which both are high. The sender keeps valid and its
 payload steady until the transfer, and the design does the same on
-``mvo_*``, B and R. Every output of the design comes from a register.
+``mvo_*``, B and R. Every output of the design comes from a register, except
+that ``axi_rst_n`` also forces ``s_axi_bvalid`` and ``s_axi_rvalid`` low
+through a gate at the pins (see Resets).
 
 
 Ports
@@ -371,9 +373,9 @@ Resets
 
 Each reset input is asynchronous to the design and acts through a
 synchronizer, so both its assertion and its release take effect on clock
-edges. Both clocks must run while a reset is low, because every register
-resets synchronously. A reset pulse shorter than its minimum has no defined
-effect.
+edges. The AXI valid outputs are the one exception (below). Both clocks must
+run while a reset is low, because every register resets synchronously. A reset
+pulse shorter than its minimum has no defined effect.
 
 .. list-table::
    :header-rows: 1
@@ -402,14 +404,19 @@ effect.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready
 output (``iss_ready``, ``mvi_ready``, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``) falls one edge before the logic behind it resets, driven
-by the synchronizer's output ahead of the registered copy, so no handshake
+``s_axi_arready``) falls one edge before the logic behind it resets, driven by
+the synchronizer's output ahead of the registered copy, so no handshake
 completes on the edge at which that logic resets. It stays low until at least
-one cycle after the logic leaves reset. The valid outputs (``mvo_valid``,
-``s_axi_bvalid``, ``s_axi_rvalid``) are low while their domain is in reset.
-A beat on ``mvo`` that is taken on the edge at which the core domain enters
-reset counts as transferred. A transfer that a master offers in the first
-cycle after a reset ends is taken once ready rises, and is not lost.
+one cycle after the logic leaves reset. ``mvo_valid`` is low while the core
+domain is in reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` fall with
+``axi_rst_n`` itself, as the AMBA AXI protocol specification (Reset) asks of a
+slave, so both are low at every ``axi_clk`` edge that sees ``axi_rst_n`` low,
+power-up included. They stay low until the AXI domain has left reset and
+answers a new request. A B or R response that is waiting when ``axi_rst_n``
+falls is withdrawn and never completes. A beat on ``mvo`` that is taken on the
+edge at which the core domain enters reset counts as transferred. A transfer
+that a master offers in the first cycle after a reset ends is taken once ready
+rises, and is not lost.
 
 A batch issued while the AXI domain is in reset takes whatever SIGMA holds at
 its issue handshake, which is zero from the edge at which the AXI registers

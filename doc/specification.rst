@@ -1123,9 +1123,13 @@ wrapper, whose output is registered once more, so the domain's reset asserts
 and releases on a clock edge. Every other register resets synchronously, so
 that every one can be a scan flop. The synchronizer output is the early copy
 that clears the ready outputs one edge before the logic behind them resets.
-The core reset is registered again in each tile and passes south from tile
-row to tile row. The effect and minimum length of each reset are given in
-*Scoria-QRD interface*, Resets.
+``axi_rst_n`` also gates ``s_axi_bvalid`` and ``s_axi_rvalid`` at the pins, so
+both are low at every edge that sees it low, as the AMBA AXI protocol
+specification (Reset) asks of a slave. The handshake logic behind them reads
+the registers, so the raw reset reaches no register but the synchronizer's
+first stage. The core reset is registered again in each tile and passes south
+from tile row to tile row. The effect and minimum length of each reset are
+given in *Scoria-QRD interface*, Resets.
 
 The modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift``
 (both high, both clocks at 5 ns). A chain holds registers of one clock only. Each tile has

@@ -10,6 +10,7 @@ module qrd_axi_regs #(
   input  logic        axi_clk,
   input  logic        reset,
   input  logic        reset_early,
+  input  logic        reset_n_pin,
   input  logic        gate_test,
 
   input  logic        s_axi_awvalid,
@@ -66,16 +67,17 @@ module qrd_axi_regs #(
   logic       write_do;
   logic       aw_held_next;
   logic       w_held_next;
+  logic       bvalid;
   logic       bvalid_next;
 
   assign aw_take = s_axi_awvalid & s_axi_awready;
   assign w_take = s_axi_wvalid & s_axi_wready;
-  assign b_take = s_axi_bvalid & s_axi_bready;
-  assign write_do = aw_held & w_held & ~s_axi_bvalid;
+  assign b_take = bvalid & s_axi_bready;
+  assign write_do = aw_held & w_held & ~bvalid;
 
   assign aw_held_next = aw_take | (aw_held & ~write_do);
   assign w_held_next = w_take | (w_held & ~write_do);
-  assign bvalid_next = write_do | (s_axi_bvalid & ~b_take);
+  assign bvalid_next = write_do | (bvalid & ~b_take);
 
   always_ff @(posedge axi_clk) begin
     if (reset) begin
@@ -101,11 +103,11 @@ module qrd_axi_regs #(
     if (reset_any) begin
       s_axi_awready <= 1'b0;
       s_axi_wready <= 1'b0;
-      s_axi_bvalid <= 1'b0;
+      bvalid <= 1'b0;
     end else begin
       s_axi_awready <= ~aw_held_next & ~bvalid_next;
       s_axi_wready <= ~w_held_next & ~bvalid_next;
-      s_axi_bvalid <= bvalid_next;
+      bvalid <= bvalid_next;
     end
   end
 
@@ -170,13 +172,14 @@ module qrd_axi_regs #(
   logic       r_take;
   logic       read_do;
   logic       ar_held_next;
+  logic       rvalid;
   logic       rvalid_next;
 
   assign ar_take = s_axi_arvalid & s_axi_arready;
-  assign r_take = s_axi_rvalid & s_axi_rready;
-  assign read_do = ar_held & ~s_axi_rvalid;
+  assign r_take = rvalid & s_axi_rready;
+  assign read_do = ar_held & ~rvalid;
   assign ar_held_next = ar_take | (ar_held & ~read_do);
-  assign rvalid_next = read_do | (s_axi_rvalid & ~r_take);
+  assign rvalid_next = read_do | (rvalid & ~r_take);
 
   always_ff @(posedge axi_clk) begin
     if (reset)
@@ -193,12 +196,19 @@ module qrd_axi_regs #(
   always_ff @(posedge axi_clk) begin
     if (reset_any) begin
       s_axi_arready <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      rvalid <= 1'b0;
     end else begin
       s_axi_arready <= ~ar_held_next & ~rvalid_next;
-      s_axi_rvalid <= rvalid_next;
+      rvalid <= rvalid_next;
     end
   end
+
+  // Valids at the pins
+  // axi_rst_n masks both valids directly, so that they are low at every edge that
+  // sees it low, ahead of its synchronizer. The handshake logic reads the registers,
+  // so the raw reset reaches no register.
+  assign s_axi_bvalid = bvalid & reset_n_pin;
+  assign s_axi_rvalid = rvalid & reset_n_pin;
 
   // Read data, sampled before any write on the same edge
   logic [31:0] read_value;

@@ -57,7 +57,7 @@ module qrd_top (
   // Resets
   // Each reset is synchronized in its own domain and registered once more. The
   // synchronizer output is the early copy that closes the ports one edge before
-  // the logic behind them resets.
+  // the logic behind them resets. axi_rst_n also masks the AXI valids at the pins.
   logic core_reset_early;
   logic core_reset;
   logic axi_reset_early;
@@ -102,6 +102,7 @@ module qrd_top (
     .axi_clk            (axi_clk),
     .reset              (axi_reset),
     .reset_early        (axi_reset_early),
+    .reset_n_pin        (axi_rst_n),
     .gate_test          (scan_en),
     .s_axi_awvalid      (s_axi_awvalid),
     .s_axi_awready      (s_axi_awready),
