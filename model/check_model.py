@@ -25,6 +25,8 @@ TOLERANCE = {
 TOLERANCE_TABLE = 2.0 ** -14.5
 WELL_CONDITIONED = 30.0
 TRIALS = 400
+LEADING_TRIALS = 480
+LEADING_CONDITION = 10.0
 
 results = []
 
@@ -120,6 +122,61 @@ def check_random_qr(rng):
             worst[key] = max(worst[key], value)
     summarize("random QR", f"{TRIALS} channels, sigma 1/16 to 1 of the largest column norm",
               worst)
+
+
+def leading_matrix(rng, column, count):
+    """Full-scale channel whose column starts with entries of at most 2 LSB.
+
+    Diagonal k first sees row k, so rows 0 to k + count - 1 of column k are
+    made small, and the channel is drawn again until cond(H) < 10."""
+    while True:
+        matrix = [[entry(rng, 12000) for _ in range(4)] for _ in range(8)]
+        for row in range(column + count):
+            matrix[row][column] = (rng.randint(-2, 2), rng.randint(-2, 2))
+        if np.linalg.cond(complex_matrix(matrix, 0)) < LEADING_CONDITION:
+            return matrix
+
+
+def check_small_leading(rng):
+    worst = dict.fromkeys(("QR R", "QR inverse, absolute"), 0.0)
+    over = 0
+    for trial in range(LEADING_TRIALS):
+        column = 0 if trial < LEADING_TRIALS // 2 else trial % 3
+        matrix = leading_matrix(rng, column, rng.randint(1, 3))
+        h = complex_matrix(matrix, 0)
+        sigma_value = np.linalg.norm(h, axis=0).max() * 2.0 ** rng.uniform(-6, -2)
+        sigma_exp = int(np.floor(np.log2(sigma_value))) - 15
+        sigma_mant = min(65535, int(round(sigma_value / 2.0 ** sigma_exp)))
+        factor = model.Factor(model.QR, matrix, 0, sigma_mant, sigma_exp)
+        r_ref, u_ref = qr_reference(h, sigma_mant * 2.0 ** sigma_exp)
+        r_out, u_out = factor.values()
+        figures = {"QR R": normwise(r_out, r_ref),
+                   "QR inverse, absolute": float(np.abs(np.array(u_out) - u_ref).max())}
+        over += figures["QR R"] > 0.01
+        for key, value in figures.items():
+            worst[key] = max(worst[key], value)
+
+    # Diagonal 0 holds an energy of 2 when row 2 brings 20000 into column 2
+    matrix = [[(0, 0)] * 4 for _ in range(8)]
+    for row in range(3):
+        matrix[row] = [(1, 0), (0, 0), (20000, 0), (0, 0)]
+    matrix[3][0] = (30000, 0)
+    matrix[4][1] = (30000, 0)
+    matrix[5][3] = (30000, 0)
+    factor = model.Factor(model.QR, matrix, 0, 0, 0)
+    r_ref, _ = qr_reference(complex_matrix(matrix, 0), 0.0)
+    example = normwise(factor.values()[0], r_ref)
+    r_22 = factor.output[10][0]
+    passed = (all(value <= TOLERANCE[key] for key, value in worst.items())
+              and example <= TOLERANCE["QR R"])
+    figures = ", ".join(f"{key} {value:.2e} (limit {TOLERANCE[key]:.1e})"
+                        for key, value in worst.items())
+    report("small leading entries", passed,
+           f"{LEADING_TRIALS} channels, cond(H) < {LEADING_CONDITION:g}, 1 to 3 entries within "
+           f"2 LSB of zero ahead of full-scale ones in column 0 (half) or 1 or 2: worst {figures}, "
+           f"R off by more than 1% of its largest entry in {over} of them; "
+           f"rows 0 to 2 = [1, 0, 20000, 0] give r_22 = {r_22} * 2^{factor.exponent_r} "
+           f"against {r_ref[2, 2].real:.0f}, error {example:.1e}")
 
 
 def check_random_cholesky(rng):
@@ -329,6 +386,7 @@ def main():
     check_table()
     check_random_qr(rng)
     check_random_cholesky(rng)
+    check_small_leading(random.Random(13))
     check_zero_energy()
     check_negative_pivot()
     check_exponent_ends(rng)

@@ -1597,11 +1597,14 @@ module qrd_tb;
 
   task automatic test_special();
     int id;
+    int leading;
     int single;
     logic [31:0] status;
     load_case("special", id);
+    load_case("small_leading", leading);
     @(negedge clk);
     add_case(id);
+    add_case(leading);
     final_checks();
     read_register(ADDR_STATUS, status);
     if (!status[STATUS_SATURATED]) error("STATUS saturation bit not set by the special case");

@@ -255,8 +255,45 @@ def single_saturation():
     return case
 
 
+def small_leading():
+    # Columns that start with entries of a few LSB and go on at full scale
+    case = Case("small_leading", 909)
+    rng = case.rng
+    first = zeros(8)
+    for row in range(3):
+        first[row] = [(1, 0), (0, 0), (20000, 0), (0, 0)]
+    first[3][0] = (30000, 0)
+    first[4][1] = (30000, 0)
+    first[5][3] = (30000, 0)
+    case.batch(QR, [(first, 0)], base=0)
+
+    # Diagonal k first sees row k, so rows 0 to k + count - 1 of column k are small
+    matrices = []
+    for index in range(13):
+        matrix = channel(rng, 12000.0)
+        column = index % 3
+        for row in range(column + 1 + index // 3 % 3):
+            matrix[row][column] = (rng.randint(-2, 2), rng.randint(-2, 2))
+        matrices.append((matrix, rng.randint(-4, 4)))
+
+    # A zero between the small and the large entries keeps the stored root
+    gap = channel(rng, 12000.0)
+    gap[0][0] = (2, -1)
+    gap[1][0] = (0, 0)
+    gap[2][0] = (-1, 0)
+    matrices.append((gap, 0))
+
+    # A faint column meets sigma on its unit row
+    faint = channel(rng, 12000.0)
+    for row in faint:
+        row[1] = (rng.randint(-2, 2), rng.randint(-2, 2))
+    matrices.append((faint, 0))
+    case.batch(QR, matrices, sigma=(40000, -4))
+    return case
+
+
 CASES = (qr_random, chol_random, mixed_modes, largest, special, sigma_update, workload,
-         single_saturation)
+         single_saturation, small_leading)
 
 
 # Case checks
@@ -303,6 +340,13 @@ def check_single_saturation(batches):
     assert [saturated_words(f) for batch in batches for f in batch] == [1], "one saturated word"
 
 
+def check_small_leading(batches):
+    """The rotation after two entries of 1 LSB keeps row 2's energy."""
+    first = batches[0][0]
+    assert first.exponent_r == 4, "R exponent"
+    assert first.output[10][0] == 2165, "r_22 = sqrt(3 x 20000^2 - 4) / 16"
+
+
 # Writing
 
 def write_case(case, directory):
@@ -324,6 +368,8 @@ def write_case(case, directory):
         check_special(per_batch)
     if case.name == "single_saturation":
         check_single_saturation(per_batch)
+    if case.name == "small_leading":
+        check_small_leading(per_batch)
     stem = os.path.join(directory, case.name)
     model.write_hex(stem + ".batches.hex", batches, 12)
     model.write_hex(stem + ".beats.hex", beats, 66)
