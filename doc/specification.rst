@@ -169,7 +169,8 @@ Array and tiles
      - Operation
    * - Diagonal
      - (i, i), ``diagonal`` tied high
-     - energy, r_ii, inverse diagonal u_ii, Cholesky pivot gain
+     - energy, r_ii and its root mantissa, inverse diagonal u_ii, Cholesky
+       pivot gain
      - forms each row's rotation and sends it east and west, and starts
        column i of the inverse stream
    * - Upper
@@ -214,8 +215,8 @@ Every matrix is sent as 12 rows, so that both modes share one schedule.
 The first flag is set on row 0 and the last flag on row 11 (QR) or row 3
 (Cholesky). Every flag travels with its row and column through the array.
 When a tile sees the first flag it takes its stored entries as zero before
-the update, and a diagonal also clears its energy and pivot state, so no
-context needs a reset between matrices.
+the update, and a diagonal also clears its energy, root and pivot state, so
+no context needs a reset between matrices.
 
 Rotating datapath
 -----------------
@@ -254,18 +255,33 @@ column k, goes south. The diagonal computes:
 ::
 
     e' = e + x_re^2 + x_im^2                    43-bit unsigned
-    if x = 0:  c = 65536, s = 0, k = 0, hold = 0, r' = r
+    if x = 0:  c = 65536, s = 0, k = 0, hold = 0
+               r' = r, p' = p, n_p' = n_p
     else:      (gm, n, vm) = rsqrt(e')
-               r' = sat20(rnd(vm * gm, 37 - n))
-               c  = min(max(rnd(r * gm, 1 + n), 0), 131071)
+               t  = vm * gm                     2^37 <= t < 2^38
+               r' = sat20(rnd(t, 37 - n))
+               p' = rnd(t, 20),  n_p' = n       2^17 <= p' <= 2^18
+               c  = min(rnd(p * gm, 18 + n - n_p), 131071)
                s  = sat18(rnd(x * gm, 1 + n))   each part
                k = 0, hold = 0
 
-Here r is the value stored after the previous row, and e' and r' are stored
-for the next one. Since gm approximates 2^(17+n) / sqrt(e') and vm is e'
-scaled by 2^(20-2n), r' approximates sqrt(e'), and c and s carry 16
-fractional bits. The tile result of a diagonal is I = r_kk and Q = the real
-part of u_kk.
+Here e, r, p and n_p are the values stored after the previous row, and e',
+r', p' and n_p' are stored for the next one. Before the first row of a
+matrix all four are zero. Since gm approximates 2^(17+n) / sqrt(e') and vm
+is e' scaled by 2^(20-2n), t approximates sqrt(e') 2^(37-n). So r'
+approximates sqrt(e'), and the root mantissa p' approximates
+sqrt(e') 2^(17-n) with 18 significant bits. The energy never falls, so
+n >= n_p, and c approximates sqrt(e / e') 2^16, which is r_old / r_new,
+while s approximates x / sqrt(e') 2^16. Each rotation therefore has
+c^2 + s_re^2 + s_im^2 = 1 to the precision of the table. While e = 0, p = 0
+and so c = 0. The tile result of a diagonal is I = r_kk and Q = the real part
+of u_kk.
+
+The cosine is formed from p rather than from the stored r, because r is an
+integer and too coarse while the energy is small. With e = 2 the diagonal
+holds r = 1, p = 185,364 and n_p = 0. A row with x = 1 gives e' = 3, n = 0
+and gm = 75,674, so c = rnd(185,364 x 75,674, 18) = 53,510 against the exact
+sqrt(2/3) 2^16 = 53,509.9, where r would give 37,837.
 
 The inverse stream
 ------------------
@@ -282,7 +298,7 @@ Theta B, which the lower and diagonal tiles keep, are
 R^-H is lower triangular, so it fits the diagonal and the lower tiles,
 and entry (i, j) with i >= j ends in tile (i, j). The diagonal's
 share telescopes to U sigma / r_kk, since u_kk is set to U sigma / r_new on
-row 8 + k and every later row multiplies it by r_old / r_new.
+row 8 + k and every later row multiplies it by c = r_old / r_new.
 
 Column q of B is zero until row 8 + q. On that row the entries of columns
 0 to q - 1 are zero, so every tile row above q sees x = 0 at its diagonal
@@ -339,12 +355,12 @@ Hermitian. The pivot uses only the real part of the entry.
 Zero energy and pivots
 ----------------------
 
-A zero entry at a QR diagonal gives the identity rotation, and r stays as it
-was. An all-zero matrix, a zero column or a permutation matrix therefore
-passes through unchanged instead of being erased. A Cholesky pivot of zero or
-less gives a zero row of R, r_kk = 0 and a zero inverse row, and every later
-row of that matrix sees m = 0 at that diagonal. The model does the same in
-every case.
+A zero entry at a QR diagonal gives the identity rotation, and r, p and n_p
+stay as they were. An all-zero matrix, a zero column or a permutation matrix
+therefore passes through unchanged instead of being erased. A Cholesky pivot
+of zero or less gives a zero row of R, r_kk = 0 and a zero inverse row, and
+every later row of that matrix sees m = 0 at that diagonal. The model does the
+same in every case.
 
 Reciprocal square root
 ----------------------
@@ -387,6 +403,7 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      - n, i, f
      - gm
      - r'
+     - p', n_p'
      - c
      - s
      - (0,1) r', x'
@@ -397,6 +414,7 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      - 12, 144, 0
      - 87,381
      - 6144
+     - 196,607, 12
      - 0
      - 65,536
      - 2048, 0
@@ -407,6 +425,7 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      - 13, 100, 0
      - 104,858
      - 10,240
+     - 163,841, 13
      - 39,322
      - 52,429
      - 6144, 2048
@@ -417,6 +436,7 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      -
      -
      - 10,240
+     - 163,841, 13
      - 65,536
      - 0
      - 6144, 0
@@ -427,6 +447,7 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      - 14, 169, 0
      - 80,660
      - 26,624
+     - 212,993, 14
      - 25,206
      - 60,495
      - 2363, -5671
@@ -437,13 +458,15 @@ b = 0, E = 0 and sigma_int = 24576. The other columns do not change tile row
      -
      -
      - 26,624
+     - 212,993, 14
      - 65,536
      - 0
      - 2363, as sent
      - 241,980, 0
 
 In exact terms r_00 = sqrt(6144^2 + 8192^2 + 24576^2) = 26624, c and s on
-row 1 are 0.6 and 0.8, and r_01 = 6144 * 5/13 = 2363.08. The diagonal's
+row 1 are 0.6 and 0.8 (c = rnd(196,607 x 104,858, 19) from row 0's root
+mantissa), and r_01 = 6144 * 5/13 = 2363.08. The diagonal's
 inverse entry is 2^18 * 12/13 = 241,979.1. With X_R = 4 and X_U = -14 the
 outputs are r_00 = 1664 * 2^4, r_01 = 148 * 2^4 and u_00 = 15124 * 2^-14 =
 0.923096, against sigma / r_00 = 0.923077.
@@ -536,9 +559,9 @@ tile's input register, and use these figures:
      - a rotating tile's loop, from reading a context's stored entry to
        writing back the updated one
    * - L_d
-     - the diagonal's loop, from reading a context's energy, r, u and pivot
-       state through the energy update, reciprocal square root, rotation and
-       datapath to writing them back
+     - the diagonal's loop, from reading a context's energy, root mantissa,
+       u and pivot state through the energy update, reciprocal square root,
+       rotation and datapath to writing them back
 
 Let a row enter tile (0, 0) at t0. Column j enters j H later. The diagonal
 (i, i) receives the row at a_i and its rotation reaches a tile d hops away at
@@ -602,7 +625,8 @@ the pipeline of the loop. The stage counts are fixed by the tile RTL:
      - interleave depth, 6 to 10
      - 6
 
-The diagonal's longest recurrence is the update of r, four stages. The
+The diagonal's longest recurrence is the root mantissa p with its shift
+n_p, read for c and written with r after the products, four stages. The
 energy sum closes in two and the pivot state in one. The reciprocal square
 root works on the updated energy outside these loops, so its pipeline adds to
 P and not to L_d. D = 6 is the depth chosen under Interleave depth.

@@ -25,7 +25,7 @@ TABLE_FIRST = 64
 TABLE_LAST = 256
 
 # Deliberate faults for the model check only
-BREAKS = ("ties", "zero", "pivot", "wrap", "sigma", "shift")
+BREAKS = ("ties", "zero", "pivot", "wrap", "sigma", "shift", "root")
 broken = set()
 
 
@@ -119,6 +119,7 @@ class Array:
         self.entry = [[(0, 0)] * SIZE for _ in range(SIZE)]
         self.energy = [0] * SIZE
         self.diagonal_r = [0] * SIZE
+        self.root = [(0, 0)] * SIZE
         self.gain = [None] * SIZE
         self.result = None
         self.rotations = []
@@ -127,7 +128,9 @@ class Array:
         if first:
             self.energy[k] = 0
             self.diagonal_r[k] = 0
+            self.root[k] = (0, 0)
         r_old = self.diagonal_r[k]
+        root_old, shift_old = self.root[k]
         energy = self.energy[k] + x[0] * x[0] + x[1] * x[1]
         assert energy < (1 << 43)
         self.energy[k] = energy
@@ -136,8 +139,14 @@ class Array:
                 return (0, 0, 0, 0, 0)
             return IDENTITY
         gain, n, mantissa = rsqrt(energy)
-        self.diagonal_r[k] = sat(rnd(mantissa * gain, 37 - n), 20)
-        c = max(0, min(131071, rnd(r_old * gain, 1 + n)))
+        product = mantissa * gain
+        assert (1 << 37) <= product < (1 << 38) and n >= shift_old
+        self.diagonal_r[k] = sat(rnd(product, 37 - n), 20)
+        self.root[k] = (rnd(product, 20), n)
+        if "root" in broken:
+            c = min(131071, rnd(r_old * gain, 1 + n))
+        else:
+            c = min(131071, rnd(root_old * gain, 18 + n - shift_old))
         s_re = sat(rnd(x[0] * gain, 1 + n), 18)
         s_im = sat(rnd(x[1] * gain, 1 + n), 18)
         return (c, s_re, s_im, 0, 0)

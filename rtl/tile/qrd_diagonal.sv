@@ -1,10 +1,11 @@
 // Rotation generator of a diagonal tile. In QR mode it accumulates the row
 // energy, takes its reciprocal square root from the table and forms c, s and
-// the new r with it. In Cholesky mode it keeps the pivot's reciprocal square
-// root and forms the multipliers of the later rows. The context state sits in
-// rings of D registers whose loops close in two stages (energy), one (pivot
-// gain) and four (r, read for c and written after the products), so the
-// table lookup between them is in no loop.
+// the new r with it, c from the stored root mantissa. In Cholesky mode it
+// keeps the pivot's reciprocal square root and forms the multipliers of the
+// later rows. The context state sits in rings of D registers whose loops
+// close in two stages (energy), one (pivot gain) and four (root mantissa and
+// its shift, read for c and written with r after the products), so the table
+// lookup between them is in no loop.
 module qrd_diagonal
   import qrd_pkg::*;
 (
@@ -42,6 +43,9 @@ module qrd_diagonal
   localparam int ROOT_IN_W = MANTISSA_W + 1;
   localparam int ROOT_W = 43;
   localparam int ROOT_LOW_W = 22;
+  localparam int ROOT_MANTISSA_SHIFT = 20;
+  localparam int ROOT_MANTISSA_W = 19;
+  localparam int C_SHIFT_MIN = 18;
   localparam logic [PRODUCT_W-1:0] PRODUCT_OFFSET = PRODUCT_W'(booth_offset(WORD_W, GAIN_DIGITS));
   localparam logic [ROOT_W-1:0] ROOT_OFFSET = ROOT_W'(booth_offset(ROOT_IN_W, GAIN_DIGITS));
   localparam int RESULT_TAP = 5;
@@ -182,7 +186,8 @@ module qrd_diagonal
   logic [GAIN_W-1:0] gain;
   logic [GAIN_SHIFT_W-1:0] gain_shift;
   logic gain_valid;
-  logic [WORD_W-1:0] r_old;
+  logic [ROOT_MANTISSA_W-1:0] root_mantissa_old;
+  logic [GAIN_SHIFT_W-1:0] root_shift_old;
   logic [ROOT_IN_W-1:0] root_operand;
   logic [GAIN_DIGITS-1:0] gain_negative;
   logic [GAIN_DIGITS-1:0] gain_one;
@@ -283,17 +288,24 @@ module qrd_diagonal
   logic s10_root_fits;
   logic s10_root_negative;
   logic s10_root_increment;
+  logic [ROOT_MANTISSA_W-1:0] root_mantissa_rounded;
+  logic [ROOT_MANTISSA_W-1:0] s10_root_mantissa;
+  logic [GAIN_SHIFT_W-1:0] s10_root_shift;
   logic [GAIN_W-1:0] s10_pivot_s;
   logic [ROT_SHIFT_W-1:0] s10_pivot_k;
   logic s10_gain_valid;
 
-  // Stage 11: rotation and the r ring
+  // Stage 11: rotation, and the r and root mantissa rings
   logic [ROT_W-1:0] c_rounded;
   logic [ROT_W-1:0] s_re_rounded;
   logic [ROT_W-1:0] s_im_rounded;
   logic [WORD_W-1:0] root_rounded;
   logic [INTERLEAVE-1:0][WORD_W-1:0] root;
   logic [WORD_W-1:0] root_next;
+  logic [INTERLEAVE-1:0][ROOT_MANTISSA_W-1:0] root_mantissa;
+  logic [INTERLEAVE-1:0][GAIN_SHIFT_W-1:0] root_shift;
+  logic [ROOT_MANTISSA_W-1:0] root_mantissa_next;
+  logic [GAIN_SHIFT_W-1:0] root_shift_next;
 
   // Flags
   assign x_re = entry[WORD_W-1:0];
@@ -578,7 +590,8 @@ module qrd_diagonal
   assign gain = pivot[0][GAIN_W-1:0];
   assign gain_shift = pivot[0][GAIN_W+GAIN_SHIFT_W-1:GAIN_W];
   assign gain_valid = pivot[0][STATE_W-1];
-  assign r_old = stage_first[6] ? '0 : root[INTERLEAVE-4];
+  assign root_mantissa_old = stage_first[6] ? '0 : root_mantissa[INTERLEAVE-4];
+  assign root_shift_old = stage_first[6] ? '0 : root_shift[INTERLEAVE-4];
   assign root_operand = stage_cholesky[6] ? ROOT_IN_W'(product_entry[WORD_W-1:0]) : ROOT_IN_W'(s7_mantissa);
 
   qrd_booth_encoder #(.WIDTH(2 * GAIN_DIGITS)) u_encode_gain (
@@ -593,7 +606,7 @@ module qrd_diagonal
     .DIGITS         (GAIN_DIGITS),
     .WIDTH          (PRODUCT_W)
   ) u_c_rows (
-    .multiplicand   (r_old),
+    .multiplicand   (WORD_W'(root_mantissa_old)),
     .digit_negative (gain_negative),
     .digit_one      (gain_one),
     .digit_two      (gain_two),
@@ -692,14 +705,16 @@ module qrd_diagonal
     .gated_clk   (s8_clk)
   );
 
-  // Rounding shifts as offsets from each rounder's smallest shift: c at 1 + n,
-  // s at 1 + n (QR) or 10 + n (Cholesky), r at 37 - n (QR) or 8 + n (Cholesky)
+  // Rounding shifts as offsets from each rounder's smallest shift: c at
+  // 18 + n - n_p, s at 1 + n (QR) or 10 + n (Cholesky), r at 37 - n (QR) or
+  // 8 + n (Cholesky). A QR row's energy is at least the stored one, so
+  // n >= n_p, and Cholesky rows do not use c.
   always_ff @(posedge s8_clk) begin
     s8_c_three <= c_three;
     s8_s_re_three <= s_re_three;
     s8_s_im_three <= s_im_three;
     s8_root_three <= root_three;
-    s8_c_offset <= gain_shift;
+    s8_c_offset <= gain_shift - root_shift_old;
     s8_s_offset <= stage_cholesky[6] ? gain_shift + GAIN_SHIFT_W'(9) : gain_shift;
     s8_root_offset <= stage_cholesky[6] ? gain_shift : GAIN_SHIFT_W'(29) - gain_shift;
     s8_pivot_s <= GAIN_W'(({1'b0, gain} + (GAIN_W + 1)'(1)) >> 1);
@@ -825,7 +840,7 @@ module qrd_diagonal
   qrd_round_prepare #(
     .IN_W      (PRODUCT_W),
     .OUT_W     (ROT_W),
-    .SHIFT_MIN (1),
+    .SHIFT_MIN (C_SHIFT_MIN),
     .OFFSET_W  (GAIN_SHIFT_W)
   ) u_prepare_c (
     .value        (c_sum),
@@ -878,6 +893,9 @@ module qrd_diagonal
     .increment    (root_increment)
   );
 
+  // Root mantissa, the QR root product rounded at bit 20 (2^17 to 2^18)
+  assign root_mantissa_rounded = ROOT_MANTISSA_W'(root_sum[ROOT_W-1:ROOT_MANTISSA_SHIFT]) + ROOT_MANTISSA_W'(root_sum[ROOT_MANTISSA_SHIFT-1]);
+
   qrd_clock_gate u_gate_s10 (
     .clk         (clk),
     .enable      (stage_valid[8] | rst),
@@ -902,6 +920,8 @@ module qrd_diagonal
     s10_root_fits <= root_fits;
     s10_root_negative <= root_negative;
     s10_root_increment <= root_increment;
+    s10_root_mantissa <= root_mantissa_rounded;
+    s10_root_shift <= s9_s_offset;
     s10_pivot_s <= s9_pivot_s;
     s10_pivot_k <= s9_pivot_k;
     s10_gain_valid <= s9_gain_valid;
@@ -949,7 +969,7 @@ module qrd_diagonal
     rotation_hold = 1'b0;
     if (!stage_cholesky[9]) begin
       if (!stage_zero[9]) begin
-        rotation_c = c_rounded[ROT_W-1] ? '0 : c_rounded;
+        rotation_c = c_rounded;
         rotation_s_re = s_re_rounded;
         rotation_s_im = s_im_rounded;
       end
@@ -986,6 +1006,26 @@ module qrd_diagonal
     root[0] <= stage_valid[9] ? root_next : root[INTERLEAVE-1];
     for (int m = 1; m < INTERLEAVE; m++) begin
       root[m] <= root[m-1];
+    end
+  end
+
+  // Root mantissa ring: written with r on QR rows, cleared by the first row.
+  // On a QR row the offset of s is n, the shift that goes with the mantissa.
+  always_comb begin
+    root_mantissa_next = stage_first[9] ? '0 : root_mantissa[INTERLEAVE-1];
+    root_shift_next = stage_first[9] ? '0 : root_shift[INTERLEAVE-1];
+    if (!stage_cholesky[9] && !stage_zero[9]) begin
+      root_mantissa_next = s10_root_mantissa;
+      root_shift_next = s10_root_shift;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    root_mantissa[0] <= stage_valid[9] ? root_mantissa_next : root_mantissa[INTERLEAVE-1];
+    root_shift[0] <= stage_valid[9] ? root_shift_next : root_shift[INTERLEAVE-1];
+    for (int m = 1; m < INTERLEAVE; m++) begin
+      root_mantissa[m] <= root_mantissa[m-1];
+      root_shift[m] <= root_shift[m-1];
     end
   end
 
