@@ -70,7 +70,7 @@ set tile_netlist [file join $tile_dir layout final.v]
 set top_netlist [file join $top_dir layout final.v]
 set tile_spef [file join $tile_dir parasitics $corner.spef]
 set top_spef [file join $top_dir parasitics $corner.spef]
-set sdc [dict get $sdc_files $mode]
+set sdc [setting FLAT_SDC [dict get $sdc_files $mode]]
 foreach file [list $tile_netlist $top_netlist $tile_spef $top_spef $sdc {*}$libraries] {
   if {![file readable $file]} {
     fail "cannot read $file"
@@ -115,20 +115,6 @@ if {[catch {
   }
 } message]} {
   fail "cannot read parasitics: $message"
-}
-
-# Clock gates in shift
-# OpenSTA passes no rising edge through an ICG whose SE is held at 1, which
-# would leave every register behind a gate untimed in shift. The test
-# enables are disconnected instead. The gate's clock arcs do not depend on
-# SE, and its own checks on SE mean nothing while the enable is constant.
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-if {$mode eq "shift"} {
-  foreach gate $gates {
-    set pin [get_pins [get_full_name $gate]/SE]
-    disconnect_pin [get_nets -of_objects $pin] $pin
-  }
-  puts "Disconnected SE of [llength $gates] clock gates"
 }
 
 # Constraints
@@ -263,6 +249,38 @@ foreach path_end [find_timing_paths -path_delay $path_delay -through $boundary -
   }
 }
 
+# Scan enable
+# In shift the enable is an input like any other, so every scan flop's and
+# clock gate's SE, in the strip and in every tile, must have a timed path
+# from scan_en.
+set enable_summary ""
+if {$mode eq "shift"} {
+  set enable_pins [get_pins -hierarchical */SE]
+  set enable_timed 0
+  set enable_worst none
+  set enable_delay 0.0
+  set enable_last ""
+  foreach path_end [find_timing_paths -from [get_ports scan_en] -to $enable_pins -path_delay $path_delay \
+                      -group_path_count [expr {[llength $enable_pins] + 1}] -endpoint_path_count 1 \
+                      -unique_paths_to_endpoint] {
+    incr enable_timed
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$enable_worst eq "none" || $slack < $enable_worst} {
+      set enable_worst $slack
+    }
+    set path [$path_end path]
+    set delay [sta::time_sta_ui [expr {[$path_end data_arrival_time] - [[$path start_path] arrival]}]]
+    if {$delay > $enable_delay} {
+      set enable_delay $delay
+      set enable_last [get_full_name [$path pin]]
+    }
+  }
+  set enable_summary [format "scan enable: %d of %d SE pins timed from scan_en, worst %s slack %s ps, longest delay from the pin %.1f ps at %s" \
+    $enable_timed [llength $enable_pins] $check \
+    [expr {$enable_worst eq "none" ? "none" : [format %.1f $enable_worst]}] $enable_delay $enable_last]
+  puts $enable_summary
+}
+
 # Reports
 file mkdir $reports
 set report [file join $reports ${mode}_${corner}_${check}.rpt]
@@ -274,6 +292,9 @@ puts $handle [format "WNS %.1f ps, TNS %.1f ps, %d failing endpoints" $worst $to
 puts $handle "Parasitics: [llength $unannotated] drivers with loads left out, $split loads behind a tile port"
 foreach driver $unannotated {
   puts $handle "  $driver"
+}
+if {$enable_summary ne ""} {
+  puts $handle $enable_summary
 }
 puts $handle "\nWorst endpoints"
 close $handle
@@ -292,10 +313,16 @@ set summary [format "flat %s %s %s: WNS %.1f ps, TNS %.1f ps, %d failing endpoin
   [expr {$crossing_worst eq "none" ? "none" : [format %.1f $crossing_worst]}]]
 set handle [open [file join $reports ${mode}_${corner}_${check}.txt] w]
 puts $handle $summary
+if {$enable_summary ne ""} {
+  puts $handle $enable_summary
+}
 close $handle
 puts $summary
 
 if {$worst < 0} {
   fail "negative $check slack in mode $mode at $corner"
+}
+if {$mode eq "shift" && ($enable_timed == 0 || $enable_timed < [llength $enable_pins])} {
+  fail "[expr {[llength $enable_pins] - $enable_timed}] of [llength $enable_pins] scan enable pins have no timed path from scan_en in shift"
 }
 puts "PASS: flat $check timing in mode $mode at $corner"

@@ -149,6 +149,21 @@ expect fail flat_unlinked "FAIL: cannot link" flat "$inputs/flat_top" "$inputs/u
 expect fail flat_heavy "FAIL: negative setup slack" flat "$inputs/flat_top" "$inputs/heavy" heavy
 expect fail flat_unannotated "FAIL: [0-9]+ drivers lack parasitics" flat "$inputs/flat_top" "$inputs/unannotated" unannotated
 
+# Shift, with scan_en free as constrained and with it held high
+flat_shift() {
+  FLAT_TOP=$1 FLAT_TILE=$2 FLAT_MODE=shift FLAT_CORNER=SS FLAT_CLOCKS=$SELFTEST_FLAT_CLOCKS FLAT_SDC=$3 \
+    FLAT_THREADS=$threads FLAT_REPORTS=$work/flat/$4 sta_run scripts/flat_timing.tcl
+}
+sed '/^set_case_analysis 1 \[get_ports scan_mode\]/a set_case_analysis 1 [get_ports scan_en]' \
+  constraints/qrd_top_scan.sdc > "$inputs/scan_en_held.sdc"
+if cmp -s constraints/qrd_top_scan.sdc "$inputs/scan_en_held.sdc"; then
+  echo "self-test: could not hold scan_en in a copy of the shift constraints"
+  exit 1
+fi
+expect pass flat_shift "" flat_shift "$inputs/flat_top" "$inputs/flat_tile" constraints/qrd_top_scan.sdc shift
+expect fail flat_shift_held "FAIL: [0-9]+ of [0-9]+ scan enable pins" \
+  flat_shift "$inputs/flat_top" "$inputs/flat_tile" "$inputs/scan_en_held.sdc" shift_held
+
 clock_tree() {
   FLAT_TOP=$1 FLAT_TILE=$2 FLAT_MODE=func FLAT_CORNER=SS FLAT_THREADS=$threads \
     FLAT_REPORTS=$work/clock/$3 sta_run scripts/clock_tree_check.tcl
