@@ -18,15 +18,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 
 # Mode
-# Shift mode holds scan enable high, so every scan flop takes its scan input.
-set_case_analysis 1 [get_ports scan_en]
-
-# Scan mode is high for the whole test.
+# Scan mode is high for the whole test. The scan enable stays free, so that its own paths
+# are timed, and with it both inputs of every scan flop at the shift clock.
 set_case_analysis 1 [get_ports scan_mode]
-
-# The tile views pass scan_en_in to scan_en_out by an arc without a logic function, so the
-# constant stops at tile row 0. Every tile's scan enable input is held at the mode's value.
-set_case_analysis 1 [get_pins u_tile_*/scan_en_in]
 
 # Port groups
 # Scan mode bypasses the reset synchronizers, so the tester drives both resets like any
@@ -34,7 +28,9 @@ set_case_analysis 1 [get_pins u_tile_*/scan_en_in]
 # axi_rst_n also gates s_axi_bvalid and s_axi_rvalid. The budgets below time that path from
 # pin to pin within 969 ps (the 5 ns period less both 2,000 ps budgets and the 31 ps
 # uncertainty), so it needs no exception.
-set core_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_* rst_n}]
+# scan_en is timed like any core input, up to every scan flop and clock gate of the strip
+# and, through the four tiles of each column, of the array.
+set core_inputs [get_ports -filter "direction == input" {iss_* mvi_* mvo_* rst_n scan_en}]
 set core_outputs [get_ports -filter "direction == output" {iss_* mvi_* mvo_*}]
 set axi_inputs [get_ports -filter "direction == input" {s_axi_* axi_rst_n}]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]

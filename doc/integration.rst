@@ -167,8 +167,8 @@ it.
      - 458 ps
      - 0 ps
      - BUFx4_ASAP7_75t_R driver, 8 fF load
-   * - every port in ``shift`` but the clocks, ``scan_en`` and
-       ``scan_mode``, the resets included
+   * - every port in ``shift`` but the clocks and ``scan_mode``,
+       ``scan_en`` and the resets included
      - 2,000 ps
      - 2,000 ps
      - 0 ps
@@ -185,8 +185,9 @@ top r23 that mean is 491.1 ps at SS, 383.4 ps at TT and 328.3 ps at FF for
 In ``func`` the reset inputs have no budget. Each reaches the first stage of
 its synchronizer, its path from the pin is held within one ``clk`` period
 (1,017.25 ps) with clock latency ignored, and it has no hold check.
-``scan_en`` and ``scan_mode`` are held constant in each mode and are not
-timed.
+``scan_mode`` is held constant in each mode and is not timed. ``scan_en`` is
+held low in ``func`` and timed in ``shift`` like any other input (see
+`Scan`_).
 
 ``axi_rst_n`` also reaches ``s_axi_bvalid`` and ``s_axi_rvalid`` through one
 gate each, which forces both low while it is low. In ``func`` that path is
@@ -426,8 +427,8 @@ tester drives it directly.
 Scan
 ====
 
-In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks
-run at 5 ns (200 MHz). There are 12 chains, and none mixes the two clocks.
+In the ``shift`` mode ``scan_mode`` is high, ``scan_en`` is high while the
+chains shift, and both clocks run at 5 ns (200 MHz). There are 12 chains, and none mixes the two clocks.
 Their ends are all on the north edge (see `Pins`_).
 
 .. list-table::
@@ -463,6 +464,19 @@ longest chain therefore takes 9,028 shifts, 45.1 us at 200 MHz.
 The scan flush of the final netlists passes on the tile's four chains (r18)
 and on all 12 chains of the top (r23). Sign-off's ``shift`` mode has +24.7 ps
 of hold at SS (r23).
+
+``scan_en`` is timed in ``shift`` like any other input: it may change up to
+2 ns after a shift edge, and every scan flop and clock gate must see it
+before the next edge. It drives about 5,900 scan-enable pins in the strip and
+passes south through the four tiles of each column. On the routed layout of
+release 1.1 (r39), read with these constraints, it reaches its last
+scan-enable pin 2,806 ps after the ``scan_en`` pin at SS, inside tile (3, 0),
+with +22.8 ps of setup slack (flat timing over all 78,633 scan-enable pins).
+Sign-off's ``shift`` mode, which reads the tiles by their views, gives
++42.6 ps at that tile's ``scan_en_in``. About 2.0 ns of the delay is the
+strip's tree, which that layout's flow built as a chain of buffers because
+it did not time the enable, and each tile passes the enable on in 124.5 ps.
+The flow now bounds these paths by the shift period.
 
 
 Hand-off views

@@ -450,8 +450,10 @@ sample, which gives 4 ``axi_clk`` cycles (8 ``clk`` cycles).
 Test ports
 ==========
 
-In the ``shift`` mode ``scan_en`` and ``scan_mode`` are high and both clocks
-run at 5 ns. ``scan_in[2j + x]`` and ``scan_out[2j + x]`` (x = 0, 1) are the
+In the ``shift`` mode ``scan_mode`` is high, ``scan_en`` is high while the
+chains shift, and both clocks run at 5 ns. ``scan_en`` may change up to 2 ns
+after a shift edge, and the next edge already shifts or captures with its new
+value in every chain. ``scan_in[2j + x]`` and ``scan_out[2j + x]`` (x = 0, 1) are the
 ends of loop x of tile column j, which runs south through the column's four
 tiles and back north. ``scan_in[11:8]`` and ``scan_out[11:8]`` are the
 strip's four chains. A chain never mixes the two clocks, so the ``axi_clk``

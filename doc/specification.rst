@@ -1156,10 +1156,22 @@ from tile row to tile row. The effect and minimum length of each reset are
 given in *Scoria-QRD interface*, Resets.
 
 The modes are ``func`` (``scan_en`` and ``scan_mode`` low) and ``shift``
-(both high, both clocks at 5 ns). A chain holds registers of one clock only. Each tile has
+(``scan_mode`` high, ``scan_en`` high while the chains shift, both clocks at
+5 ns). A chain holds registers of one clock only. Each tile has
 two chains running south and two running north, and the top joins them in
 each column into loops whose ends are on the north edge. Clock gates are ICG
 cells behind a wrapper, with their test enable on ``scan_en``, on the tile
 datapath (enabled by the row valid pipeline) and on the strip's bank and
 configuration registers. The domain's reset is ORed into every gate enable,
 so gated registers see their synchronous reset.
+
+In ``shift`` the tester may change ``scan_en`` up to 2 ns after a shift edge,
+the budget of every input in that mode, and the next edge must already shift
+or capture with the new value. The enable reaches about 5,900 scan flops and
+clock gates in the strip and runs south through the four tiles of each
+column, from ``scan_en_in`` to ``scan_en_out``. Its tree and the four tile
+hops must therefore settle at every scan-enable pin within the remaining
+3 ns, less setup and the 31 ps uncertainty. Sign-off times these paths in
+``shift``, through the tiles' views, and the flat timing check times them to
+every scan flop and clock gate inside the tiles as well. The flow, which
+times one mode at the core clock, bounds them by the 5 ns period instead.
