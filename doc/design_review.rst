@@ -378,7 +378,8 @@ those findings were answered.
      - The hand-off of release 1.1 is rebuilt by ``make handoff`` from the
        release run's final results, and its table replaces release 1.0's as
        the figures of one run.
-     - ``make handoff`` on release 1.1's release run (not yet run)
+     - ``make handoff HANDOFF_RUN='tile r39, top r39'`` on release 1.1's
+       release run r39; the integration notes' table is its table
    * - R30
      - The notes said that the flat timing and clock-tree checks still drop
        the tiles' halves of the nets across tile pins, which would hide the

@@ -12,17 +12,14 @@ and ``s_axi_bvalid`` and ``s_axi_rvalid`` pass a gate after it that
 specified in *Scoria-QRD interface*, and these notes give what the core's
 integrator needs beyond it.
 
-Each measured figure names the run that gave it. The hand-off comes from
-the final runs, r18 of the tile ``qrd_tile`` and r23 of the top, and every
-figure below is measured on their final results. Both levels are signed off: the tile at r18 (26 checks) and the top at
-r23 (29 checks), with no open item in ``signoff/pending``. Release 1.0's
-run, r24, rebuilt both levels from a clean checkout and reproduced r18 and
-r23 exactly (the tile's views byte for byte, the top's netlist and layout),
-and signed both off again in the signoff command's release mode, so these
-notes hold for release 1.0. Release 1.1, under way, keeps the ports and
-the tile but narrows the channels to 5.472 um, which makes the macro
-450.144 x 498.96 um (*Scoria-QRD specification*, Floorplan). Its hand-off
-is not built yet, and these notes give release 1.0's.
+Each measured figure names the run that gave it. The hand-off is that of
+release 1.1, built from its release run r39, which rebuilt both levels from
+a clean checkout of commit 08b35c2, repeated the closure run r38 to the
+figure and signed both levels off in the signoff command's release mode.
+Release 1.1 keeps release 1.0's ports and the tile's outline and pins, and
+narrows the channels to 5.472 um, which makes the macro 450.144 x 498.96 um
+(*Scoria-QRD specification*, Floorplan). Figures that name r18 (tile) or r23
+(top) are release 1.0's and were not measured again for release 1.1.
 
 The tile's hold budget between tiles is given under `Tile views`_.
 
@@ -178,9 +175,9 @@ For example, if the reference register of ``clk`` gets its edge 450 ps after
 the ``clk`` pin, an ``mvi_data`` bit must be stable at its pin by
 450 + 407 = 857 ps after the edge at the pin, and may change again from
 450 ps on. The reference register's arrival lies close to the mean of the
-``reference`` rows of the insertion-delay table (below). For tile r18 and
-top r23 that mean is 491.1 ps at SS, 383.4 ps at TT and 328.3 ps at FF for
-``clk``, and 514.2, 397.8 and 336.5 ps for ``axi_clk``.
+``reference`` rows of the insertion-delay table (below). For release 1.1
+(r39) that mean is 481.6 ps at SS, 376.2 ps at TT and 322.5 ps at FF for
+``clk``, and 496.4, 384.2 and 325.1 ps for ``axi_clk``.
 
 In ``func`` the reset inputs have no budget. Each reaches the first stage of
 its synchronizer, its path from the pin is held within one ``clk`` period
@@ -265,14 +262,12 @@ SS, TT and FF in both modes and writes ``insertion_delay.txt`` and
      - registers
      - the AXI4-Lite registers
 
-The figures below are those of the hand-off built from the final results of
-tile r18 and top r23 (``make handoff HANDOFF_RUN='tile r18, top r23'``, 51
-min), except the ``clk`` registers and tiles rows, which the script read
-again with the tiles' halves counted on run r25, whose databases reproduce
-r18 and r23 (before: 473.5 / 498.3 / 566.6 and 473.5 / 496.1 / 527.0 ps at
-SS). ``shift`` gives the same figures as ``func``.
+The figures below are those of the hand-off of release 1.1, built from
+the final results of its release run (``make handoff HANDOFF_RUN='tile r39,
+top r39'``), whose layouts repeat the closure run r38. ``shift`` gives the
+same figures as ``func``.
 
-.. list-table:: Insertion delay, tile r18 and top r23: min / mean / max (ps)
+.. list-table:: Insertion delay, release 1.1 (tile and top r39): min / mean / max (ps)
    :header-rows: 1
    :widths: 14 14 12 20 20 20
 
@@ -285,63 +280,61 @@ SS). ``shift`` gives the same figures as ``func``.
    * - ``clk``
      - registers
      - 77,843
-     - 488.6 / 510.7 / 566.6
-     - 382.4 / 415.3 / 451.2
-     - 324.9 / 364.7 / 393.6
+     - 477.2 / 501.8 / 553.7
+     - 373.0 / 406.5 / 439.5
+     - 317.0 / 356.0 / 382.1
    * - ``clk``
      - tiles
      - 72,224
-     - 488.6 / 509.6 / 535.9
-     - 399.3 / 415.7 / 437.6
-     - 351.2 / 365.8 / 386.2
+     - 477.2 / 500.7 / 527.4
+     - 386.8 / 406.8 / 428.5
+     - 338.3 / 356.9 / 376.4
    * - ``clk``
      - strip
      - 5,619
-     - 492.9 / 525.9 / 566.6
-     - 382.4 / 410.0 / 451.2
-     - 324.9 / 350.7 / 393.6
+     - 482.0 / 515.8 / 553.7
+     - 373.0 / 402.4 / 439.5
+     - 317.0 / 344.6 / 382.1
    * - ``clk``
      - srams
      - 8
-     - 435.0 / 455.4 / 477.5
-     - 338.5 / 357.4 / 375.5
-     - 288.7 / 307.0 / 323.7
+     - 417.2 / 437.1 / 472.1
+     - 328.3 / 343.2 / 371.1
+     - 282.4 / 295.0 / 319.1
    * - ``clk``
      - reference
      - 5,619
-     - 459.1 / 491.1 / 528.4
-     - 356.9 / 383.4 / 420.8
-     - 304.0 / 328.3 / 367.2
+     - 449.4 / 481.6 / 516.8
+     - 348.7 / 376.2 / 410.3
+     - 296.7 / 322.5 / 356.9
    * - ``axi_clk``
      - registers
      - 114
-     - 541.3 / 545.4 / 554.2
-     - 418.8 / 421.5 / 424.4
-     - 354.1 / 356.2 / 358.4
+     - 521.5 / 526.7 / 534.7
+     - 403.4 / 407.2 / 409.3
+     - 341.0 / 344.3 / 346.8
    * - ``axi_clk``
      - reference
      - 114
-     - 510.7 / 514.2 / 521.3
-     - 395.4 / 397.8 / 399.9
-     - 334.7 / 336.5 / 338.5
+     - 492.0 / 496.4 / 502.8
+     - 380.9 / 384.2 / 385.8
+     - 322.3 / 325.1 / 327.5
 
-At SS the latest register is 28.4 ps inside the 595 ps limit, and the skew of
-``clk`` over its 77,843 registers is 78.0 ps (68.8 ps at TT and 68.7 ps at
-FF) against 100 ps. The skew of ``axi_clk`` is 13.0 ps at SS. The SRAMs'
-clock pins get the edge 55.3 ps ahead of the registers' mean at SS. They
+At SS the latest register is 41.3 ps inside the 595 ps limit, and the skew of
+``clk`` over its 77,843 registers is 76.5 ps (66.4 ps at TT and 65.1 ps at
+FF) against 100 ps. The skew of ``axi_clk`` is 13.2 ps at SS. The SRAMs'
+clock pins get the edge 64.7 ps ahead of the registers' mean at SS. They
 are not counted in the skew, which is taken over the flops, and sign-off
 times the paths into and out of each bank with the bank's own clock
 arrival. These SRAM rows rest on the SRAMs' typical view, so they are
-estimates. The
-project's own clock-tree check reads the tiles' halves the same way (on r23
-it read 93.0 ps of skew at SS before it did), and so does the flat timing
-check.
+estimates. The project's own clock-tree check reads the tiles' halves the
+same way, and so does the flat timing check.
 
-The tiles' ``clk`` pins lie within 5.5 ps of each other at SS, 6.8 ps at TT
-and 8.4 ps at FF, against the plan's 15 ps (r23).
-Inside the tile, from an ideal clock pin, the tree takes 193.3 to 231.9 ps
-at SS (mean 209.9 ps), 152.5 to 181.5 ps at TT and 129.5 to 153.8 ps at FF,
-as the sessions that wrote r18's views measured it.
+The tiles' ``clk`` pins lie within 9.4 ps of each other at SS, 10.2 ps at TT
+and 11.4 ps at FF, against the plan's 15 ps (r39).
+Inside the tile, from an ideal clock pin, the tree takes 194.5 to 232.3 ps
+at SS (mean 209.9 ps), 153.0 to 182.0 ps at TT and 129.7 to 154.3 ps at FF,
+as the sessions that wrote r39's views measured it.
 
 
 Supplies and IR drop
@@ -482,7 +475,7 @@ The flow now bounds these paths by the shift period.
 Hand-off views
 ==============
 
-``make handoff HANDOFF_RUN='tile r18, top r23'`` builds both levels if
+``make handoff HANDOFF_RUN='tile r39, top r39'`` builds both levels if
 needed and collects their views in ``build/handoff``. Its ``MANIFEST``
 names the runs and the commit, lists every file with its checksum, and says
 which views rest on the SRAMs' typical view. Nothing of it is committed.

@@ -386,19 +386,32 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - die 224,604 um2; tile clock spread 37.8 ps at SS after the trim; ``clk`` skew 76.5 ps at SS; top clock-pin slew 53.7 ps at TT; IR 1.74%
      - e883f6a with 1eab32f's tile trim and own checks applied
+   * - r39
+     - tile and top, 6
+     - GDS at both levels from a clean checkout (release run of release 1.1, ``--release``, ``SIGNOFF_JOBS=8``); SIGNOFF PASS at both levels (tile 26, top 29 checks, ``record`` 17 of 17 each); every own check PASS
+     - tile +14.4, top +31.2 (sign-off, SS)
+     - 0
+     - tile +4.4, top +6.2 (sign-off, FF)
+     - 0
+     - 0
+     - as r38: die 224,604 um2; ``clk`` skew 76.5 ps at SS; top clock-pin slew 53.7 ps at TT; IR 1.74%
+     - 08b35c2
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
 SLVT share and the four-state run pass on r18 and r23. The records of r21 to
 r23 are in ``r21_r23_top.rst``. The release run r24 rebuilt both levels from
 a clean checkout of ff5718b and reproduced r18 and r23 exactly; its record is
-``r24_release.rst``.
+``r24_release.rst``. Release 1.1's release run r39 rebuilt both levels from
+a clean checkout of 08b35c2, reproduced the closure run r38 and signed both
+off in release mode; its record is ``r39_release.rst``.
 
 The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r03_top_placement.rst``, ``r05_r06_interleave_6.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
 ``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``r38_closure.rst``,
+``r39_release.rst``,
 ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw

@@ -9,75 +9,64 @@ block-exponent normalizer, the input skew and output deskew, and eight SRAM
 banks. In QR mode it returns R and sigma R^-H of [H; sigma I]; in Cholesky
 mode, R and R^-H of a Gram matrix.
 
-<img src="runs/pictures/r23_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
+<img src="runs/pictures/r38_qrd_top_routed.png" width="360" alt="qrd_top routed: the strip with its eight banks above the 4x4 tile grid">
 
-The routed top (run r23): the strip with its banks along the north edge, the
-16 tiles below on a 113.808 um pitch, and the M5 to M7 wiring.
+The routed top of release 1.1 (run r38, which the release run r39
+repeated): the strip with its banks along the north edge, the 16 tiles below
+on a 111.312 um pitch, and the M5 to M7 wiring.
 
-**Status.** Release 1.0 rests on commit ff5718b and is signed off: its
-release run r24 (`runs/r24_release.rst`) rebuilt both levels from a clean
-checkout, ended in SIGNOFF PASS in release mode at both levels and passed
-every own check (section Release 1.0 below). The figures in the table below
-are release 1.0's.
+**Status.** Release 1.1 rests on commit 08b35c2 and is signed off: its
+release run r39 (`runs/r39_release.rst`) rebuilt both levels from a clean
+checkout, ended in SIGNOFF PASS in release mode at both levels, reproduced
+the closure run r38 to the figure and passed every own check (section
+Release 1.1 below). It keeps release 1.0's function and limits on a die of
+224,604 um2 (1.0: 233,209 um2). Release 1.0 rests on commit ff5718b (section
+Release 1.0). The figures in the table below are release 1.1's.
 
-Release 1.1 (area recovery) is in progress on main and is not released.
-Its target is a die of at most 225,000 um2, a goal in
-`signoff/qrd_top.toml`, with every other limit as in 1.0. On main now: the tile's
-scan chains are stitched again leaf by leaf after its clock tree, its hold
-repair takes a margin for each class of path from the hold that the class
-lost from the global route's estimate to extraction (5 ps for paths inside
-the tile, 15 ps for port paths), and its clock spread is trimmed after its
-routed ECO; the top places the tiles on 5.472 um channels (pitch 111.312 um,
-die 450.144 x 498.96 um = 224,604 um2), with an M7 strap pair down each
-channel between tile columns, M5 straps at a 5.304 um pitch that reach the
-channels over the tiles at most 15.9 um apart, and M4 blockages that keep
-the channels between tile columns for the crossings. Run r38 rebuilt both
-levels so from a clean checkout (`runs/r38_closure.rst`): the tile is
-signed off (SIGNOFF PASS), the top passed every check of its sign-off run
-but the mutant check, whose Yosys read the kernel killed for memory, and
-which passed (26 of 30 caught, 86.7%; control draw 19 of 20) when run again alone; every own check passed, and
-`runs/signoff.csv` holds r38's figures. The release run, which must
-reproduce them in the signoff command's release mode, has not been made;
-section Release 1.1 below gives what has been run and what has not.
+Main has moved on from 08b35c2 (section After release 1.1): corrections to
+the specification and interface, and three fixes that change the RTL, the
+reference model, the cases and the constraints. Those fixes are not laid
+out yet, so main's RTL is not that of either release, and both levels must
+be built and signed off again.
 
 ## Targets and measured results
 
 Figures come from the signoff command on the routed databases (extracted
 parasitics, propagated clocks, slow, typical and fast corners) unless the
 row says otherwise. SRAM timing rests on typical-only views, so the top's
-paths through the banks are estimates. Tile figures are from run r18
-(`runs/r17_r19_closure.rst`), top figures from run r23
-(`runs/r21_r23_top.rst`). The release run r24 (`runs/r24_release.rst`)
-rebuilt both from a clean checkout and gave the same figures in every
-row that it measures (sign-off at both levels, the own checks); the
-column names the closure run and the rows that the release run also
-measured carry r24.
+paths through the banks are estimates. They are release 1.1's: the closure
+run r38 (`runs/r38_closure.rst`) and the release run r39
+(`runs/r39_release.rst`), which rebuilt both levels from a clean checkout of
+08b35c2 and gave the same figures in every row that it measures. Release
+1.0's are in `runs/r24_release.rst` and the before-and-after table of
+`runs/r38_closure.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 983.04 MHz (1.01725 ns) | tile setup +19.1 ps at SS (sign-off PASS); top +66.5 ps at SS (sign-off); flat over all 16 tiles (own check) +18.0 ps at SS in `func` (+234.1 ps across tiles), +2,468.7 ps in `shift` | r18, r23, r24 |
-| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r23, r24 |
-| Hold, 8 ps uncertainty | no miss at any corner | tile +4.8 ps at FF (PASS); top +5.1 ps at FF in `func` and +24.7 ps at SS in `shift`; flat at FF (own check) +5.1 ps in both modes, +23.1 ps across tiles (PASS) | r18, r23, r24 |
-| Tile hold budget | counted once between tiles (30 ps window) | 3,335 hold buffers in the tile (r09, padded at both ends: 4,255) | r18 |
-| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r23 sign-off bench, r24 |
-| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r18, r23, r24 |
-| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 473.5 to 566.6 ps at SS, 382.4 to 451.2 ps at TT, 324.9 to 393.6 ps at FF; `axi_clk` 541.3 to 554.2 ps at SS | r23, r24 |
-| Skew | 100 ps over every register of a clock | `clk` 93.0 ps at SS, 68.8 ps at TT, 68.7 ps at FF over 77,843 registers; `axi_clk` 13.0 ps at SS (own check PASS) | r23, r24 |
-| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 37.3 ps at SS, 37.5 ps at TT, 38.9 ps at FF (`clocks` PASS; r19 failed at FF with 51.4 ps) | r23, r24 |
-| Tile clock-pin spread | 15 ps | 5.5 ps at SS, 6.8 ps at TT, 8.4 ps at FF (own check PASS) | r23, r24 |
-| Clock-pin slew | at most 60 ps at TT | tile 27.1 ps; top 55.3 ps (PASS); SRAM clock pins at most 16.9 ps at TT and 22.0 ps at SS (own check; r16 177.9 ps) | r18, r23, r24 |
-| Signal slew | at most 320 ps | tile PASS; top PASS (`electrical`) | r18, r23, r24 |
-| IR drop | 1.0% tile, 2.0% top | tile 0.40%; top 1.84% on VDD, 1.92% on VSS (PASS) | r18, r23, r24 |
-| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 43,376 in the final layout (own SLVT count) | r18, r24 |
-| Top's own cells | about 14,000 (ceiling 28,000) | 31,355 cells without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS | r23, r24 |
-| Tile utilization | 58% | 57.6% (own check PASS; r09 58.2%) | r18, r24 |
-| SLVT share | at most 28% a level | tile 5.2%, top 7.0% (own checks) | r18, r23, r24 |
-| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2 (goal) | tile 105.84 um square, channels 7.968 um, die 457.488 x 509.76 um = 233,209 um2 (`goals` PASS) | r23, r24 |
-| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 straight, at most 8.160 um long (own check PASS; r19 and r21: 6 bent by 0.096 um); 424 strip-to-tile nets at most 3.621 um | r23, r24 |
-| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r18, r23, r24 |
-| Power | (reported) | tile 24.3 mW, top 459.8 mW on the workload (sign-off `power`) | r18, r23, r24 |
-| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs and in CI | r18, r23, CI, r24 |
-| Mutants | 85% caught | top 26 of 30 (86.7%) in the sign-off run of r23 and in CI, 19 of 20 (95%) in the control draw; the full draw's 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r23, CI, r18, r24 |
+| Core clock | 983.04 MHz (1.01725 ns) | tile setup +14.4 ps at SS (sign-off PASS); top +31.2 ps at SS (sign-off PASS); flat over all 16 tiles (own check) +17.7 ps at SS in `func` (+129.3 ps across tiles), +2,434.6 ps in `shift` | r38, r39 |
+| AXI4-Lite clock | 491.52 MHz, synchronous | timed with `clk` as related clocks; `crossings` PASS at the top | r38, r39 |
+| Hold, 8 ps uncertainty | no miss at any corner | tile +4.4 ps at FF (PASS); top +6.2 ps at FF in both modes; flat at FF (own check) +4.4 ps in both modes, +28.5 ps across tiles (PASS) | r38, r39 |
+| Tile hold budget | counted once between tiles (30 ps window) | 1,211 hold buffers in the tile, margins by class (release 1.0: 3,335) | r33, r38, r39 |
+| Throughput | one matrix every 12 cycles | 12.00 cycles (`bench_matrix_interval_cycles`, goal at most 12) | r38, r39 |
+| Bit-exact function | every output equal to the model | 12 of 12 bench runs; gate-level simulation of the final netlists PASS at both levels | r38, r39 |
+| Insertion delay | at most 595 ps | over both levels (own clock-tree check, both modes): `clk` 477.2 to 553.7 ps at SS, 373.0 to 439.5 ps at TT, 317.0 to 382.1 ps at FF; `axi_clk` 521.5 to 534.7 ps at SS | r38, r39 |
+| Skew | 100 ps over every register of a clock | `clk` 76.5 ps at SS, 66.4 ps at TT, 65.1 ps at FF over 77,843 registers; `axi_clk` 13.2 ps at SS (own check PASS) | r38, r39 |
+| Port-register clock window | the top's port registers within 5% of the period (50.9 ps) of their mean (sign-off limit) | 35.2 ps at SS, 34.0 ps at TT, 34.3 ps at FF (`clocks` PASS) | r38, r39 |
+| Tile clock-pin spread | 15 ps | 9.4 ps at SS, 10.2 ps at TT, 11.4 ps at FF (own check PASS) | r38, r39 |
+| Tile clock spread | within release 1.0's 38.6 ps at SS, which the top's skew budget counts on | 37.8 ps after the trim of three leaf buffers (own check PASS) | r38, r39 |
+| Clock-pin slew | at most 60 ps at TT | tile 26.9 ps; top 53.7 ps (PASS), on a leaf of the output port's gated clock; worst register clock pin 57.3 ps at SS (own check) | r38, r39 |
+| Signal slew | at most 320 ps | tile PASS; top PASS (`electrical`) | r38, r39 |
+| IR drop | 1.0% tile, 2.0% top | tile 0.38%; top 1.72% on VDD, 1.74% on VSS (PASS) | r38, r39 |
+| Tile cells | about 26,000 (ceiling 52,000) | 40,353 synthesized, 41,251 in the final layout (own SLVT count) | r38 |
+| Top's own cells | about 14,000 (ceiling 28,000) | 24,001 synthesized, 31,784 without taps in the final layout (own SLVT count), the 24 macros aside; `size` PASS | r38, r39 |
+| Tile utilization | 58% | 56.2% (own check PASS) | r38, r39 |
+| SLVT share | at most 28% a level | tile 5.5%, top 6.7% (own checks) | r38, r39 |
+| Outline | strip over a 4x4 grid, channels at most 8 um; die at most 234,000 um2, and 225,000 um2 for release 1.1 (goals) | channels 5.472 um, pitch 111.312 um, die 450.144 x 498.96 um = 224,604 um2 (`goals` PASS) | r38, r39 |
+| Tile-to-tile nets | straight, at most 1.5 channel widths | all 2,736 straight, at most 5.568 um long (own check PASS); 424 strip-to-tile nets at most 3.453 um | r38, r39 |
+| Layers | tile M1-M6, top M1-M7, power M8-M9 | `routing` PASS at both levels | r38, r39 |
+| Power | (reported) | tile 24.08 mW, top 455.6 mW on the workload (sign-off `power`) | r38, r39 |
+| Coverage | 90% of lines and branches | `coverage` PASS at both levels in the sign-off runs | r38, r39 |
+| Mutants | 85% caught | top 26 of 30 (86.7%) and 19 of 20 (95%) in the control draw, within r39's sign-off and in r38's run of the check alone; the full draw's 4 survivors need values no input reaches or a context bit that is always 0, and the control draw's one survivor is equivalent at the ports (`runs/README.rst`); tile PASS | r38, r39 |
 
 ## Layout of the repository
 
@@ -128,7 +117,7 @@ top's (`make signoff-checks`: flat timing, the clock tree, the channel rule,
 the SLVT shares, the tile's outline, utilization and clock spread, the scan
 flush of both final netlists and the four-state reset run). The runs of the tables used
 `NUM_CORES=10` for the tile and `TOP_CORES=12` for the top; results repeat at
-a fixed thread count. `make handoff HANDOFF_RUN='tile r18, top r23'`
+a fixed thread count. `make handoff HANDOFF_RUN='tile r39, top r39'`
 collects the hand-off views of both levels in `build/handoff`, with a
 manifest, the constraints of both modes as read on the final layouts, and
 the insertion-delay table of `scripts/insertion_delay.tcl`
@@ -139,9 +128,13 @@ min from synthesis to its views, its sign-off 33 min beside the top's build
 in detailed routing), the top's sign-off 63 min (its DRC check the longest)
 and the own checks 135 min one after another, 6 h 13 min in all. In the
 closure run r38 the own checks ran beside the top's sign-off and ended 31
-min after it. The top's sign-off reads the
-design in two Yosys sessions at once: give it about 80 GB of memory and
-swap, and run nothing else beside it.
+min after it. In the release run of 1.1 (r39) the tile took 94 min from
+synthesis to its views and the top 88 min from synthesis to GDS; the top's
+sign-off at `SIGNOFF_JOBS=8` took 80 min, with the own checks beside it
+from its 21st minute, and `make signoff` took 5 h 04 min in all. The
+top's sign-off reads the design in two Yosys sessions at once (39 GB
+resident on r39): give it about 80 GB of memory and swap, and run nothing
+else beside it.
 
 ## Closed and open
 
@@ -156,9 +149,10 @@ views, one corner a session; sign-off of the tile (r18) and of the top (r23); fl
 timing over the 16 tiles; the clock-tree check with the SRAM clock pins; the
 channel rule; the tile's utilization; the scan flush of both final netlists;
 the four-state reset simulation; coverage and mutants in CI; the hand-off
-(`make handoff`, built from tile r18 and top r23); the release run r24 of
-`make signoff` on a clean checkout, which reproduced r18 and r23 and passed
-sign-off in release mode at both levels and every own check.
+(`make handoff`); the release runs r24 (release 1.0) and r39 (release 1.1)
+of `make signoff` on a clean checkout, each of which reproduced its closure
+runs and passed sign-off in release mode at both levels and every own
+check; release 1.1's die of 224,604 um2.
 
 Open: the top ECO's routed repair (hold buffers with an incremental route)
 is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
@@ -167,13 +161,12 @@ scan-enable pin of an untouched net (DRT-1231) and, with that net's wires
 removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
-through the banks, its IR drop and power are estimates. Release 1.1 is open
-(section Release 1.1 below): its release run, its hand-off and the
-integration notes' table for it; the top's sign-off, which on this 47 GB
-machine lost its mutant check to the kernel's OOM killer once (r38); the
-top's clock-pin slew at TT (53.7 ps of 60 on r38); the top's hold margins
-by class and the rise of its hold buffers on the output lanes' paths;
-electromigration, which no check covers.
+through the banks, its IR drop and power are estimates. Open since release
+1.1: the layout and sign-off of main's fixes (section After release 1.1);
+the top's clock-pin slew at TT (53.7 ps of 60 on r38 and r39); the top's
+hold margins by class and the rise of its hold buffers on the output lanes'
+paths; the top's sign-off, which needs more memory than a 47 GB machine has
+without swap; electromigration, which no check covers.
 
 ## Release 1.0
 
@@ -203,15 +196,38 @@ r23'`) and the integration notes hold for the release. Open at the release:
 the ECO's routed repair (off by default) and the SRAMs' typical-only views (estimates, listed in the
 integration notes).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-Not released, and no release commit yet. Runs r25 to r33 are recorded in
+Release 1.1 (area recovery) rests on commit 08b35c2. Its release run (r39,
+`runs/r39_release.rst`) is `make signoff NUM_CORES=10 TOP_CORES=12
+SIGNOFF_JOBS=8 SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--release` on a clean
+checkout with an empty `build/`, 5 h 04 min from synthesis to the last own
+check. Its target was a die of at most 225,000 um2, a goal in
+`signoff/qrd_top.toml`, with every other limit as in 1.0. Verdicts:
+
+| Part | Verdict |
+|---|---|
+| tile, `signoff run signoff/qrd_tile.toml --release` | SIGNOFF PASS, 26 passed, `record` 17 of 17; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults |
+| top, `signoff run signoff/qrd_top.toml --release` | SIGNOFF PASS, 29 passed, `record` 17 of 17, `goals` 3 of 3; not applicable: lock, frozen, antenna, rebuilt, faults |
+| own checks: flat timing (`func`, `shift`; SS, FF) | PASS, figures as r38's |
+| own checks: clock tree (both modes, SS, TT, FF) | PASS, figures as r38's |
+| own checks: channel rule, SLVT shares, tile outline, utilization and clock spread | PASS: 2,736 crossings straight, longest 5.568 um; SLVT 6.7% top, 5.5% tile; utilization 56.2%; spread 37.8 ps |
+| own checks: scan flush of both final netlists, four-state reset run | PASS (tile 4 chains, top 12 chains, 256 shifts each) |
+| `make signoff` | no part failed, 5 h 04 min |
+| limits against the lock (`signoff lock`, in the project) | LOCK PASS, 0 of 2 files missing or changed |
+
+As for 1.0, `lock` is not applicable in the release checkout. The hand-off
+(`make handoff HANDOFF_RUN='tile r39, top r39'`) was built from the release
+run's results, and the integration notes' insertion-delay table is its
+table. The SRAMs' typical-only views stay estimates.
+
+Runs r25 to r33 are recorded in
 `runs/r25_r33_area.rst`, r34 to r36 in `runs/r34_r36_top.rst`, r37 in
 `runs/r37_top.rst` and r38 in `runs/r38_closure.rst`. r38 is the closure
 run: `make signoff NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=10
 SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--record` on a clean clone with an empty
 `build/`, of e883f6a with the tile's clock spread trim and the own checks'
-scripts of 1eab32f applied. Main's flow differs from what r38 ran only in
+scripts of 1eab32f applied. The release commit's flow differs from what r38 ran only in
 comments, message IDs, the ECO recipe's removal of its database when the
 trim fails and one more own check (the tile's clock spread, which r38's
 figures were read against by hand). The figures below are r38's unless the
@@ -225,4 +241,18 @@ row names another run.
 | 4. targets | r38, sign-off: tile setup +14.4 ps at SS, hold +4.4 ps at FF; top setup +31.2 ps, hold +6.2 ps; port registers 35.2 ps at SS (at most 50.9); IR top 1.72% (VDD) and 1.74% (VSS), tile 0.38%; power tile 24.08 mW (1.0: 24.32), top 455.6 mW (1.0: 459.8). Own checks: flat timing `func` FF hold +4.4 ps (+28.5 ps across tiles), SS hold +26.6 ps, SS setup +17.7 ps, `shift` likewise; `clk` 477.2 to 553.7 ps at SS, skew 76.5 ps (66.4 at TT, 65.1 at FF), tile clock pins 9.4 ps apart at SS; channels (2,736 crossings straight, longest 5.568 um); SLVT 6.7% top, 5.5% tile; tile utilization 56.2%; tile clock spread 37.8 ps; scan flush and four-state PASS |
 | 5. review | R18 to R21, the review of the changed floorplan and clock sections (R22 to R28), and a review of the power grid, channel blockages and insertion-delay count (R29 to R47, with R48), each with its cover, in *Scoria-QRD design review* |
 | 6. findings of the 1.0 reading | TT clock-pin slew 53.7 ps on r38 (r23: 55.3 ps, r37: 33.7 ps), again on a leaf of the output port's gated clock, and 57.3 ps at SS (own clock-tree check, which now reports it); not worked on. The insertion-delay script counts the wire into each tile (r25: the tiles' registers 8.0 to 15.5 ps later at SS). `TOP_ECO_REPAIR`'s comment names its trial (r19). CI: 1,613 s at the last landing; a clean clone's flow lane alone took 1,397 s here beside r38 (tile synthesis to placement, then the top's floorplan and placement, one after another). The layout lane sets CI's time and the mutant check (about 23 min) runs beside it, so CI stays near 25 min; not brought back to 20 |
-| 7. rebuild and release | r38 (closure, `--record`, 3 h 05 min from the tile's ECO stage): tile SIGNOFF PASS (25 checks); top SIGNOFF FAIL, 27 checks passed and the mutant check killed for memory 340 s in (r24 and r37 passed it at the same `-j 10`), and the mutant check run again alone passed (26 of 30 caught, 86.7%; control draw 19 of 20; 814 s); every own check PASS. The release run (`SIGNOFF_RECORD=--release` on a clean checkout of main), `make handoff`, the integration notes' insertion-delay table and the release section are still to come |
+| 7. rebuild and release | r38 (closure, `--record`, 3 h 05 min from the tile's ECO stage): tile SIGNOFF PASS (25 checks); top SIGNOFF FAIL, 27 checks passed and the mutant check killed for memory 340 s in (r24 and r37 passed it at the same `-j 10`), and the mutant check run again alone passed (26 of 30 caught, 86.7%; control draw 19 of 20; 814 s); every own check PASS. r39, the release run of 08b35c2 (above): SIGNOFF PASS in release mode at both levels, r38's figures reproduced, every own check PASS; the hand-off and the integration notes' insertion-delay table from it |
+
+## After release 1.1
+
+Main holds these changes after 08b35c2. None of them is laid out yet.
+
+| Change | State |
+|---|---|
+| Documents: the interleave depth's range (6 to 10, since at 11 and 12 the output banks hold two group slots, too few for the matrix rate), the banks' drain rate after a stall, and the timing of counter reads, the last group of a short batch, STATUS bits 1 and 2, the issue queue, back-to-back AXI requests, ERROR_CLEAR and the reset edges | in the specification and interface; figures checked by reading the RTL and by simulation at D = 6 to 12 |
+| QR rotations: c is formed from a stored root mantissa with 18 bits of precision and its shift, so that each rotation is unitary to the table's precision. With c formed from the integer r, a column whose leading entries are a few LSB lost or gained energy (one such matrix gave r_22 = 28,288 for 34,641) | specification, model, RTL (`qrd_diagonal`, 168 more flops a tile) and every case; a new case (`small_leading`, in the `special` run) and a model check of 480 matrices with small leading entries, each seen to fail before the fix; bench, coverage, four-state and result-order runs pass on RTL |
+| AXI: `s_axi_bvalid` and `s_axi_rvalid` are gated by `axi_rst_n` at the pins, so both are low at every edge that sees the reset low | RTL, constraints (a bound of one AXI period from `axi_rst_n` to both pins in `func`), documents; an assertion in the bench and a directed reset in `reset_axi`, seen to fail before the fix; the four-state run checks both valids from time 0 |
+| Scan enable: timed in `shift` like any other input, to every scan flop and clock gate of the strip and the 16 tiles, and bounded by the shift period in the flow | constraints, flow, documents; the flat timing check now fails where a scan-enable pin has no timed path from `scan_en`, as it did on r39 with r39's constraints (0 of 78,633 pins); with the new ones on r39's layout: +22.8 ps of setup at SS (flat) and +42.6 ps (sign-off) |
+
+Both levels must now be built again, and signed off with every own check,
+before main's RTL is released.
