@@ -238,7 +238,8 @@ def sigma_update():
 
 
 def workload():
-    # 240 matrices a batch fills every group at any interleave depth from 6 to 12
+    # 240 matrices a batch fill every group at an interleave depth of 6, 8 or 10;
+    # at 7 or 9 the batch's last group is short
     case = Case("workload", 707)
     for _ in range(2):
         case.random_qr_batch(240, center=case.rng.randint(-4, 4), spread=3)
