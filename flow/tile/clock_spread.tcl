@@ -4,9 +4,15 @@
 # counts on. The leaf buffer of the earliest register takes the next slower
 # threshold flavor (LVT for SLVT, then RVT), which has the same outline and
 # pins and needs no reroute, until the spread is within TILE_CLOCK_SPREAD.
-# The spread is read as the views read it, without the driving cells. A swap
-# that leaves a worse setup or hold miss, or no gain, is undone and ends the
-# trim.
+# The spread is read as the views read it, without the driving cells. Several
+# leaves can hold the earliest registers within a tenth of a picosecond (on
+# run r40, leaves 16 and 14 of the rotator's m2 clock at 184.3 and 184.4 ps),
+# and a swap on one of them moves the other's registers by as much, so a swap
+# that moves the earliest register to another leaf's net is kept while the
+# spread grows by less than a tie of 0.5 ps. A swap that leaves a worse setup
+# or hold miss, or no gain and the earliest register on the same net, is
+# undone and ends the trim. Each kept swap takes a buffer one flavor slower,
+# so the trim ends, and the best spread seen is the one written.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -77,6 +83,10 @@ foreach {setup hold} [spread_slacks] {
 lassign [spread_extremes [spread_arrivals]] earliest spread
 utl::info FLW 991 [format "Tile registers at SS: %.1f ps spread before the trim, target %.1f ps." $spread $target]
 set swaps 0
+set tie 0.5
+set kept_swaps {}
+set best_spread $spread
+set best_count 0
 while {$spread > $target} {
   set pin [get_pins $earliest]
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -99,18 +109,34 @@ while {$spread > $target} {
       set missed 1
     }
   }
-  if {$missed || $next_spread >= $spread} {
+  set next_net [get_full_name [get_nets -of_objects [get_pins $next_earliest]]]
+  set moved [expr {$next_net ne [get_full_name [get_nets -of_objects $pin]]}]
+  set kept [expr {!$missed && ($next_spread < $spread || ($moved && $next_spread < $spread + $tie))}]
+  if {!$kept} {
     $inst swapMaster $original
     utl::info FLW 994 [format "Trim ends: [$inst getName] as [$slower getName] gave %.1f ps%s." \
-      $next_spread [expr {$missed ? " and a timing miss" : ""}]]
+      $next_spread [expr {$missed ? " and a timing miss" : ($moved ? "" : ", its registers still the earliest")}]]
     break
   }
   incr swaps
+  lappend kept_swaps $inst $original
+  if {$next_spread < $best_spread} {
+    set best_spread $next_spread
+    set best_count $swaps
+  }
   utl::info FLW 995 [format "Swap [$inst getName] [$original getName] -> [$slower getName]: spread %.1f -> %.1f ps." \
     $spread $next_spread]
   set earliest $next_earliest
   set spread $next_spread
 }
+# Undo the swaps after the best spread seen
+while {$swaps > $best_count} {
+  lassign [lrange $kept_swaps end-1 end] inst original
+  set kept_swaps [lrange $kept_swaps 0 end-2]
+  $inst swapMaster $original
+  incr swaps -1
+}
+lassign [spread_extremes [spread_arrivals]] earliest spread
 utl::info FLW 996 [format "Tile registers at SS: %.1f ps spread after %d swaps." $spread $swaps]
 foreach corner $::env(CORNERS) {
   utl::info FLW 998 [format "After the trim, %s: setup %.2f ps, hold %.2f ps" $corner \
