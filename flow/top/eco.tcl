@@ -445,6 +445,112 @@ foreach pin_name [eco_slew_violators slow] {
   }
 }
 
+# Setup misses mended by threshold flavor
+# On run r40 one path of the strip missed setup at SS by 5.0 ps after routing, in this
+# session, in sign-off and in flat timing alike (u_input_writer.beat_data[97] to
+# u_normalizer.or_1[6], through two RVT AND3x1 of 114 and 149 ps). Each endpoint under
+# TOP_ECO_SETUP_SWAP_MARGIN (3 ps) at SS has the cells of its worst path tried one flavor
+# faster (RVT to LVT, LVT to SLVT), the slowest stage first, which needs no routing. A
+# swap is kept if the endpoint's slack rises, the worst setup slack at SS does not fall,
+# and the worst hold slack at FF stays at or above the lower of its value before and the
+# hold margin; otherwise it is undone. Each endpoint stops at the margin or after 12
+# kept swaps.
+proc eco_faster_master {master} {
+  if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavor]} {
+    return ""
+  }
+  return [expr {$flavor eq "R" ? [eco_flavor_master $master L] : ($flavor eq "L" ? [eco_flavor_master $master SL] : "")}]
+}
+
+proc eco_endpoint_path {endpoint} {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $endpoint]]
+  if {[llength $pin] != 1} {
+    set pin [get_ports -quiet [string map {[ \\[ ] \\]} $endpoint]]
+  }
+  if {[llength $pin] != 1} {
+    utl::error FLW 968 "Setup endpoint $endpoint is no pin or port"
+  }
+  return [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
+}
+
+# Cells of a path's data part, the slowest stage first: {delay name}
+proc eco_path_cells {path} {
+  set cells {}
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"
+        && ![catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst]} {
+      if {$inst ne "NULL" && $inst ne ""} {
+        lappend cells [list [expr {$arrival - $previous}] [$inst getName]]
+      }
+    }
+    set previous $arrival
+  }
+  return [lsort -real -decreasing -index 0 $cells]
+}
+
+set setup_swap_margin [eco_setting TOP_ECO_SETUP_SWAP_MARGIN 3]
+set setup_endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $setup_swap_margin] {
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+set setup_swaps 0
+set setup_left 0
+set hold_floor [expr {min([worst_slack -corner fast -min], $hold_margin)}]
+foreach endpoint $setup_endpoints {
+  set kept 0
+  set tried {}
+  while {$kept < 12} {
+    set path [eco_endpoint_path $endpoint]
+    set slack [get_property $path slack]
+    if {$slack >= $setup_swap_margin} {
+      break
+    }
+    set setup_before [worst_slack -corner slow -max]
+    set gained 0
+    foreach cell [eco_path_cells $path] {
+      set name [lindex $cell 1]
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set faster [eco_faster_master $master]
+      if {$faster eq ""} {
+        dict set tried $name 1
+        continue
+      }
+      $inst swapMaster $faster
+      set after [get_property [eco_endpoint_path $endpoint] slack]
+      if {$after > $slack && [worst_slack -corner slow -max] >= $setup_before
+          && [worst_slack -corner fast -min] >= $hold_floor} {
+        set swapped($name) 1
+        incr kept
+        incr setup_swaps
+        set gained 1
+        utl::info FLW 969 [format "Swap %s %s -> %s (setup at %s: %.1f -> %.1f ps)" $name \
+          [$master getName] [$faster getName] $endpoint $slack $after]
+        break
+      }
+      $inst swapMaster $master
+      dict set tried $name 1
+    }
+    if {!$gained} {
+      break
+    }
+  }
+  set slack [get_property [eco_endpoint_path $endpoint] slack]
+  if {$slack < $setup_swap_margin} {
+    incr setup_left
+    utl::warn FLW 983 [format "Setup endpoint %s left at %.1f ps, under the %.1f ps margin" $endpoint $slack $setup_swap_margin]
+  }
+}
+utl::info FLW 989 "ECO: $setup_swaps threshold-voltage swaps for setup on [llength $setup_endpoints] endpoints under $setup_swap_margin ps, $setup_left left under it."
+incr swaps $setup_swaps
+
 # The paths are read before any swap: a swap rebuilds the timing graph under them.
 set launches {}
 foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 50 -slack_max 5] {
