@@ -5,6 +5,66 @@
 
 source [file join [file dirname [info script]] clock_htree.tcl]
 
+# Long branch nets of the strip's trees on wide wires
+# The tree builder's upper levels on the output port's gated clock drive leaf buffers
+# spread along the north edge, where that port's registers sit by their pins. On run r40
+# clkbuf_1_1_1_u_output_port.port_clk drove 11 leaf buffers over 165 um; its farthest
+# leaf, 71 um away, saw 211 ps of slew and 71 ps of wire delay at FF, and the three
+# output port registers behind it were clocked 54.5 ps after the port registers' mean at
+# FF in sign-off (5% of the period, 50.9 ps, allowed), though the placement estimate had
+# put them within it. Each clock net of the strip that drives only buffers, inverters and
+# clock gates, and whose pins span a half perimeter of more than 60 um, takes the
+# H-tree's rule of three times the minimum width, which cuts its resistance to about a
+# third; a net with a rule of its own keeps it.
+proc route_wide_branches {span} {
+  set block [ord::get_db_block]
+  set rule [$block findNonDefaultRule clk_htree_rule]
+  if {$rule eq "NULL"} {
+    utl::error FLW 965 "No clk_htree_rule in the database: the clock stage writes it."
+  }
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set driver [clock_net_driver $net]
+    if {$driver eq "" || [string match clk_htree* [$driver getName]] || [$driver getName] eq "clk_port_buffer"} {
+      continue
+    }
+    set loads [clock_loads $net]
+    if {![llength $loads]} {
+      continue
+    }
+    set branch 1
+    foreach iterm $loads {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]]} {
+        set branch 0
+        break
+      }
+    }
+    if {!$branch} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [ord::dbu_to_microns [$box xMin]]
+      lappend ys [ord::dbu_to_microns [$box yMin]]
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$extent <= $span} {
+      continue
+    }
+    assign_ndr -ndr clk_htree_rule -net [$net getName]
+    incr count
+    utl::info FLW 966 [format "%s: %d loads over %.1f um, on the wide rule." [$net getName] [llength $loads] $extent]
+  }
+  utl::info FLW 967 "$count long branch nets of the strip's trees on the wide rule."
+}
+route_wide_branches 60.0
+
 clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -global_routing
 clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
 clock_balance -global_routing
