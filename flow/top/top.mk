@@ -59,6 +59,10 @@ FORCE:
 # Each stage's stamp holds the checksums of its inputs, its predecessor's database among
 # them. The stamp is rewritten only when a checksum changes, so a stage runs again after
 # a change of content, from the database of the stage before it.
+# Every stage that times the design reads the tile's views, so placement, clock tree,
+# global route and ECO stamp them too: on run r41 a new tile view (the tile's clock
+# trim) left the floorplan's database as it was, and placement and the clock tree,
+# which balances the strip against the tiles' insertion delay, would have been kept.
 TOP_RTL = $(TOP_ROOT)/rtl/qrd_pkg.sv $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv)) \
   $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv)) $(TOP_ROOT)/flow/lib/qrd_clock_gate_asap7.v
 TOP_SDC = $(TOP_ROOT)/constraints/qrd_top.sdc $(TOP_FLOW_DIR)/flow.sdc
@@ -67,14 +71,15 @@ TOP_FLOORPLAN_INPUTS = $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $
   $(addprefix $(TOP_FLOW_DIR)/,floorplan.tcl pins.tcl macros.tcl pdn.tcl pdn_release.tcl scan_swap.tcl) \
   $(TOP_ROOT)/flow/lib/scan.tcl $(TOP_TILE_TIMING)
 TOP_PLACE_INPUTS = $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW_DIR)/place.mk \
-  $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/scan.tcl $(TOP_FLOW_DIR)/place_ports.tcl
+  $(TOP_FLOW_DIR)/scan_stitch.tcl $(TOP_FLOW_DIR)/scan.tcl $(TOP_FLOW_DIR)/place_ports.tcl $(TOP_TILE_TIMING)
 TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW_DIR)/clock.mk $(TOP_SDC) \
-  $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl
+  $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl \
+  $(TOP_TILE_TIMING)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
-  $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl
+  $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl $(TOP_TILE_TIMING)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/route_slots.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl \
-  $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk
+  $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk $(TOP_TILE_TIMING)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_TILE_VIEWS)/qrd_tile.gds $(TOP_FLOW_DIR)/report.tcl
 
 define top_stamp
