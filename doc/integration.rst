@@ -192,8 +192,12 @@ held within one ``axi_clk`` period less the 1,119 ps output budget, 915.5 ps
 from pin to pin, so a master that keeps the output budget sees both valids
 low within one ``axi_clk`` period of the fall of ``axi_rst_n`` at the pin. It
 has no hold check. In ``shift`` the 2,000 ps budgets of both pins time it,
-which leaves 969 ps. No layout has been timed with this path yet, and the
-figures below are of a layout without it.
+which leaves 969 ps. In run r40, the first layout with this gate (not
+signed off; its top missed sign-off on one setup path and the port-register
+window), the path took 193.7 ps at SS to ``s_axi_bvalid`` and 189.8 ps to
+``s_axi_rvalid``, with +721.8 ps and +725.7 ps of slack against the bound
+(sign-off, ``func``). The figures below are of release 1.1, whose layout
+has no such gate.
 
 Sign-off of r23 meets these budgets. Its worst setup slack is +66.5 ps at
 SS, from ``mvo_ready`` to the output port's clock gate, and its worst output
@@ -461,15 +465,17 @@ of hold at SS (r23).
 ``scan_en`` is timed in ``shift`` like any other input: it may change up to
 2 ns after a shift edge, and every scan flop and clock gate must see it
 before the next edge. It drives about 5,900 scan-enable pins in the strip and
-passes south through the four tiles of each column. On the routed layout of
-release 1.1 (r39), read with these constraints, it reaches its last
-scan-enable pin 2,806 ps after the ``scan_en`` pin at SS, inside tile (3, 0),
-with +22.8 ps of setup slack (flat timing over all 78,633 scan-enable pins).
-Sign-off's ``shift`` mode, which reads the tiles by their views, gives
-+42.6 ps at that tile's ``scan_en_in``. About 2.0 ns of the delay is the
-strip's tree, which that layout's flow built as a chain of buffers because
-it did not time the enable, and each tile passes the enable on in 124.5 ps.
-The flow now bounds these paths by the shift period.
+passes south through the four tiles of each column. The flow bounds these
+paths by the shift period. In run r40, the first layout built with that
+bound (not signed off, see above), flat timing over all 81,305 scan-enable
+pins gave +1,665.8 ps of setup at SS and a longest delay of 1,171.1 ps from
+the ``scan_en`` pin, to a flop of tile (3, 0); hold +60.9 ps at SS and
++33.4 ps at FF. On the routed layout of release 1.1 (r39), whose flow did
+not time the enable and built the strip's tree as a chain of buffers, the
+same check with these constraints gives 2,806 ps and +22.8 ps over its
+78,633 pins (sign-off's ``shift`` mode, which reads the tiles by their
+views: +42.6 ps at that tile's ``scan_en_in``), each tile passing the
+enable on in 124.5 ps.
 
 
 Hand-off views
