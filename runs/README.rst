@@ -396,6 +396,26 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - as r38: die 224,604 um2; ``clk`` skew 76.5 ps at SS; top clock-pin slew 53.7 ps at TT; IR 1.74%
      - 08b35c2
+   * - r40
+     - tile and top, 6
+     - GDS at both levels from a clean checkout (first layout of the QR rotation, AXI valid and scan-enable fixes); tile SIGNOFF PASS (25 checks); top SIGNOFF FAIL on ``slack`` and ``clocks``; own checks FAIL on flat setup and the tile's clock spread (42.4 ps), the rest PASS
+     - top -5.0 (sign-off, SS, one endpoint)
+     - -5.0
+     - top +3.2 (sign-off, FF)
+     - 0
+     - 0
+     - port registers 54.5 ps at FF (50.9 allowed); ``clk`` skew 93.4 ps at SS; scan enable timed at all 81,305 pins, longest 1,171.1 ps
+     - 7365a53
+   * - r41
+     - tile and top, 6
+     - tile GDS, SIGNOFF PASS (25 checks), every tile own check PASS; top in detailed routing when recorded (the run was stopped there)
+     - tile +15.7 (sign-off, SS)
+     - 0
+     - tile +4.8 (sign-off, FF)
+     - 0
+     - 0
+     - tile clock spread 37.6 ps after 25 swaps; tile 6,081.7 um2 of cells, 57.0%
+     - 5ee630b
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -411,7 +431,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
 ``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``r38_closure.rst``,
-``r39_release.rst``,
+``r39_release.rst``, ``r40_r41_closure.rst``,
 ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw

@@ -24,10 +24,14 @@ Release 1.1 below). It keeps release 1.0's function and limits on a die of
 Release 1.0). The figures in the table below are release 1.1's.
 
 Main has moved on from 08b35c2 (section After release 1.1): corrections to
-the specification and interface, and three fixes that change the RTL, the
-reference model, the cases and the constraints. Those fixes are not laid
-out yet, so main's RTL is not that of either release, and both levels must
-be built and signed off again.
+the specification and interface, three fixes that change the RTL, the
+reference model, the cases and the constraints, and four flow changes that
+their first layout (r40) asked for. Run r41 built both levels of commit
+5ee630b from a clean clone: the tile passed sign-off (SIGNOFF PASS) and
+its own checks, and the run was stopped in the top's detailed routing, so
+the top's sign-off and own checks have not run on main's RTL, and main is
+not signed off. r41's figures are in the section After release 1.1 and in
+`runs/r40_r41_closure.rst`.
 
 ## Targets and measured results
 
@@ -152,7 +156,9 @@ the four-state reset simulation; coverage and mutants in CI; the hand-off
 (`make handoff`); the release runs r24 (release 1.0) and r39 (release 1.1)
 of `make signoff` on a clean checkout, each of which reproduced its closure
 runs and passed sign-off in release mode at both levels and every own
-check; release 1.1's die of 224,604 um2.
+check; release 1.1's die of 224,604 um2; since release 1.1, the three
+fixes' tests (each seen to fail before its fix), and main's tile with the
+fixes laid out and signed off in r41 with every own check of the tile.
 
 Open: the top ECO's routed repair (hold buffers with an incremental route)
 is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
@@ -162,7 +168,8 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Open since release
-1.1: the layout and sign-off of main's fixes (section After release 1.1);
+1.1: the top's layout and sign-off of main's fixes, whose tile is signed
+off in r41 (section After release 1.1);
 the top's clock-pin slew at TT (53.7 ps of 60 on r38 and r39); the top's
 hold margins by class and the rise of its hold buffers on the output lanes'
 paths; the top's sign-off, which needs more memory than a 47 GB machine has
@@ -245,7 +252,14 @@ row names another run.
 
 ## After release 1.1
 
-Main holds these changes after 08b35c2. None of them is laid out yet.
+Main holds these changes after 08b35c2. Run r40 (commit 7365a53) was the
+first layout of the three fixes and missed sign-off at the top; r41 (commit
+5ee630b, with the flow changes below) is their layout so far, `make signoff
+NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=8 SIGNOFF_TILE_JOBS=3
+SIGNOFF_RECORD=--record` on a clean clone with an empty `build/` (its own
+checks started as soon as their inputs stood, the record says how), stopped
+in the top's detailed routing. Both are recorded in
+`runs/r40_r41_closure.rst`.
 
 | Change | State |
 |---|---|
@@ -253,6 +267,25 @@ Main holds these changes after 08b35c2. None of them is laid out yet.
 | QR rotations: c is formed from a stored root mantissa with 18 bits of precision and its shift, so that each rotation is unitary to the table's precision. With c formed from the integer r, a column whose leading entries are a few LSB lost or gained energy (one such matrix gave r_22 = 28,288 for 34,641) | specification, model, RTL (`qrd_diagonal`, 168 more flops a tile) and every case; a new case (`small_leading`, in the `special` run) and a model check of 480 matrices with small leading entries, each seen to fail before the fix; bench, coverage, four-state and result-order runs pass on RTL |
 | AXI: `s_axi_bvalid` and `s_axi_rvalid` are gated by `axi_rst_n` at the pins, so both are low at every edge that sees the reset low | RTL, constraints (a bound of one AXI period from `axi_rst_n` to both pins in `func`), documents; an assertion in the bench and a directed reset in `reset_axi`, seen to fail before the fix; the four-state run checks both valids from time 0 |
 | Scan enable: timed in `shift` like any other input, to every scan flop and clock gate of the strip and the 16 tiles, and bounded by the shift period in the flow | constraints, flow, documents; the flat timing check now fails where a scan-enable pin has no timed path from `scan_en`, as it did on r39 with r39's constraints (0 of 78,633 pins); with the new ones on r39's layout: +22.8 ps of setup at SS (flat) and +42.6 ps (sign-off) |
+| Tile clock spread trim: a swap that moves the earliest register to another leaf is kept while the spread grows by less than a 0.5 ps tie, and the best spread seen is written (e88e995) | r40's trim stopped at 42.4 ps (38.6 allowed) on two leaves 0.1 ps apart; r41: 47.3 to 37.6 ps in 25 swaps; after the trim, setup +20.07 and hold +25.00 ps slow, +89.30 and +3.91 ps fast (the flow's figures) |
+| Top ECO: setup misses under 3 ps mended by threshold flavor, kept only where hold at FF keeps its margin (25f6978) | r40 missed setup by 5.0 ps at one endpoint; on a copy of r40's routed top: one swap, -5.0 to +18.8 ps |
+| Top global route: long branch nets of the strip's clock trees on the H-tree's wide rule (3dcf46f) | r40's port registers were 54.5 ps from their mean at FF (50.9 allowed), behind a 165 um branch on the minimum width; r41: 32 nets on the rule |
+| Top stamps: placement, clock tree, global route and ECO also stamp the tile's timing views (5ee630b) | a new tile view now reruns every top stage that times the design |
 
-Both levels must now be built again, and signed off with every own check,
-before main's RTL is released.
+Results of r41, as this README was written (sign-off figures unless the
+row names another source; the record gives the logs):
+
+| Part | Result |
+|---|---|
+| tile, `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, port skew 20.5 ps, clock-pin slew 25.3 ps, IR 0.38%, power 24.97 mW, 6,081.7 um2 of cells |
+| tile, own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
+| four-state reset run (RTL) | PASS, with both AXI valids 0 at every `axi_clk` edge in reset |
+| top | placed and clock tree built, global route with 32 strip clock nets on the wide rule: setup +24.1 ps at SS, hold +11.3 ps at FF, port registers -27.1 to +50.0 ps at SS from the `clk` registers' mean (the flow's report); detailed routing stopped unfinished (1,435 violations after its second iteration); no sign-off, no own check |
+
+Main is therefore not signed off: the top's routing, sign-off and own
+checks (flat timing, clock tree, channels, SLVT share, scan flush) remain
+for a later run of 5ee630b or of a later commit, and with them the
+evidence that the top's ECO and the wide clock rule mend r40's two misses
+on a full layout. Both levels of main must be signed off with every own
+check before its RTL is released. `runs/signoff.csv` still holds release
+1.1's figures.
