@@ -408,7 +408,7 @@ that of global routing and DRC the detailed router's count at its end.
      - 7365a53
    * - r41
      - tile and top, 6
-     - tile GDS, SIGNOFF PASS (25 checks), every tile own check PASS; top in detailed routing when recorded (the run was stopped there)
+     - tile GDS, SIGNOFF PASS (25 checks), every tile own check PASS; top in detailed routing, 115 violations after four iterations, when the run was stopped
      - tile +15.7 (sign-off, SS)
      - 0
      - tile +4.8 (sign-off, FF)

@@ -210,7 +210,7 @@ sign-off does)::
 Detailed routing began at 20:40 and ran slower than r39's (its first
 iteration alone took about 45 min, as long as the whole of r39's).
 
-Its iterations left 11,385 and then 1,435 violations (21:49). The run was
+Its iterations left 11,385, 1,435 (21:49), 919 and 115 violations (22:17). The run was
 stopped there for lack of time, before the top's ECO, final stage, sign-off and own
 checks, so r41 does not sign off the top, and none of r40's two top misses
 is shown mended on a full layout yet; the copies of r40's databases named

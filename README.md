@@ -280,7 +280,7 @@ row names another source; the record gives the logs):
 | tile, `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, port skew 20.5 ps, clock-pin slew 25.3 ps, IR 0.38%, power 24.97 mW, 6,081.7 um2 of cells |
 | tile, own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
 | four-state reset run (RTL) | PASS, with both AXI valids 0 at every `axi_clk` edge in reset |
-| top | placed and clock tree built, global route with 32 strip clock nets on the wide rule: setup +24.1 ps at SS, hold +11.3 ps at FF, port registers -27.1 to +50.0 ps at SS from the `clk` registers' mean (the flow's report); detailed routing stopped unfinished (1,435 violations after its second iteration); no sign-off, no own check |
+| top | placed and clock tree built, global route with 32 strip clock nets on the wide rule: setup +24.1 ps at SS, hold +11.3 ps at FF, port registers -27.1 to +50.0 ps at SS from the `clk` registers' mean (the flow's report); detailed routing stopped unfinished (115 violations after its fourth iteration); no sign-off, no own check |
 
 Main is therefore not signed off: the top's routing, sign-off and own
 checks (flat timing, clock tree, channels, SLVT share, scan flush) remain
