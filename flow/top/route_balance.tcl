@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] clock_htree.tcl]
 
-# Long branch nets of the strip's trees on wide wires
+# Long branch nets of the strip's trees on a rule of their own
 # The tree builder's upper levels on the output port's gated clock drive leaf buffers
 # spread along the north edge, where that port's registers sit by their pins. On run r40
 # clkbuf_1_1_1_u_output_port.port_clk drove 11 leaf buffers over 165 um; its farthest
@@ -13,14 +13,22 @@ source [file join [file dirname [info script]] clock_htree.tcl]
 # output port registers behind it were clocked 54.5 ps after the port registers' mean at
 # FF in sign-off (5% of the period, 50.9 ps, allowed), though the placement estimate had
 # put them within it. Each clock net of the strip that drives only buffers, inverters and
-# clock gates, and whose pins span a half perimeter of more than 60 um, takes the
-# H-tree's rule of three times the minimum width, which cuts its resistance to about a
-# third; a net with a rule of its own keeps it.
+# clock gates, and whose pins span a half perimeter of more than 60 um, takes
+# clk_branch_rule: three times the minimum width on M6 and M7 and twice the spacing on M4
+# to M7, which keeps its wires clear of coupling on every layer and cuts their resistance
+# where they run high; a net with a rule of its own keeps it.
+# Every routing layer of the kit is rectangle-only. Run r41 gave these nets the H-tree's
+# rule, three times the minimum width on M4 and M5 as well, and its detailed routing still
+# had 105 rectangle-only markers on M4 and M5 after four iterations. The same nets routed
+# alone on r41's global routes (with the H-tree's nets and the tree builder's spacing
+# rules) kept 12 after seven, all at the output pins of their BUFx16f drivers, where a wide
+# M4 or M5 wire meets the pin's narrow stack; the H-tree's nets, whose ends are BUFx24
+# pins, routed clean.
 proc route_wide_branches {span} {
   set block [ord::get_db_block]
-  set rule [$block findNonDefaultRule clk_htree_rule]
-  if {$rule eq "NULL"} {
-    utl::error FLW 965 "No clk_htree_rule in the database: the clock stage writes it."
+  if {[$block findNonDefaultRule clk_branch_rule] eq "NULL"} {
+    create_ndr -name clk_branch_rule -width {M6 0.096 M7 0.096} \
+      -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
   }
   set count 0
   foreach net [$block getNets] {
@@ -57,11 +65,11 @@ proc route_wide_branches {span} {
     if {$extent <= $span} {
       continue
     }
-    assign_ndr -ndr clk_htree_rule -net [$net getName]
+    assign_ndr -ndr clk_branch_rule -net [$net getName]
     incr count
-    utl::info FLW 966 [format "%s: %d loads over %.1f um, on the wide rule." [$net getName] [llength $loads] $extent]
+    utl::info FLW 966 [format "%s: %d loads over %.1f um, on clk_branch_rule." [$net getName] [llength $loads] $extent]
   }
-  utl::info FLW 967 "$count long branch nets of the strip's trees on the wide rule."
+  utl::info FLW 967 "$count long branch nets of the strip's trees on clk_branch_rule."
 }
 route_wide_branches 60.0
 
