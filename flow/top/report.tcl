@@ -62,18 +62,32 @@ if {[get_cells -quiet clk_port_buffer] ne ""} {
 # Registers on port paths against the clk registers' mean, the window that sign-off holds
 # to 5% of the period (at its own corners, on extracted parasitics; this is the stage's
 # estimate). Port registers: clk registers at the end of a timed path from a non-clock
-# input or at the start of one to an output.
+# input or at the start of one to an output, scan ports aside. The flow's constraints time
+# scan_en to every scan flop, and sign-off's func mode holds the scan ports, so with them
+# counted the window line covered 5,619 registers (run r41) where sign-off counts 637.
 if {[get_cells -quiet clk_port_buffer] ne ""} {
   set clk_pins [clock_register_pins clk]
   set port_insts {}
-  foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 20000 \
+  set data_inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_inputs $port
+    }
+  }
+  set data_outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend data_outputs $port
+    }
+  }
+  foreach path [find_timing_paths -from $data_inputs -path_delay max -group_path_count 20000 \
                    -endpoint_path_count 1 -unique_paths_to_endpoint] {
     # An output port as the end (a path through the strip) names no register.
     if {![catch {[get_property $path endpoint] instance} inst]} {
       dict set port_insts [get_full_name $inst] 1
     }
   }
-  foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 20000 \
+  foreach path [find_timing_paths -to $data_outputs -path_delay max -group_path_count 20000 \
                    -endpoint_path_count 64 -unique_paths_to_endpoint] {
     if {![catch {[get_property $path startpoint] instance} inst]} {
       dict set port_insts [get_full_name $inst] 1
