@@ -188,7 +188,7 @@ proc eco_detailed_route {block} {
 
 # Port registers outside the clock window (eco_ports.tcl), planned on the extracted timing
 source [file join [file dirname [info script]] eco_ports.tcl]
-set port_late [eco_setting TOP_ECO_PORT_LATE 40]
+set port_late [eco_setting TOP_ECO_PORT_LATE 0]
 set port_moves {}
 if {$port_late ne "" && $port_late > 0} {
   set port_moves [eco_port_window_moves $port_late]

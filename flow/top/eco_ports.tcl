@@ -10,14 +10,19 @@
 # same leaf's other registers were at +45 and +37 ps and a leaf of the same clock
 # (clk_clone24) stood 8 to 12 um from them.
 # Here, on the extracted parasitics, a port register moves when it is more than
-# TOP_ECO_PORT_LATE (40 ps) after the clk registers' mean at SS or at FF and, at that
+# TOP_ECO_PORT_LATE ps (40 served) after the clk registers' mean at SS or at FF and, at that
 # corner, more than 10 ps after the mean of its own leaf's registers, so that its lateness
 # is its own wire's and not its branch's. It goes to the nearest leaf buffer of its own
 # clock (the same source and the same number of inversions) within 25 um whose registers'
 # mean arrival is at least 10 ps earlier than the register's own at SS and at FF and at
 # most TOP_ECO_PORT_LATE plus 5 ps after the clk registers' mean; each leaf takes at most
 # 4 such registers. The moves are planned from one timing and then made; eco.tcl routes
-# the nets they change again. TOP_ECO_PORT_LATE = 0 turns the step off.
+# the nets they change again. The step is off by default (TOP_ECO_PORT_LATE = 0): on r42,
+# with TOP_ECO_PORT_LATE = 40 on the extracted parasitics, it moved mvo_addr[1] to [4]
+# (+56.1 ps at SS and +48.2 ps at FF) to clk_clone24 (+29.9 and +26.9 ps), but the ECO's
+# detailed route of the two clock nets left 734 markers after its first iteration and
+# 721 after its second, stopped with DRT-1231 at a pin of an untouched net and began again
+# from its first iteration, and the run was stopped there for lack of time.
 
 # Registers at the end of a timed path from a data input or at the start of one to a data
 # output, scan ports aside, as the flow's report counts them

@@ -143,9 +143,10 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
 # eco.tcl), and is the default. With repair on a copy of run r19 (32 hold buffers, 64 nets
 # opened), the router stopped with DRT-1231 at the scan-enable pin of an untouched net, and
 # with that net's wires removed its second route still ended with 4 markers on it.
-# Port registers that their own leaf's wire leaves late in the clock window move to a
-# nearer leaf and their two clock nets are routed again, with the repair on or off
-# (eco_ports.tcl; TOP_ECO_PORT_LATE = 0 turns that off).
+# With TOP_ECO_PORT_LATE set (40 served on r42), port registers that their own leaf's wire
+# leaves late in the clock window move to a nearer leaf and their two clock nets are routed
+# again, with the repair on or off (eco_ports.tcl). It is off by default (0): on r42 that
+# route did not converge.
 TOP_ECO_REPAIR ?= 0
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract
