@@ -192,11 +192,11 @@ held within one ``axi_clk`` period less the 1,119 ps output budget, 915.5 ps
 from pin to pin, so a master that keeps the output budget sees both valids
 low within one ``axi_clk`` period of the fall of ``axi_rst_n`` at the pin. It
 has no hold check. In ``shift`` the 2,000 ps budgets of both pins time it,
-which leaves 969 ps. In run r40, the first layout with this gate (not
-signed off; its top missed sign-off on one setup path and the port-register
-window), the path took 193.7 ps at SS to ``s_axi_bvalid`` and 189.8 ps to
-``s_axi_rvalid``, with +721.8 ps and +725.7 ps of slack against the bound
-(sign-off, ``func``). The figures below are of release 1.1, whose layout
+which leaves 969 ps. In run r42, whose top's sign-off passed every
+timing check and failed only ``clocks`` (the port-register window at four
+output port registers), the path took 196.7 ps at SS to ``s_axi_bvalid``
+and 196.9 ps to ``s_axi_rvalid``, with +718.8 ps and +718.6 ps of slack
+against the bound (sign-off, ``func``). The figures below are of release 1.1, whose layout
 has no such gate.
 
 Sign-off of r23 meets these budgets. Its worst setup slack is +66.5 ps at

@@ -416,6 +416,16 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - tile clock spread 37.6 ps after 25 swaps; tile 6,081.7 um2 of cells, 57.0%
      - 5ee630b
+   * - r42
+     - top, 6
+     - in r41's clone and build, the top again from global route with the strip's branch clock nets on ``clk_branch_rule``; routing clean (95 min); the ECO's port-register move stopped in its route and turned off; top GDS; SIGNOFF FAIL on ``clocks`` only (the checks that had ended when recorded; ``mutants`` and ``drc`` had not)
+     - top +55.6 (sign-off, SS)
+     - 0
+     - top +7.2 (sign-off, FF)
+     - 0
+     - 0
+     - port window 50.906 ps at SS, 52.689 at TT, 53.282 at FF (50.863 allowed) and clock-pin slew 75.78 ps at TT, at ``mvo_addr[1]`` to ``[4]``
+     - c2c97af (route at 40a208e), r41's tile
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -431,7 +441,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
 ``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``r38_closure.rst``,
-``r39_release.rst``, ``r40_r41_closure.rst``,
+``r39_release.rst``, ``r40_r41_closure.rst``, ``r42_closure.rst``,
 ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw

@@ -25,13 +25,16 @@ Release 1.0). The figures in the table below are release 1.1's.
 
 Main has moved on from 08b35c2 (section After release 1.1): corrections to
 the specification and interface, three fixes that change the RTL, the
-reference model, the cases and the constraints, and four flow changes that
-their first layout (r40) asked for. Run r41 built both levels of commit
-5ee630b from a clean clone: the tile passed sign-off (SIGNOFF PASS) and
-its own checks, and the run was stopped in the top's detailed routing, so
-the top's sign-off and own checks have not run on main's RTL, and main is
-not signed off. r41's figures are in the section After release 1.1 and in
-`runs/r40_r41_closure.rst`.
+reference model, the cases and the constraints, and the flow changes that
+their layouts (r40 to r42) asked for. Run r41 built both levels of commit
+5ee630b from a clean clone and signed off the tile (SIGNOFF PASS, every tile
+own check PASS); run r42 went on in r41's clone with the flow of c2c97af and
+laid out the top to GDS. The top's sign-off failed on one check, `clocks`:
+four output port registers (`mvo_addr[1]` to `[4]`) on a 21 um leaf wire
+are 0.04 to 2.4 ps outside the port window at each corner and 15.8 ps over
+the clock-pin slew limit at TT. Main is therefore not signed off. The
+figures of r41 and r42 are in the section After release 1.1,
+`runs/r40_r41_closure.rst` and `runs/r42_closure.rst`.
 
 ## Targets and measured results
 
@@ -157,8 +160,9 @@ the four-state reset simulation; coverage and mutants in CI; the hand-off
 of `make signoff` on a clean checkout, each of which reproduced its closure
 runs and passed sign-off in release mode at both levels and every own
 check; release 1.1's die of 224,604 um2; since release 1.1, the three
-fixes' tests (each seen to fail before its fix), and main's tile with the
-fixes laid out and signed off in r41 with every own check of the tile.
+fixes' tests (each seen to fail before its fix), main's tile with the
+fixes laid out and signed off in r41 with every own check of the tile, and
+main's top laid out to GDS in r42 with its routing clean.
 
 Open: the top ECO's routed repair (hold buffers with an incremental route)
 is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
@@ -168,8 +172,10 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Open since release
-1.1: the top's layout and sign-off of main's fixes, whose tile is signed
-off in r41 (section After release 1.1);
+1.1: the top's sign-off of main's fixes, which r42 failed on `clocks` at
+four output port registers (section After release 1.1), and with it the
+ECO's port-register move, whose route of two clock nets on the routed top
+did not converge (off by default);
 the top's clock-pin slew at TT (53.7 ps of 60 on r38 and r39); the top's
 hold margins by class and the rise of its hold buffers on the output lanes'
 paths; the top's sign-off, which needs more memory than a 47 GB machine has
@@ -253,13 +259,18 @@ row names another run.
 ## After release 1.1
 
 Main holds these changes after 08b35c2. Run r40 (commit 7365a53) was the
-first layout of the three fixes and missed sign-off at the top; r41 (commit
-5ee630b, with the flow changes below) is their layout so far, `make signoff
-NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=8 SIGNOFF_TILE_JOBS=3
-SIGNOFF_RECORD=--record` on a clean clone with an empty `build/` (its own
-checks started as soon as their inputs stood, the record says how), stopped
-in the top's detailed routing. Both are recorded in
-`runs/r40_r41_closure.rst`.
+first layout of the three fixes and missed sign-off at the top. r41 (commit
+5ee630b) is `make signoff NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=8
+SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--record` on a clean clone with an empty
+`build/` (its own checks started as soon as their inputs stood, the record
+says how); it signed off the tile and was stopped in the top's detailed
+routing. r42 went on in r41's clone and build with the flow changes below,
+pulled in as they were committed: the stage stamps kept r41's tile and the
+top up to its clock tree, and reran the top from global route (`make
+top-final NUM_CORES=14 TOP_CORES=14`, then `make signoff-top-checks
+SIGNOFF_JOBS=10 SIGNOFF_CHECKS_JOBS=2 SIGNOFF_RECORD=--record`); its final
+layout is that of c2c97af. r40 and r41 are recorded in
+`runs/r40_r41_closure.rst`, r42 in `runs/r42_closure.rst`.
 
 | Change | State |
 |---|---|
@@ -269,23 +280,29 @@ in the top's detailed routing. Both are recorded in
 | Scan enable: timed in `shift` like any other input, to every scan flop and clock gate of the strip and the 16 tiles, and bounded by the shift period in the flow | constraints, flow, documents; the flat timing check now fails where a scan-enable pin has no timed path from `scan_en`, as it did on r39 with r39's constraints (0 of 78,633 pins); with the new ones on r39's layout: +22.8 ps of setup at SS (flat) and +42.6 ps (sign-off) |
 | Tile clock spread trim: a swap that moves the earliest register to another leaf is kept while the spread grows by less than a 0.5 ps tie, and the best spread seen is written (e88e995) | r40's trim stopped at 42.4 ps (38.6 allowed) on two leaves 0.1 ps apart; r41: 47.3 to 37.6 ps in 25 swaps; after the trim, setup +20.07 and hold +25.00 ps slow, +89.30 and +3.91 ps fast (the flow's figures) |
 | Top ECO: setup misses under 3 ps mended by threshold flavor, kept only where hold at FF keeps its margin (25f6978) | r40 missed setup by 5.0 ps at one endpoint; on a copy of r40's routed top: one swap, -5.0 to +18.8 ps |
-| Top global route: long branch nets of the strip's clock trees on the H-tree's wide rule (3dcf46f) | r40's port registers were 54.5 ps from their mean at FF (50.9 allowed), behind a 165 um branch on the minimum width; r41: 32 nets on the rule |
+| Top global route: long branch nets of the strip's clock trees on a rule of their own, `clk_branch_rule`: three times the minimum width on M6 and M7, twice the spacing on M4 to M7 (3dcf46f, then 40a208e) | r40's port registers were 54.5 ps from the mean at FF (50.9 allowed). r41 gave the 32 nets the H-tree's rule, wide on M4 and M5 too, and its detailed routing kept 105 rectangle-only markers on M4 and M5 after four iterations; routed alone, those nets kept 12 markers at their BUFx16f drivers' pins. r42 with the new rule: detailed routing clean in 95 min, but the port window back at r40's figures (below) |
+| Top report: the port-window line leaves out the scan ports, as sign-off's `func` mode does (1bb6ae1) | 633 registers on r42's global routes (the old line: 5,619) |
+| Top ECO: a port register that its own leaf's wire leaves late moves to a nearer leaf of its clock, and its two clock nets are routed again (`flow/top/eco_ports.tcl`, cbe6e1b); off by default since c2c97af, `TOP_ECO_PORT_LATE=40` runs it | on r42 it moved `mvo_addr[1]` to `[4]` (+56.1 ps at SS from the mean) to a leaf at +29.9 ps, but the ECO's route of the two nets did not converge (734 and 721 markers, then DRT-1231 on an untouched net) and was stopped |
 | Top stamps: placement, clock tree, global route and ECO also stamp the tile's timing views (5ee630b) | a new tile view now reruns every top stage that times the design |
 
-Results of r41, as this README was written (sign-off figures unless the
-row names another source; the record gives the logs):
+Results of r41 (tile) and r42 (top), as this README was written (sign-off
+figures unless the row names another source; the records give the logs):
 
 | Part | Result |
 |---|---|
-| tile, `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, port skew 20.5 ps, clock-pin slew 25.3 ps, IR 0.38%, power 24.97 mW, 6,081.7 um2 of cells |
-| tile, own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
+| tile (r41), `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, port skew 20.5 ps, clock-pin slew 25.3 ps, IR 0.38%, power 24.97 mW, 6,081.7 um2 of cells |
+| tile (r41), own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
 | four-state reset run (RTL) | PASS, with both AXI valids 0 at every `axi_clk` edge in reset |
-| top | placed and clock tree built, global route with 32 strip clock nets on the wide rule: setup +24.1 ps at SS, hold +11.3 ps at FF, port registers -27.1 to +50.0 ps at SS from the `clk` registers' mean (the flow's report); detailed routing stopped unfinished (115 violations after its fourth iteration); no sign-off, no own check |
+| top (r42), layout | global route with the 32 branch nets on `clk_branch_rule`: setup +40.4 ps at SS, hold +14.7 ps at FF (the flow's report); detailed routing clean after 9 iterations (95 min); after the ECO, setup +72.1 ps at SS, hold +2.2 ps at FF (extracted, the ECO's session) |
+| top (r42), `signoff run signoff/qrd_top.toml --record` | SIGNOFF FAIL on `clocks`: port window 50.906 ps at SS, 52.689 ps at TT, 53.282 ps at FF (at most 50.863) and clock-pin slew 75.78 ps at TT (at most 60), all at `u_output_port.mvo_addr[1]` to `[4]`. Every other check that had ended when this README was written passed (21 of them, `slack`, `bench`, `gatesim`, `routing`, `ir`, `lvs` and `rtl` among them); `mutants` and `drc` had not ended |
+| top (r42), the fixes' paths | AXI valid gate: `axi_rst_n` to `s_axi_bvalid` 196.7 ps at SS, +718.8 ps; to `s_axi_rvalid` 196.9 ps, +718.6 ps. Scan enable in `shift`: least setup slack from `scan_en` +1,706.8 ps at SS, at `u_tile_33/scan_en_in` |
+| top (r42), own checks | SLVT 6.6% of 32,362 cells (PASS), channel rule (PASS, every crossing straight), four-state run on the final netlists (PASS), the tile's scan flush (PASS); flat timing, the clock-tree check and the top's scan flush had not ended |
 
-Main is therefore not signed off: the top's routing, sign-off and own
-checks (flat timing, clock tree, channels, SLVT share, scan flush) remain
-for a later run of 5ee630b or of a later commit, and with them the
-evidence that the top's ECO and the wide clock rule mend r40's two misses
-on a full layout. Both levels of main must be signed off with every own
-check before its RTL is released. `runs/signoff.csv` still holds release
-1.1's figures.
+Main is therefore not signed off. The four registers' clock wire is the
+cause of both misses (r40 missed on three registers of the same bus at FF).
+The ECO's move of those registers to a nearer leaf put them 26 ps earlier in
+its estimate, but routing the two clock nets again on the routed top did not
+converge in the time left; the same move made before global route, where
+no routed wire has to be reopened, is the next step. Both levels of main
+must be signed off with every own check before its RTL is released.
+`runs/signoff.csv` still holds release 1.1's figures.
