@@ -467,7 +467,8 @@ of hold at SS (r23).
 before the next edge. It drives about 5,900 scan-enable pins in the strip and
 passes south through the four tiles of each column. The flow bounds these
 paths by the shift period. In run r40, the first layout built with that
-bound (not signed off, see above), flat timing over all 81,305 scan-enable
+bound (not signed off: its top missed one setup path and the port-register
+window), flat timing over all 81,305 scan-enable
 pins gave +1,665.8 ps of setup at SS and a longest delay of 1,171.1 ps from
 the ``scan_en`` pin, to a flop of tile (3, 0); hold +60.9 ps at SS and
 +33.4 ps at FF. On the routed layout of release 1.1 (r39), whose flow did
