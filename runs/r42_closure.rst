@@ -122,7 +122,7 @@ The same four clock pins, ``mvo_addr[1]`` to ``[4]`` on the 21 um wire from
 ``clkbuf_leaf_16``, are over the port window at every corner (by 0.04 ps
 at SS, 1.8 ps at TT and 2.4 ps at FF) and over the clock-pin slew limit at
 TT (75.8 ps of 60). Every other check that had ended by the time of this
-record passed, among them ``slack`` (36 of 36; the least slack in its
+record passed, among them ``mutants``, ``slack`` (36 of 36; the least slack in its
 tables: setup +55.6 ps at SS in ``func``, at the output port's clock-gate
 enable, hold +7.2 ps at FF in both modes), ``exceptions``, ``constrained``,
 ``sdc``, ``crossings``, ``bench`` (16 of 16), ``gatesim``, ``routing``,
@@ -144,11 +144,25 @@ The own checks
 --------------
 
 They started at the sign-off's ``rtl`` check (05:04), two at a time. Those
-that had ended when this record was written: SLVT share of the top, 6.6% of
-32,362 cells (PASS); channel rule, every crossing straight (PASS); the
-four-state reset run on the final netlists (PASS); the tile's scan flush,
-4 chains of 4,681 flops (PASS). Flat timing, the clock-tree check and the
-top's scan flush were still running.
+that had ended when this record was written (06:07)::
+
+    flat func SS setup: WNS 18.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 216.0 ps
+    flat func SS hold: WNS 21.1 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 47.9 ps
+    flat func FF hold: WNS 5.2 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 27.5 ps
+    flat shift SS setup: WNS 772.1 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 1698.0 ps
+    scan enable: 81305 of 81305 SE pins timed from scan_en, worst setup slack 1698.0 ps, longest delay from the pin 1138.1 ps at u_tile_33/row[206]$_DFF_P_/SE
+    flat shift SS hold: WNS 21.1 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 47.9 ps
+    scan enable: 81305 of 81305 SE pins timed from scan_en, worst hold slack 31.4 ps, longest delay from the pin 915.6 ps at u_tile_33/row[206]$_DFF_P_/SE
+    flat shift FF hold: WNS 5.2 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 27.5 ps
+    scan enable: 81305 of 81305 SE pins timed from scan_en, worst hold slack 26.1 ps, longest delay from the pin 580.3 ps at u_tile_33/row[206]$_DFF_P_/SE
+    PASS: SLVT is 6.6% of 32362 cells, at most 28%
+    PASS: every channel crossing is straight and at most 1.5 channel widths long
+    FOURSTATE PASS
+    SCAN PASS qrd_tile: 4 chains, 4681 flops on them, every chain flushed 256 shifts
+
+The clock-tree check and the top's scan flush were still running, and the
+sign-off's ``drc`` too (``mutants`` had passed, 2 of 2, at 3,067 s), when
+the session's time ran out; they are not recorded.
 
 Left open
 ---------
