@@ -106,8 +106,8 @@ Sign-off of the top
 
 ``make signoff-top-checks SIGNOFF_JOBS=10 SIGNOFF_CHECKS_JOBS=2
 SIGNOFF_RECORD=--record`` from 04:37, on the final database of c2c97af
-(r41's tile). The ECO stamp was rewritten by that make from the committed
-input list, which now names ``eco_ports.tcl``; the ECO had run with it.
+(r41's tile). That make found every stage's stamp as the ECO and final
+stages of c2c97af had written it, and rebuilt nothing.
 
 ``clocks`` failed, on the four registers that the ECO's move was for::
 
