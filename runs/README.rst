@@ -418,7 +418,7 @@ that of global routing and DRC the detailed router's count at its end.
      - 5ee630b
    * - r42
      - top, 6
-     - in r41's clone and build, the top again from global route with the strip's branch clock nets on ``clk_branch_rule``; routing clean (95 min); the ECO's port-register move stopped in its route and turned off; top GDS; SIGNOFF FAIL on ``clocks`` only (of the checks that had ended when recorded; ``drc`` had not); own flat timing PASS (``func`` setup +18.9 ps at SS, hold +5.2 ps at FF)
+     - in r41's clone and build, the top again from global route with the strip's branch clock nets on ``clk_branch_rule``; routing clean (95 min); the ECO's port-register move stopped in its route and turned off; top GDS; SIGNOFF FAIL on ``clocks`` only (27 checks passed, ``drc`` among them); own flat timing PASS (``func`` setup +18.9 ps at SS, hold +5.2 ps at FF)
      - top +55.6 (sign-off, SS)
      - 0
      - top +7.2 (sign-off, FF)

@@ -121,8 +121,7 @@ stages of c2c97af had written it, and rebuilt nothing.
 The same four clock pins, ``mvo_addr[1]`` to ``[4]`` on the 21 um wire from
 ``clkbuf_leaf_16``, are over the port window at every corner (by 0.04 ps
 at SS, 1.8 ps at TT and 2.4 ps at FF) and over the clock-pin slew limit at
-TT (75.8 ps of 60). Every other check that had ended by the time of this
-record passed, among them ``mutants``, ``slack`` (36 of 36; the least slack in its
+TT (75.8 ps of 60). Every other check passed (27 in all, ``drc`` included), among them ``mutants``, ``slack`` (36 of 36; the least slack in its
 tables: setup +55.6 ps at SS in ``func``, at the output port's clock-gate
 enable, hold +7.2 ps at FF in both modes), ``exceptions``, ``constrained``,
 ``sdc``, ``crossings``, ``bench`` (16 of 16), ``gatesim``, ``routing``,
@@ -160,9 +159,17 @@ that had ended when this record was written (06:07)::
     FOURSTATE PASS
     SCAN PASS qrd_tile: 4 chains, 4681 flops on them, every chain flushed 256 shifts
 
-The clock-tree check and the top's scan flush were still running, and the
-sign-off's ``drc`` too (``mutants`` had passed, 2 of 2, at 3,067 s), when
-the session's time ran out; they are not recorded.
+The sign-off ended at 06:12::
+
+    PASS  drc          3 of 3 items passed, 5618 s
+    SIGNOFF FAIL qrd_top (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The clock-tree check had written its ``func`` SS and TT summaries (SS:
+``clk`` 80,515 registers, insertion 472.0 to 561.7 ps, skew 89.7 ps, the
+latest ``mvo_addr[4]``, whose clock pin has the worst slew, 78.4 ps; tiles'
+registers' mean 498.4 ps, the strip's 505.6 ps; ``axi_clk`` skew 13.5 ps)
+but had not ended, nor had the top's scan flush, when the session's time
+ran out; their verdicts are not recorded.
 
 Left open
 ---------

@@ -29,8 +29,8 @@ reference model, the cases and the constraints, and the flow changes that
 their layouts (r40 to r42) asked for. Run r41 built both levels of commit
 5ee630b from a clean clone and signed off the tile (SIGNOFF PASS, every tile
 own check PASS); run r42 went on in r41's clone with the flow of c2c97af and
-laid out the top to GDS. The top's sign-off failed on `clocks` (its `drc`
-had not ended when the session stopped, every other check passed):
+laid out the top to GDS. The top's sign-off ended SIGNOFF FAIL on one
+check, `clocks` (27 checks passed, `drc` among them):
 four output port registers (`mvo_addr[1]` to `[4]`) on a 21 um leaf wire
 are 0.04 to 2.4 ps outside the port window at each corner and 15.8 ps over
 the clock-pin slew limit at TT. Main is therefore not signed off. The
@@ -295,9 +295,9 @@ figures unless the row names another source; the records give the logs):
 | tile (r41), own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
 | four-state reset run (RTL) | PASS, with both AXI valids 0 at every `axi_clk` edge in reset |
 | top (r42), layout | global route with the 32 branch nets on `clk_branch_rule`: setup +40.4 ps at SS, hold +14.7 ps at FF (the flow's report); detailed routing clean after 9 iterations (95 min); after the ECO, setup +72.1 ps at SS, hold +2.2 ps at FF (extracted, the ECO's session) |
-| top (r42), `signoff run signoff/qrd_top.toml --record` | SIGNOFF FAIL on `clocks`: port window 50.906 ps at SS, 52.689 ps at TT, 53.282 ps at FF (at most 50.863) and clock-pin slew 75.78 ps at TT (at most 60), all at `u_output_port.mvo_addr[1]` to `[4]`. Every other check that had ended when this README was written passed (22 of them, `slack`, `bench`, `gatesim`, `routing`, `ir`, `lvs`, `rtl` and `mutants` among them); `drc` had not ended |
+| top (r42), `signoff run signoff/qrd_top.toml --record` | SIGNOFF FAIL on `clocks`: port window 50.906 ps at SS, 52.689 ps at TT, 53.282 ps at FF (at most 50.863) and clock-pin slew 75.78 ps at TT (at most 60), all at `u_output_port.mvo_addr[1]` to `[4]`. `SIGNOFF FAIL qrd_top (not signed off): 27 passed; failed: clocks`; `slack`, `bench`, `gatesim`, `routing`, `drc`, `ir`, `lvs`, `rtl` and `mutants` among those passed |
 | top (r42), the fixes' paths | AXI valid gate: `axi_rst_n` to `s_axi_bvalid` 196.7 ps at SS, +718.8 ps; to `s_axi_rvalid` 196.9 ps, +718.6 ps. Scan enable in `shift`: least setup slack from `scan_en` +1,706.8 ps at SS, at `u_tile_33/scan_en_in` |
-| top (r42), own checks | flat timing PASS (`func`: setup +18.9 ps at SS, hold +21.1 ps at SS and +5.2 ps at FF; `shift`: setup +772.1 ps, hold +21.1 and +5.2 ps; all 81,305 scan-enable pins timed from `scan_en`, setup +1,698.0 ps at SS, longest 1,138.1 ps, hold +31.4 ps at SS and +26.1 ps at FF); SLVT 6.6% of 32,362 cells (PASS); channel rule (PASS, every crossing straight); four-state run on the final netlists (PASS); the tile's scan flush (PASS). The clock-tree check and the top's scan flush had not ended when the session stopped |
+| top (r42), own checks | flat timing PASS (`func`: setup +18.9 ps at SS, hold +21.1 ps at SS and +5.2 ps at FF; `shift`: setup +772.1 ps, hold +21.1 and +5.2 ps; all 81,305 scan-enable pins timed from `scan_en`, setup +1,698.0 ps at SS, longest 1,138.1 ps, hold +31.4 ps at SS and +26.1 ps at FF); SLVT 6.6% of 32,362 cells (PASS); channel rule (PASS, every crossing straight); four-state run on the final netlists (PASS); the tile's scan flush (PASS). The clock-tree check (its `func` SS session had reported `clk` skew 89.7 ps over 80,515 registers and 78.4 ps of clock-pin slew at `mvo_addr[4]`) and the top's scan flush had not ended when the session stopped |
 
 Main is therefore not signed off. The four registers' clock wire is the
 cause of both misses (r40 missed on three registers of the same bus at FF).
