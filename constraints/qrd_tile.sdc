@@ -37,9 +37,9 @@ set_load 4 [all_outputs]
 # not share (15 ps). The scan enable is the one output without a port
 # register: it passes through the tile, so its own wire and buffers must
 # span 30 ps (the 22 ps budget plus the 8 ps hold uncertainty), and the
-# flow's hold repair pads them. The top holds the enable constant in both
-# timed modes, so the path matters only in the tile's own timing, where it
-# is the worst output hold of run r18 (+29.5 ps at FF).
+# flow's hold repair pads them. The top times the enable in shift mode
+# against the shift period and holds it constant in func mode. In the
+# tile's own timing it is the worst output hold of run r18 (+29.5 ps at FF).
 set outside [at_mean_arrival clk]
 set share [expr {0.4 * $period}]
 set launch_early 22
