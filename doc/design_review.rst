@@ -219,11 +219,11 @@ became of them:
        outside share of 40% of the period does not hold for it. Four
        pass-throughs of 172 ps each would miss setup at the core clock.
      - moderate
-     - No change to the budget. The enable is held constant in both timed
-       modes (case analysis at the top and in flat timing) and changes only
-       while the tester holds the chains in shift at 200 MHz, where four
-       pass-throughs fit in the 5 ns period. The tile's budget for it only
-       drives the tile's own hold repair.
+     - No change to the budget. The enable is held constant in func mode
+       (case analysis at the top and in flat timing) and changes only while
+       the tester holds the chains in shift at 200 MHz; shift mode times it
+       against that 5 ns period, in which four pass-throughs fit. The tile's
+       budget for it only drives the tile's own hold repair.
    * - The clock-to-output credit was stated as covering port registers up
        to 27 ps early; with the 5% early derate the break-even is 18 ps.
      - minor
