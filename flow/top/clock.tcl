@@ -40,6 +40,7 @@ estimate_parasitics -placement
 clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -placement
 clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
 clock_rehang_leaves clk 40.0 10.0
+clock_rehang_registers {clk axi_clk} 15.0 10.0 -placement
 clock_balance -placement
 set strip_pins [clock_register_pins clk]
 set axi_pins [clock_register_pins axi_clk]

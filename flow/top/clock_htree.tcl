@@ -770,3 +770,115 @@ proc clock_split_leaves {clock limit span count master_name} {
   utl::info FLW 949 "$clock: $split clock nets split."
   return $split
 }
+
+# Registers hung on a nearer leaf of their clock
+# The tree builder's clusters and the leaf splits group registers by position, and a
+# register at a group's edge can hang far from its leaf buffer. On run r42's global routes
+# u_output_port.mvo_addr[1] to [4] sat 21 um west of
+# clkbuf_leaf_16_u_output_port.port_clk and were clocked 28 ps after that leaf's other
+# registers (+73.1 ps from the clk registers' mean at SS, +60.8 ps at FF). Routed, they
+# lay 50.9 to 53.3 ps from the port registers' mean in sign-off (50.9 ps allowed) and
+# had 75.8 ps of clock-pin slew at TT (60 ps allowed), while clk_clone24, a leaf of the
+# same gated clock, stood 9.5 to 13.2 um from them. A register moves when its clock pin
+# lies more than BOUND um from its leaf buffer's output pin and arrives more than WINDOW ps
+# after the mean of that leaf's registers at SS, so that its lateness is its own wire's.
+# It goes to the nearest leaf of the same source and polarity (the same port or clock
+# gate, through buffers and inverters) whose buffer is at least 5 um nearer to it than
+# its own, and whose registers' mean arrives at least WINDOW ps before the register at SS
+# and at FF, and from 2 WINDOW ps before to 5 ps after its own leaf's mean at SS. Each
+# leaf takes at most four registers. The moves are planned on one timing, then made, for
+# each listed clock in turn; a clock's moves leave the others' timing as it was.
+proc clock_rehang_registers {clocks bound window parasitics} {
+  clock_refresh $parasitics
+  set total 0
+  foreach clock $clocks {
+    incr total [clock_rehang_clock $clock $bound $window]
+  }
+  return $total
+}
+
+proc clock_rehang_clock {clock bound window} {
+  set pins [clock_register_pins $clock]
+  # Leaf nets: {name {net driver x y source ss ff taken}}
+  set leaves {}
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set name [$net getName]
+    if {![dict exists $leaves $name]} {
+      set driver [clock_net_driver $net]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] ||
+          [string match clk_htree* [$driver getName]]} {
+        continue
+      }
+      set box [[$driver findITerm Y] getBBox]
+      dict set leaves $name [dict create net $net driver $driver \
+        x [ord::dbu_to_microns [$box xMin]] y [ord::dbu_to_microns [$box yMin]] \
+        source [clock_source $net] ss {} ff {} taken 0]
+    }
+    dict with leaves $name {
+      lappend ss [get_property $pin arrival_max_rise]
+      lappend ff [get_property $pin arrival_min_rise]
+    }
+  }
+  set means {}
+  dict for {name leaf} $leaves {
+    set ss [dict get $leaf ss]
+    set ff [dict get $leaf ff]
+    dict set means $name [list [expr {[tcl::mathop::+ {*}$ss] / [llength $ss]}] \
+      [expr {[tcl::mathop::+ {*}$ff] / [llength $ff]}]]
+  }
+
+  set moves {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set own [[$iterm getNet] getName]
+    if {![dict exists $leaves $own]} {
+      continue
+    }
+    set ss [get_property $pin arrival_max_rise]
+    set ff [get_property $pin arrival_min_rise]
+    lassign [dict get $means $own] own_ss own_ff
+    set box [$iterm getBBox]
+    set rx [ord::dbu_to_microns [$box xMin]]
+    set ry [ord::dbu_to_microns [$box yMin]]
+    set distance [expr {abs([dict get $leaves $own x] - $rx) + abs([dict get $leaves $own y] - $ry)}]
+    if {$distance <= $bound || $ss - $own_ss <= $window} {
+      continue
+    }
+    set source [dict get $leaves $own source]
+    set best ""
+    dict for {name leaf} $leaves {
+      if {$name eq $own || [dict get $leaf source] ne $source || [dict get $leaf taken] >= 4} {
+        continue
+      }
+      set near [expr {abs([dict get $leaf x] - $rx) + abs([dict get $leaf y] - $ry)}]
+      lassign [dict get $means $name] leaf_ss leaf_ff
+      if {$near > $distance - 5.0 || $leaf_ss > $ss - $window || $leaf_ff > $ff - $window
+          || $leaf_ss > $own_ss + 5.0 || $leaf_ss < $own_ss - 2.0 * $window} {
+        continue
+      }
+      if {$best eq "" || $near < [lindex $best 0]} {
+        set best [list $near $name $leaf_ss $leaf_ff]
+      }
+    }
+    set label [format "%s: %.1f um from %s, %+.1f ps after its registers' mean at SS" \
+      [get_full_name $pin] $distance [[dict get $leaves $own driver] getName] [expr {$ss - $own_ss}]]
+    if {$best eq ""} {
+      utl::info FLW 917 "$label; no nearer leaf of its clock qualifies."
+      continue
+    }
+    lassign $best near name leaf_ss leaf_ff
+    dict set leaves $name taken [expr {[dict get $leaves $name taken] + 1}]
+    lappend moves [list $iterm [dict get $leaves $name net] $label [[dict get $leaves $name driver] getName] \
+      $near [expr {$leaf_ss - $ss}] [expr {$leaf_ff - $ff}]]
+  }
+  foreach move $moves {
+    lassign $move iterm net label leaf near gain_ss gain_ff
+    $iterm disconnect
+    $iterm connect $net
+    utl::info FLW 918 [format "%s; now on %s, %.1f um away, whose registers' mean is %+.1f ps from it at SS and %+.1f ps at FF." \
+      $label $leaf $near $gain_ss $gain_ff]
+  }
+  utl::info FLW 919 "$clock: [llength $moves] registers hung on a nearer leaf."
+  return [llength $moves]
+}

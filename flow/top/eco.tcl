@@ -186,15 +186,7 @@ proc eco_detailed_route {block} {
   utl::error FLW 951 "Detailed route stopped with DRT-1231 three times."
 }
 
-# Port registers outside the clock window (eco_ports.tcl), planned on the extracted timing
-source [file join [file dirname [info script]] eco_ports.tcl]
-set port_late [eco_setting TOP_ECO_PORT_LATE 0]
-set port_moves {}
-if {$port_late ne "" && $port_late > 0} {
-  set port_moves [eco_port_window_moves $port_late]
-}
-
-if {$repair || [llength $port_moves]} {
+if {$repair} {
   remove_fillers
 
   set placed {}
@@ -208,10 +200,6 @@ if {$repair || [llength $port_moves]} {
 
   global_route -start_incremental
 
-  set mended 0
-  eco_port_window_apply $port_moves
-}
-if {$repair} {
   # Hold at the extracted parasitics, then setup
   log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
   log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
@@ -219,6 +207,7 @@ if {$repair} {
   # Endpoints left under the hold margin
   # repair_timing -hold can leave a few (RSZ-0064). Each gets a buffer in front of its pin
   # when its setup slack can pay for the buffer's delay.
+  set mended 0
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 -endpoint_path_count 1 -slack_max $hold_margin] {
     lappend endpoints [get_full_name [get_property $path endpoint]]
@@ -240,8 +229,7 @@ if {$repair} {
     utl::info FLW 954 "Buffer [get_full_name $buffer] ahead of $endpoint"
     incr mended
   }
-}
-if {$repair || [llength $port_moves]} {
+
   # Legalize with only new and resized cells free
   set locked {}
   foreach inst [$block getInsts] {

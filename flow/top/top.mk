@@ -79,7 +79,6 @@ TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DI
   $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl $(TOP_TILE_TIMING)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/route_slots.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl \
-  $(TOP_FLOW_DIR)/eco_ports.tcl \
   $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk $(TOP_TILE_TIMING)
 TOP_FINAL_INPUTS = $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_TILE_VIEWS)/qrd_tile.gds $(TOP_FLOW_DIR)/report.tcl
 
@@ -143,10 +142,6 @@ $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_STAMPS)/route.md5
 # eco.tcl), and is the default. With repair on a copy of run r19 (32 hold buffers, 64 nets
 # opened), the router stopped with DRT-1231 at the scan-enable pin of an untouched net, and
 # with that net's wires removed its second route still ended with 4 markers on it.
-# With TOP_ECO_PORT_LATE set (40 served on r42), port registers that their own leaf's wire
-# leaves late in the clock window move to a nearer leaf and their two clock nets are routed
-# again, with the repair on or off (eco_ports.tcl). It is off by default (0): on r42 that
-# route did not converge.
 TOP_ECO_REPAIR ?= 0
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/eco.md5
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_FLOW_DIR)/extract.tcl RUN_LOG_NAME_STEM=5_4_extract

@@ -1,3 +1,10 @@
+# Outside the build and CI. This step runs only with the top's ECO stage of commit
+# c2c97af (flow/top/eco.tcl there sources it from flow/top/, and TOP_ECO_PORT_LATE=40 on
+# make's command line turns it on). The layouts since then need no such move after
+# routing: the top's clock stage and its global-route stage hang each register that its
+# own leaf's wire leaves late on a nearer leaf before any wire is routed
+# (clock_rehang_registers in flow/top/clock_htree.tcl).
+#
 # Port registers brought back into the clock window on the routed top
 # Sign-off holds every register on a port path within 5% of the period (50.9 ps) of the
 # clock's mean arrival at its registers, at every corner (its report gives one mean for
