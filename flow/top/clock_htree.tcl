@@ -797,7 +797,42 @@ proc clock_rehang_registers {clocks bound window parasitics} {
   return $total
 }
 
-proc clock_rehang_clock {clock bound window} {
+# A register's least setup slack at its data inputs and least hold slack at its outputs
+# (ps), from the STA pin of its clock input
+proc clock_register_slacks {clock_pin} {
+  set setup ""
+  set hold ""
+  set pins [get_pins -of_objects [get_cells -of_objects $clock_pin]]
+  if {[llength $pins] < 3} {
+    error "clock: [get_full_name $clock_pin] has [llength $pins] pins in timing"
+  }
+  foreach pin $pins {
+    if {[get_full_name $pin] eq [get_full_name $clock_pin]} {
+      continue
+    }
+    set direction [get_property $pin direction]
+    if {$direction eq "output"} {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold)} {
+        set hold $slack
+      }
+    } elseif {$direction eq "input"} {
+      set slack [get_property $pin slack_max]
+      if {$slack ne "" && $slack ne "INF" && ($setup eq "" || $slack < $setup)} {
+        set setup $slack
+      }
+    }
+  }
+  if {$setup eq ""} {
+    set setup 1e9
+  }
+  if {$hold eq ""} {
+    set hold 1e9
+  }
+  return [list $setup $hold]
+}
+
+proc clock_rehang_clock {clock bound window {guard ""}} {
   set pins [clock_register_pins $clock]
   # Leaf nets: {name {net driver x y source ss ff taken}}
   set leaves {}
@@ -868,6 +903,18 @@ proc clock_rehang_clock {clock bound window} {
       continue
     }
     lassign $best near name leaf_ss leaf_ff
+    if {$guard ne ""} {
+      # The register is clocked earlier by the gain: paths into it lose that much setup at
+      # SS and paths from it that much hold at FF.
+      lassign [clock_register_slacks $pin] setup hold
+      set setup_after [expr {$setup - ($ss - $leaf_ss)}]
+      set hold_after [expr {$hold - ($ff - $leaf_ff)}]
+      if {$setup_after < $guard || $hold_after < $guard} {
+        utl::info FLW 917 [format "%s; it stays, since on %s its setup slack would be %.1f ps and its hold slack %.1f ps (at least %.1f)." \
+          $label [[dict get $leaves $name driver] getName] $setup_after $hold_after $guard]
+        continue
+      }
+    }
     dict set leaves $name taken [expr {[dict get $leaves $name taken] + 1}]
     lappend moves [list $iterm [dict get $leaves $name net] $label [[dict get $leaves $name driver] getName] \
       $near [expr {$leaf_ss - $ss}] [expr {$leaf_ff - $ff}]]

@@ -75,7 +75,6 @@ route_wide_branches 60.0
 
 clock_trim clk 25.0 $::env(TOP_CLOCK_TRIM) -global_routing
 clock_split_leaves clk 60.0 40.0 16 $::env(TOP_CLOCK_TRIM)
-clock_rehang_registers {clk axi_clk} 15.0 10.0 -global_routing
 clock_balance -global_routing
 detailed_placement
 

@@ -76,7 +76,7 @@ TOP_CTS_INPUTS = $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLO
   $(addprefix $(TOP_FLOW_DIR)/,clock_prepare.tcl clock.tcl clock_htree.tcl scan.tcl) $(TOP_ROOT)/flow/lib/scan.tcl \
   $(TOP_TILE_TIMING)
 TOP_GRT_INPUTS = $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(TOP_FLOW_DIR)/route.mk \
-  $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/clock_htree.tcl $(TOP_TILE_TIMING)
+  $(TOP_FLOW_DIR)/route_balance.tcl $(TOP_FLOW_DIR)/route_rehang.tcl $(TOP_FLOW_DIR)/clock_htree.tcl $(TOP_TILE_TIMING)
 TOP_ROUTE_INPUTS = $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/route.mk $(TOP_FLOW_DIR)/route_slots.tcl
 TOP_ECO_INPUTS = $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_1_grt.sdc $(TOP_FLOW_DIR)/extract.tcl $(TOP_FLOW_DIR)/eco.tcl \
   $(TOP_FLOW_DIR)/straighten.tcl $(TOP_FLOW_DIR)/top.mk $(TOP_TILE_TIMING)
