@@ -192,10 +192,9 @@ held within one ``axi_clk`` period less the 1,119 ps output budget, 915.5 ps
 from pin to pin, so a master that keeps the output budget sees both valids
 low within one ``axi_clk`` period of the fall of ``axi_rst_n`` at the pin. It
 has no hold check. In ``shift`` the 2,000 ps budgets of both pins time it,
-which leaves 969 ps. In run r42, whose top's sign-off passed every
-timing check and failed on ``clocks`` (the port-register window at four
-output port registers), the path took 196.7 ps at SS to ``s_axi_bvalid``
-and 196.9 ps to ``s_axi_rvalid``, with +718.8 ps and +718.6 ps of slack
+which leaves 969 ps. In run r43, whose top's sign-off passed every
+timing check, the path took 196.8 ps at SS to ``s_axi_bvalid``
+and 197.0 ps to ``s_axi_rvalid``, with +718.7 ps and +718.5 ps of slack
 against the bound (sign-off, ``func``). The figures below are of release 1.1, whose layout
 has no such gate.
 
@@ -466,11 +465,11 @@ of hold at SS (r23).
 2 ns after a shift edge, and every scan flop and clock gate must see it
 before the next edge. It drives about 5,900 scan-enable pins in the strip and
 passes south through the four tiles of each column. The flow bounds these
-paths by the shift period. In run r42, whose top's sign-off passed every
-timing check and failed on ``clocks``, flat timing over all 81,305
-scan-enable pins gave +1,698.0 ps of setup at SS and a longest delay of
-1,138.1 ps from the ``scan_en`` pin, to a flop of tile (3, 3); hold +31.4
-ps at SS and +26.1 ps at FF. On the routed layout of release 1.1 (r39), whose flow did
+paths by the shift period. In run r43, whose top's sign-off passed every
+timing check, flat timing over all 81,305
+scan-enable pins gave +1,697.8 ps of setup at SS and a longest delay of
+1,137.9 ps from the ``scan_en`` pin, to a flop of tile (3, 3); hold +30.7
+ps at SS and +26.8 ps at FF. On the routed layout of release 1.1 (r39), whose flow did
 not time the enable and built the strip's tree as a chain of buffers, the
 same check with these constraints gives 2,806 ps and +22.8 ps over its
 78,633 pins (sign-off's ``shift`` mode, which reads the tiles by their

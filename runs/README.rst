@@ -426,6 +426,16 @@ that of global routing and DRC the detailed router's count at its end.
      - 0
      - port window 50.906 ps at SS, 52.689 at TT, 53.282 at FF (50.863 allowed) and clock-pin slew 75.78 ps at TT, at ``mvo_addr[1]`` to ``[4]``
      - c2c97af (route at 40a208e), r41's tile
+   * - r43
+     - tile and top, 6
+     - clean clone, both levels: tile SIGNOFF PASS (25 checks), every tile own check PASS; top with registers hung on a nearer leaf after global route, routing clean (46 min), GDS; ``clocks`` PASS; first top sign-off FAIL on ``rtl`` and ``mutants`` (Yosys killed for memory, no swap), 26 passed; run again with swap (see the record); top own checks: flat timing and clock tree PASS
+     - top +54.1 (sign-off, SS)
+     - 0
+     - top +6.1 (sign-off, FF)
+     - 0
+     - 0
+     - port window 36.0 ps at SS, 35.0 at TT, 35.6 at FF (50.863 allowed); clock-pin slew 29.3 ps at TT
+     - 51cce45 (tile at 07ade8d)
 
 The tile is signed off at r18 and the top at r23, with ``signoff/pending``
 empty. Flat timing, the clock tree, the channel rule, scan flush, utilization,
@@ -441,7 +451,7 @@ The records: ``r01_tile_first_synthesis.rst``, ``r02_r04_tile_placement.rst``,
 ``r07_r09_tile_routing.rst``, ``r10_r11_top_routing.rst``,
 ``r12_r13_top.rst``, ``r14_r16_top.rst``, ``r17_r19_closure.rst``, ``r21_r23_top.rst``,
 ``r24_release.rst``, ``r25_r33_area.rst``, ``r34_r36_top.rst``, ``r37_top.rst``, ``r38_closure.rst``,
-``r39_release.rst``, ``r40_r41_closure.rst``, ``r42_closure.rst``,
+``r39_release.rst``, ``r40_r41_closure.rst``, ``r42_closure.rst``, ``r43_closure.rst``,
 ``review_cases.rst`` and ``rtl_freeze.rst``.
 
 Mutants: a sign-off mutant run at 997dae1 caught 24 of 30 in the full draw

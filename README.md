@@ -26,16 +26,14 @@ Release 1.0). The figures in the table below are release 1.1's.
 Main has moved on from 08b35c2 (section After release 1.1): corrections to
 the specification and interface, three fixes that change the RTL, the
 reference model, the cases and the constraints, and the flow changes that
-their layouts (r40 to r42) asked for. Run r41 built both levels of commit
-5ee630b from a clean clone and signed off the tile (SIGNOFF PASS, every tile
-own check PASS); run r42 went on in r41's clone with the flow of c2c97af and
-laid out the top to GDS. The top's sign-off ended SIGNOFF FAIL on one
-check, `clocks` (27 checks passed, `drc` among them):
-four output port registers (`mvo_addr[1]` to `[4]`) on a 21 um leaf wire
-are 0.04 to 2.4 ps outside the port window at each corner and 15.8 ps over
-the clock-pin slew limit at TT. Main is therefore not signed off. The
-figures of r41 and r42 are in the section After release 1.1,
-`runs/r40_r41_closure.rst` and `runs/r42_closure.rst`.
+their layouts (r40 to r43) asked for. Run r43 built both levels of main
+from a clean clone on an empty `build/`: the tile of 07ade8d and the top of
+51cce45 on it. The tile ended in SIGNOFF PASS. The top's `clocks` check,
+which r42 failed at four output port registers, passed: port window 36.0,
+35.0 and 35.6 ps at SS, TT and FF (at most 50.9), clock-pin slew 29.3 ps at
+TT (at most 60). Its first sign-off lost its `rtl` and `mutants` checks to memory (26 checks passed). Run again with swap, both passed, but that run's `drc` had not ended when the session's time ran out, so no run of main's top has ended in SIGNOFF PASS and main is not signed off. Release 1.1 (08b35c2) is the last signed-off layout, and it still has the faults that main mends in the QR rotation and the AXI valids. The figures of r41 to r43 are in the section
+After release 1.1 and in `runs/r40_r41_closure.rst`,
+`runs/r42_closure.rst` and `runs/r43_closure.rst`.
 
 ## Targets and measured results
 
@@ -161,9 +159,11 @@ the four-state reset simulation; coverage and mutants in CI; the hand-off
 of `make signoff` on a clean checkout, each of which reproduced its closure
 runs and passed sign-off in release mode at both levels and every own
 check; release 1.1's die of 224,604 um2; since release 1.1, the three
-fixes' tests (each seen to fail before its fix), main's tile with the
-fixes laid out and signed off in r41 with every own check of the tile, and
-main's top laid out to GDS in r42 with its routing clean.
+fixes' tests (each seen to fail before its fix); main's tile with the
+fixes laid out and signed off (r41, and again in r43 after the comment fix
+in its constraints) with every own check of the tile; main's top laid out
+to GDS in r43 with its routing clean and its port registers within the
+window (`clocks` PASS).
 
 Open: the top ECO's routed repair (hold buffers with an incremental route)
 is off by default. On a copy of r19 it inserted 32 hold buffers (hold -5.7
@@ -173,14 +173,12 @@ removed, ended its 64 iterations with 4 markers on it
 (`runs/r24_release.rst`). Threshold and leaf swaps on the routed database
 stand in; they closed r23's last hold miss. The SRAMs have only a typical view, so the top's paths
 through the banks, its IR drop and power are estimates. Open since release
-1.1: the top's sign-off of main's fixes, which r42 failed on `clocks` at
-four output port registers (section After release 1.1), and with it the
-ECO's port-register move, whose route of two clock nets on the routed top
-did not converge (off by default);
-the top's clock-pin slew at TT (53.7 ps of 60 on r38 and r39); the top's
+1.1: the top's sign-off of r43 in one run (the run with swap had not ended its `drc`) and the top's scan flush of r43, which had not ended; the top's
 hold margins by class and the rise of its hold buffers on the output lanes'
-paths; the top's sign-off, which needs more memory than a 47 GB machine has
-without swap; electromigration, which no check covers.
+paths (hold +6.1 ps at FF on r43); the top's sign-off, which needs more
+memory than a 47 GB machine has: without swap, r43's first run lost its
+`rtl` and `mutants` reads to the kernel; electromigration, which no check
+covers.
 
 ## Release 1.0
 
@@ -260,18 +258,22 @@ row names another run.
 ## After release 1.1
 
 Main holds these changes after 08b35c2. Run r40 (commit 7365a53) was the
-first layout of the three fixes and missed sign-off at the top. r41 (commit
-5ee630b) is `make signoff NUM_CORES=10 TOP_CORES=12 SIGNOFF_JOBS=8
-SIGNOFF_TILE_JOBS=3 SIGNOFF_RECORD=--record` on a clean clone with an empty
-`build/` (its own checks started as soon as their inputs stood, the record
-says how); it signed off the tile and was stopped in the top's detailed
-routing. r42 went on in r41's clone and build with the flow changes below,
-pulled in as they were committed: the stage stamps kept r41's tile and the
-top up to its clock tree, and reran the top from global route (`make
-top-final NUM_CORES=14 TOP_CORES=14`, then `make signoff-top-checks
-SIGNOFF_JOBS=10 SIGNOFF_CHECKS_JOBS=2 SIGNOFF_RECORD=--record`); its final
-layout is that of c2c97af. r40 and r41 are recorded in
-`runs/r40_r41_closure.rst`, r42 in `runs/r42_closure.rst`.
+first layout of the three fixes and missed sign-off at the top; r41
+(5ee630b) signed off the tile and was stopped in the top's detailed
+routing; r42 (c2c97af) routed the top and failed its sign-off on `clocks`
+at four output port registers. r43 is the layout of main: on a clean clone
+with an empty `build/`, `make tile-final tile-views NUM_CORES=14` at
+07ade8d, then `make signoff-tile SIGNOFF_JOBS=3 SIGNOFF_RECORD=--record`
+beside `make top-final NUM_CORES=14 TOP_CORES=14` at 51cce45 (the top's
+first try at e1ee5c3 was stopped in detailed routing and the stamps reran
+it from the clock stage), then `make signoff-top-checks NUM_CORES=14
+TOP_CORES=14 SIGNOFF_JOBS=10 SIGNOFF_CHECKS_JOBS=2 SIGNOFF_RECORD=--record`
+and, for the two checks that the first sign-off lost for memory, the top's
+sign-off again with swap (`signoff run signoff/qrd_top.toml -j 6 --record
+--out build/signoff/top_rerun`). Commit 51cce45 holds every file that r43
+ran; the commits after it change documents only. r40 and r41 are recorded
+in `runs/r40_r41_closure.rst`, r42 in `runs/r42_closure.rst`, r43 in
+`runs/r43_closure.rst`.
 
 | Change | State |
 |---|---|
@@ -279,31 +281,26 @@ layout is that of c2c97af. r40 and r41 are recorded in
 | QR rotations: c is formed from a stored root mantissa with 18 bits of precision and its shift, so that each rotation is unitary to the table's precision. With c formed from the integer r, a column whose leading entries are a few LSB lost or gained energy (one such matrix gave r_22 = 28,288 for 34,641) | specification, model, RTL (`qrd_diagonal`, 168 more flops a tile) and every case; a new case (`small_leading`, in the `special` run) and a model check of 480 matrices with small leading entries, each seen to fail before the fix; bench, coverage, four-state and result-order runs pass on RTL |
 | AXI: `s_axi_bvalid` and `s_axi_rvalid` are gated by `axi_rst_n` at the pins, so both are low at every edge that sees the reset low | RTL, constraints (a bound of one AXI period from `axi_rst_n` to both pins in `func`), documents; an assertion in the bench and a directed reset in `reset_axi`, seen to fail before the fix; the four-state run checks both valids from time 0 |
 | Scan enable: timed in `shift` like any other input, to every scan flop and clock gate of the strip and the 16 tiles, and bounded by the shift period in the flow | constraints, flow, documents; the flat timing check now fails where a scan-enable pin has no timed path from `scan_en`, as it did on r39 with r39's constraints (0 of 78,633 pins); with the new ones on r39's layout: +22.8 ps of setup at SS (flat) and +42.6 ps (sign-off) |
+| Tile constraints: the comment on Neighbour budgets says that the top times the scan enable in `shift` against the shift period and holds it constant in `func` (3af7019; it said both modes held it) | the tile's stamps hash the file, so r43 rebuilt the tile: every flow and sign-off figure as r41's, SIGNOFF PASS |
 | Tile clock spread trim: a swap that moves the earliest register to another leaf is kept while the spread grows by less than a 0.5 ps tie, and the best spread seen is written (e88e995) | r40's trim stopped at 42.4 ps (38.6 allowed) on two leaves 0.1 ps apart; r41: 47.3 to 37.6 ps in 25 swaps; after the trim, setup +20.07 and hold +25.00 ps slow, +89.30 and +3.91 ps fast (the flow's figures) |
 | Top ECO: setup misses under 3 ps mended by threshold flavor, kept only where hold at FF keeps its margin (25f6978) | r40 missed setup by 5.0 ps at one endpoint; on a copy of r40's routed top: one swap, -5.0 to +18.8 ps |
 | Top global route: long branch nets of the strip's clock trees on a rule of their own, `clk_branch_rule`: three times the minimum width on M6 and M7, twice the spacing on M4 to M7 (3dcf46f, then 40a208e) | r40's port registers were 54.5 ps from the mean at FF (50.9 allowed). r41 gave the 32 nets the H-tree's rule, wide on M4 and M5 too, and its detailed routing kept 105 rectangle-only markers on M4 and M5 after four iterations; routed alone, those nets kept 12 markers at their BUFx16f drivers' pins. r42 with the new rule: detailed routing clean in 95 min, but the port window back at r40's figures (below) |
 | Top report: the port-window line leaves out the scan ports, as sign-off's `func` mode does (1bb6ae1) | 633 registers on r42's global routes (the old line: 5,619) |
-| Top ECO: a port register that its own leaf's wire leaves late moves to a nearer leaf of its clock, and its two clock nets are routed again (`flow/top/eco_ports.tcl`, cbe6e1b); off by default since c2c97af, `TOP_ECO_PORT_LATE=40` runs it | on r42 it moved `mvo_addr[1]` to `[4]` (+56.1 ps at SS from the mean) to a leaf at +29.9 ps, but the ECO's route of the two nets did not converge (734 and 721 markers, then DRT-1231 on an untouched net) and was stopped |
+| Top global route: a register that its own leaf's wire leaves late (more than 15 um from its leaf buffer and more than 10 ps after that leaf's mean at SS) hangs on the nearest leaf of the same source and polarity that is at least 5 um nearer and at least 10 ps earlier, after the flow's global route and repair, and only the nets whose loads changed are routed again; a register stays where a path into it would keep under 10 ps of setup at SS or a path from it under 10 ps of hold at FF (`flow/top/route_rehang.tcl` and `clock_rehang_registers`, 51cce45; the clock stage runs the same rule on placement parasitics) | r42 failed `clocks` at `mvo_addr[1]` to `[4]`, 22.7 to 27.2 um from their leaf. On r43's global routes `mvo_addr[2]` and `[4]` moved to `clk_clone24` and `[1]` and `[3]` stayed for hold; the port registers came to -26.5 to +45.3 ps at SS and -15.7 to +36.8 ps at FF from the `clk` registers' mean (r42: up to +73.1 and +60.8 ps) |
+| The ECO's port-register move after routing (cbe6e1b), whose route of two clock nets on r42's routed top did not converge, is out of the build and CI: `flow/retired/eco_ports.tcl`, which runs only with the ECO stage of c2c97af (`TOP_ECO_PORT_LATE=40`) | the ECO stage is as before cbe6e1b |
 | Top stamps: placement, clock tree, global route and ECO also stamp the tile's timing views (5ee630b) | a new tile view now reruns every top stage that times the design |
 
-Results of r41 (tile) and r42 (top), as this README was written (sign-off
-figures unless the row names another source; the records give the logs):
+Results of r43, as this README was written (sign-off figures unless the
+row names another source; the record gives the logs):
 
 | Part | Result |
 |---|---|
-| tile (r41), `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, port skew 20.5 ps, clock-pin slew 25.3 ps, IR 0.38%, power 24.97 mW, 6,081.7 um2 of cells |
-| tile (r41), own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops) |
-| four-state reset run (RTL) | PASS, with both AXI valids 0 at every `axi_clk` edge in reset |
-| top (r42), layout | global route with the 32 branch nets on `clk_branch_rule`: setup +40.4 ps at SS, hold +14.7 ps at FF (the flow's report); detailed routing clean after 9 iterations (95 min); after the ECO, setup +72.1 ps at SS, hold +2.2 ps at FF (extracted, the ECO's session) |
-| top (r42), `signoff run signoff/qrd_top.toml --record` | SIGNOFF FAIL on `clocks`: port window 50.906 ps at SS, 52.689 ps at TT, 53.282 ps at FF (at most 50.863) and clock-pin slew 75.78 ps at TT (at most 60), all at `u_output_port.mvo_addr[1]` to `[4]`. `SIGNOFF FAIL qrd_top (not signed off): 27 passed; failed: clocks`; `slack`, `bench`, `gatesim`, `routing`, `drc`, `ir`, `lvs`, `rtl` and `mutants` among those passed |
-| top (r42), the fixes' paths | AXI valid gate: `axi_rst_n` to `s_axi_bvalid` 196.7 ps at SS, +718.8 ps; to `s_axi_rvalid` 196.9 ps, +718.6 ps. Scan enable in `shift`: least setup slack from `scan_en` +1,706.8 ps at SS, at `u_tile_33/scan_en_in` |
-| top (r42), own checks | flat timing PASS (`func`: setup +18.9 ps at SS, hold +21.1 ps at SS and +5.2 ps at FF; `shift`: setup +772.1 ps, hold +21.1 and +5.2 ps; all 81,305 scan-enable pins timed from `scan_en`, setup +1,698.0 ps at SS, longest 1,138.1 ps, hold +31.4 ps at SS and +26.1 ps at FF); SLVT 6.6% of 32,362 cells (PASS); channel rule (PASS, every crossing straight); four-state run on the final netlists (PASS); the tile's scan flush (PASS). The clock-tree check (its `func` SS session had reported `clk` skew 89.7 ps over 80,515 registers and 78.4 ps of clock-pin slew at `mvo_addr[4]`) and the top's scan flush had not ended when the session stopped |
+| tile, `signoff run signoff/qrd_tile.toml --record` | SIGNOFF PASS, 25 checks: setup +15.7 ps at SS, hold +4.8 ps at FF, power 24.97 mW, 6,081.7 um2 of cells; every flow and sign-off figure as r41's |
+| tile, own checks | PASS: SLVT 8.4% of 41,657 cells, utilization 57.0%, outline and scan targets, clock spread 37.6 ps at SS (at most 38.6), scan flush of its 4 chains (4,681 flops); the four-state run PASS |
+| top, layout | global route: the rehang moved `mvo_addr[2]` and `[4]` to `clk_clone24`, port registers -26.5 to +45.3 ps at SS from the `clk` registers' mean (the flow's report); detailed routing clean after 8 iterations (46 min); after the ECO, setup +71.5 ps at SS, hold +1.7 ps at FF (extracted, the ECO's session) |
+| top, first `signoff run signoff/qrd_top.toml --record` (`-j 10`, no swap) | SIGNOFF FAIL on `rtl` and `mutants`, whose Yosys reads the kernel killed for memory (exit -9); 26 checks passed, `clocks` (port window 36.0 ps at SS, 35.0 ps at TT, 35.6 ps at FF, at most 50.9; clock-pin slew 29.3 ps at TT, at most 60), `slack` (setup +54.1 ps at SS, hold +6.1 ps at FF), `drc`, `lvs`, `bench` and `gatesim` among them |
+| top, `signoff run` again with swap (`-j 6`) | no verdict: every check that had ended passed, `rtl` (7 of 7) and `mutants` (2 of 2) among them, but `drc` had not ended when the session stopped (it passed in the first run on the same database) |
+| top, the fixes' paths | AXI valid gate: `axi_rst_n` to `s_axi_bvalid` 196.8 ps at SS, +718.7 ps; to `s_axi_rvalid` 197.0 ps, +718.5 ps. Scan enable in `shift`: least setup slack from `scan_en` +1,706.4 ps at SS, at `u_tile_33/scan_en_in` |
+| top, own checks | flat timing over all 16 tiles PASS (`func`: setup +18.9 ps at SS, +215.3 ps across tiles, hold +20.9 ps at SS and +5.2 ps at FF; `shift`: setup +772.0 ps, hold +20.9 and +5.2 ps; all 81,305 scan-enable pins timed from `scan_en`, setup +1,697.8 ps at SS, longest 1,137.9 ps, hold +30.7 ps at SS and +26.8 ps at FF); clock tree PASS in both modes at SS, TT and FF (`clk` over 80,515 registers: 471.9 to 552.7 ps at SS, skew 80.7 ps at SS, 66.1 ps at TT, 66.2 ps at FF; worst register clock-pin slew 33.5 ps at SS; tile clock pins 7.8 ps apart; `axi_clk` skew 13.4 ps); SLVT 6.6% of 32,362 cells PASS; channel rule PASS; the top's scan flush had not ended when the session stopped, so it has no verdict |
 
-Main is therefore not signed off. The four registers' clock wire is the
-cause of both misses (r40 missed on three registers of the same bus at FF).
-The ECO's move of those registers to a nearer leaf put them 26 ps earlier in
-its estimate, but routing the two clock nets again on the routed top did not
-converge in the time left; the same move made before global route, where
-no routed wire has to be reopened, is the next step. Both levels of main
-must be signed off with every own check before its RTL is released.
-`runs/signoff.csv` still holds release 1.1's figures.
+`runs/signoff.csv` still holds release 1.1's figures; r43's sign-off runs wrote theirs only in the run's clone.
