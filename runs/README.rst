@@ -428,7 +428,7 @@ that of global routing and DRC the detailed router's count at its end.
      - c2c97af (route at 40a208e), r41's tile
    * - r43
      - tile and top, 6
-     - clean clone, both levels: tile SIGNOFF PASS (25 checks), every tile own check PASS; top with registers hung on a nearer leaf after global route, routing clean (46 min), GDS; ``clocks`` PASS; first top sign-off FAIL on ``rtl`` and ``mutants`` (Yosys killed for memory, no swap), 26 passed; run again with swap (see the record); top own checks: flat timing and clock tree PASS
+     - clean clone, both levels: tile SIGNOFF PASS (25 checks), every tile own check PASS; top with registers hung on a nearer leaf after global route, routing clean (46 min), GDS; ``clocks`` PASS; first top sign-off FAIL on ``rtl`` and ``mutants`` (Yosys killed for memory, no swap), 26 passed; run again with swap: SIGNOFF PASS (28 checks); every own check PASS, the top's scan flush included
      - top +54.1 (sign-off, SS)
      - 0
      - top +6.1 (sign-off, FF)

@@ -169,17 +169,19 @@ ran again on the same database in a folder of its own, at six jobs, beside the
 own checks: ``signoff run signoff/qrd_top.toml -j 6 --record --out
 build/signoff/top_rerun`` from 19:13.
 
-The second run, as far as this record was written::
+The second run ended at 20:55::
 
     PASS  rtl          7 of 7 items passed, 2050 s
     PASS  mutants      2 of 2 items passed, 4276 s
-    (every other check that had ended: PASS; drc still running, and it had not ended when the session's time ran out: this run has no verdict)
+    PASS  drc          3 of 3 items passed, 6045 s
+    SIGNOFF PASS qrd_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 The own checks
 --------------
 
-They started once the first sign-off had ended its ``rtl`` check, two at a
-time, and ran beside the second sign-off::
+They started once the first sign-off had ended (its log has no PASS or FAIL
+line for ``rtl``, so the make waited for its end), on that run's netlist and
+parasitics of the same database, two at a time, beside the second sign-off::
 
     flat func SS setup: WNS 18.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 215.3 ps
     flat func SS hold: WNS 20.9 ps, TNS 0.0 ps, 0 failing endpoints, worst across tiles 48.5 ps
@@ -202,12 +204,14 @@ time, and ran beside the second sign-off::
     Utilization 57.0% (target 58%); PASS: floorplan and scan targets met
     Tile clock at SS: 189.1 to 226.7 ps over 4681 registers, spread 37.6 ps, at most 38.6 ps; PASS: tile clock spread
     SCAN PASS qrd_tile: 4 chains, 4681 flops on them, every chain flushed 256 shifts
-    the top's scan flush: still running when the session's time ran out (r42's had not ended either); no verdict
+    SCAN PASS qrd_top: 12 chains, 80629 flops on them, every chain flushed 256 shifts
 
 Left open
 ---------
 
-* The top's sign-off in one run: the first run lost ``rtl`` and ``mutants`` to memory, and the second passed both but had not ended its ``drc`` (which the first passed on the same database) when the session stopped. The top's scan flush has no verdict either. Main is therefore not signed off.
+* The top's sign-off took two runs: the first lost ``rtl`` and ``mutants``
+  to memory, the second, with swap, ended SIGNOFF PASS. Main's RTL is not
+  released; a release run (``--release``) on a clean checkout is not made.
 * The clock stage's call of the rehang (placement parasitics) moved nothing
   on r43, and the header of ``clock_rehang_registers`` does not describe the
   hold and setup guard that ``route_rehang.tcl`` passes; a comment change
@@ -216,5 +220,5 @@ Left open
   sign-off, +5.2 ps in flat timing.
 * The top's sign-off needs more memory than this machine's 47 GB: without
   swap, its ``rtl`` and ``mutants`` reads were killed.
-* ``runs/signoff.csv`` is not renewed from r43; the sign-off runs wrote their
-  rows only in the run's clone.
+* ``runs/signoff.csv`` is r43's, copied from the run's clone, where the
+  tile's and the second top sign-off's ``--record`` wrote it.
